@@ -1,0 +1,158 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+again later by a second reading of the plan. Each row gives the failing case,
+its severity, the change that was made, and the test or run that covers it.
+Bench runs are named by their ``+test`` value. Runs of the flow are recorded
+in runs/.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Latency counted from the input register: with five sites the last
+       sample came at port cycle 21, and four added stages would reach 25.
+     - medium
+     - Latency runs from ``lyr_valid`` on the port to the last ``smp_valid`` on
+       the port; the schedule is renumbered (20 with four sites, 22 with five).
+     - Latency monitor of the bench on every subcarrier of every run, and the
+       figure ``latency_cycles``.
+   * - R2
+     - The phasor generator makes one site a cycle, faster than the rotator
+       uses them, and nothing held them.
+     - low
+     - The rotator keeps a phasor register a site, written in cycle ``6+s``
+       and held through ``10+2s``.
+     - ``workload``: every site with its own non-zero phase and slope, at
+       10-cycle spacing, compared bit for bit.
+   * - R3
+     - A short core reset during an APB write let the core take the stale
+       request after its reset, after the bridge had already answered with an
+       error.
+     - high
+     - Core-in-reset status into ``clk_apb``; the bridge raises no request
+       until the acknowledge is low and the status clear; the core takes a
+       request only after seeing it low since its reset ended.
+     - ``apb_core_reset``: pulses of 1, 3, 5 and 30 ns at ten ``clk_apb``
+       phases during a gain write and a counter clear.
+   * - R4
+     - Synchronous reset never reached registers behind a closed clock gate,
+       so a bank never loaded could be swapped in from power-up state.
+     - medium
+     - Every clock gate's enable is ORed with its domain's synchronous reset.
+     - ``core_reset`` (slot start with no loads after reset), gate-level runs
+       from all ones, and the four-state reset simulation.
+   * - R5
+     - A slot start dropped for spacing lost the swap and the rest of the
+       symbol.
+     - medium
+     - A dropped vector still acts on its flags, and every vector advances
+       the count and the angle.
+     - ``drops``: slot start nine cycles after its predecessor.
+   * - R6
+     - Load flags changed meaning at the swap, so a load near the slot
+       boundary marked the wrong bank or was cleared by the swap.
+     - medium
+     - Flag updates carry their bank; the update in the decision cycle is
+       discarded; the last load that counts is stated in port cycles.
+     - ``banks``: loads at cycles -3, -2, -1 and 0 around a slot start, each
+       followed by a slot with one word missing.
+   * - R7
+     - Five sites fitted neither the floorplan nor the chain count.
+     - medium
+     - Pass-through pins over the SRAM row, bus over the SRAMs on M5 and M7,
+       west strip at most 10 um, chain count fixed after ``SITES``.
+     - Floorplan and global placement at three, four and five sites with the
+       floorplan check; chain-length check on the placed design.
+   * - R8
+     - The lane's product tree did not fit one stage and could not match the
+       rotator within 200 ps.
+     - high
+     - Stages cut by adder levels: each layer's two products (18 rows to 2),
+       then the remaining eight rows, then the add, then the rounding.
+     - Worst path of each lane and rotator stage after placement, the routed
+       balance check, and the SLVT share.
+   * - R9
+     - A CORDIC phasor generator missed the phasor deadline and its cell
+       budget.
+     - medium
+     - Octant folding, a 128-entry table and a first-order correction in four
+       stages.
+     - Phasor unit synthesized and timed alone at the slow corner, and the
+       latency monitor.
+   * - R10
+     - The block took the whole IR-drop limit that it shares with the SoC.
+     - medium
+     - The block's share is 1.5%, fed at the integration notes' points on its
+       M9 straps.
+     - Sign-off drop check at the locked limit with those sources.
+   * - R11
+     - Lane columns were too full at three sites.
+     - medium
+     - The lanes share the whole band above the SRAM row; shared units move
+       east of the row.
+     - Floorplan and global placement at three and four sites with each lane
+       region's density.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A refused swap kept ``phase_next``, so the same pilot error reported
+       again in the next slot was added twice.
+     - medium
+     - On a refusal the loop reloads the next phase and slope from the active
+       ones, then applies a pilot error of the same cycle.
+     - ``loop``: refusal with a pilot error before and in the decision cycle.
+   * - S2
+     - Load flags survived a refused swap, so a bank mixing words of two slots
+       could be swapped in later.
+     - medium
+     - A refusal clears the site's flags too; the flag update in the decision
+       cycle is discarded.
+     - ``banks``: a refused swap followed by a reload with a different word
+       missing.
+   * - S3
+     - A core reset shorter than a ``clk_apb`` period could fall between two
+       ``clk_apb`` edges, leaving the request high and the bus hung.
+     - high
+     - The status comes from a reset synchronizer clocked by ``clk_apb`` and
+       cleared asynchronously by ``rst_core_n``, held for four ``clk_apb``
+       edges after the reset ends.
+     - ``apb_core_reset``: a core reset pulse between two ``clk_apb`` edges
+       during a request.
+   * - S4
+     - A dropped vector one cycle after an accepted one advanced the angles
+       and could swap the banks between the accepted subcarrier's two reads.
+     - medium
+     - Angles, group, read bank and enables are captured at acceptance; a
+       load to a bank still being read is dropped.
+     - ``drops``: a dropped slot start one cycle after an accepted vector.
+   * - S5
+     - A reset synchronizer whose output fell asynchronously reached
+       synchronous-reset flops at different times, so an APB reset could leave
+       a request high with half-reset data.
+     - medium
+     - Two plain flops follow the asynchronously cleared pair in every reset
+       synchronizer, so assertion is synchronous and timed.
+     - Timing of the reset paths in every mode, and ``apb_reset``.

@@ -1,0 +1,457 @@
+=====================================
+Merapi-JTX joint-transmission expander
+=====================================
+
+The expander takes one layer vector per subcarrier, applies the precoding
+weights of each cooperating site for two antenna ports, rotates every port sum
+by the phase correction of its site, and sends the rotated samples out one per
+cycle on a fixed schedule. It also carries the 256-bit uplink sample bus from
+the receive combiner (south) to the fronthaul packer (north) through two
+register stages.
+
+The block is one flat hardened level, ``jtx``, in ASAP7 at 1.0 GHz. Its size
+parameter ``SITES`` is the number of cooperating sites, 3 to 5, set to 4. Each
+site has a lane, a bank unit and two ``fakeram_256x128`` SRAMs. Figures in this
+document are for ``SITES = 4`` unless stated. Ports and registers are listed in
+the interface document (Merapi-JTX interface).
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk_core``
+     - 1.0 ns (``func``), 10 ns (``shift``)
+     - datapath, banks, rotation loop, registers and counters
+   * - ``clk_apb``
+     - 10 ns
+     - APB bridge only
+
+The two clocks are asynchronous to each other. Each domain has an active-low
+reset input (``rst_core_n``, ``rst_apb_n``). A reset synchronizer of the domain
+(``jtx_reset_sync``) has two flops that the input clears asynchronously,
+followed by two plain flops. Assertion and release are therefore both
+synchronous at the logic, which uses synchronous reset throughout. Taking the
+edge that first samples the reset input low as edge 1, the logic behind the
+synchronizer is in reset from edge 3. Taking the edge that first samples the
+input high as edge 1, the logic leaves reset after edge 4, and edge 5 is the
+first at which a port of that domain accepts a transfer.
+
+The mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. In ``shift`` both
+are 1, both clocks run at 100 MHz, clock gates are open through their test
+enable, and the reset synchronizers are bypassed, so that the raw reset inputs
+drive the logic.
+
+Data formats
+============
+
+A complex value is 32 bits with I in bits 15:0 and Q in bits 31:16, each a
+two's-complement Q1.15 number. ``lyr_data`` carries layer ``l`` (0 to 3) in
+bits ``32l+31:32l``. A weight word carries the weights of layers 0 to 3 for one
+port in the same positions. ``smp_data`` is one sample in the same format.
+Phase, slope and angle are 24-bit two's-complement values with 2^24 to a turn;
+all angle arithmetic is modulo 2^24.
+
+Subcarrier counting
+===================
+
+Every layer vector that arrives (``lyr_valid`` high while the core is out of
+reset) advances the subcarrier count ``k`` and the angle of every site, whether
+it is accepted or dropped. A vector with ``lyr_sym_start`` high has ``k = 0``.
+``lyr_slot_start`` high also counts as a symbol start. Otherwise ``k`` is one
+more than for the previous vector, and stops at 3,312. After reset ``k`` is
+3,312, so vectors before the first symbol start are dropped. The precoding group
+is ``g = k / 48`` (integer division), 0 to 68.
+
+A vector is accepted when all three hold:
+
+- ``k`` is below 3,312;
+- no vector was accepted in the previous nine cycles (the first vector after
+  reset always passes this test);
+- the core is out of reset.
+
+A vector that fails the first or second test is dropped: it gives no samples,
+and the dropped-vector counter increments. Its symbol and slot flags still act.
+A dropped slot start makes the swap decision exactly as an accepted one.
+
+Every accepted subcarrier gives exactly ``2*SITES`` samples, unless the global
+enable was 0 when it was accepted, in which case it gives none.
+
+Schedule
+========
+
+Cycle 0 is the cycle in which ``lyr_valid`` is high on the port. A register
+written at the end of cycle ``c`` shows its value in cycle ``c+1``. Latency is
+counted from cycle 0 to the cycle in which the subcarrier's last ``smp_valid``
+is high on the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register contents
+   * - 1
+     - vector and flags in the input register; ``k``, the group and the swap
+       decision are formed
+   * - 2
+     - vector copy in each lane; port 0 SRAM address beside the SRAMs; angle
+       snapshot of every site
+   * - 3
+     - port 0 word at the SRAM output; port 1 address
+   * - 4
+     - port 0 weights in the bank channel register; port 1 word at the SRAM
+       output
+   * - 5
+     - port 0 after Booth selection and the reduction of each layer's two
+       products (18 rows to 2)
+   * - 6
+     - port 0 after the reduction of the remaining eight rows to 2
+   * - 7
+     - port 0 carry-propagate sum (35-bit I and Q)
+   * - 8
+     - port 0 rounded and saturated in the lane's port 0 hold register (port 1
+       one cycle behind in every row from 4 on)
+   * - 9 to 16
+     - rotator input, one port sum a cycle, site-major and port-minor: site
+       ``s`` port ``p`` in cycle ``9+2s+p``
+   * - 10 to 19
+     - rotator product tree (18 rows to 2), carry-propagate add, rounding and
+       saturation, each a cycle
+   * - 13 to 20
+     - samples on ``smp_*``: site ``s`` port ``p`` in cycle ``13+2s+p``
+
+The last sample of a subcarrier is in cycle ``12+2*SITES``: 20 with four sites
+and 22 with five. The requirement's bound is 24 for every subcarrier.
+
+The phasor generator takes one site a cycle from the angle snapshot, site ``s``
+in cycle ``2+s``, through four stages, so the phasor of site ``s`` is in its
+rotator register in cycle ``6+s``. The rotator keeps a phasor register for each
+site, written in cycle ``6+s`` and used until cycle ``10+2s``. Each lane keeps
+both port sums in its hold registers until the rotator has taken them.
+
+Everything that an accepted subcarrier uses is captured when it is accepted
+(the end of cycle 1): the angles of all sites, the group, the read bank of
+each site, the site enables and the global enable. A later vector, dropped or
+not, changes none of these for the subcarrier already accepted.
+
+Output
+------
+
+``smp_valid`` is high for the ``2*SITES`` cycles of each accepted subcarrier
+while the global enable was 1 at its acceptance. With it come ``smp_site`` and
+``smp_port``, and ``smp_sym_start`` and ``smp_slot_start`` on the first sample
+of a subcarrier that carried those flags (the slot flag implies the symbol
+flag). In every cycle with ``smp_valid`` low, all other ``smp_*`` outputs are 0.
+A site whose enable was 0 at acceptance, or which has had no swap since reset,
+sends ``smp_data = 0`` in its two places, still valid and tagged.
+
+Arithmetic
+==========
+
+Port sums
+---------
+
+For port ``p`` of site ``s``, with weights ``w(l)`` and layer samples ``x(l)``:
+
+.. code-block:: text
+
+   PI = sum over l of ( wI(l)*xI(l) - wQ(l)*xQ(l) )
+   PQ = sum over l of ( wI(l)*xQ(l) + wQ(l)*xI(l) )
+
+Each product is exact (32-bit, Q2.30) and each sum is exact (35-bit, Q5.30).
+Each part is then reduced to 16 bits by ``rs15`` below.
+
+Rotation
+--------
+
+With the phasor ``(c, s)`` of the site (cosine and sine, Q1.15):
+
+.. code-block:: text
+
+   RI = PI*c - PQ*s
+   RQ = PI*s + PQ*c
+
+``PI`` and ``PQ`` here are the 16-bit port sums. Each result is exact (33-bit,
+Q3.30) and is reduced by ``rs15``.
+
+Rounding and saturation
+-----------------------
+
+``rs15(v)`` drops the 15 least significant bits of the two's-complement integer
+``v``, rounding to nearest and ties to even, and saturates the result to
+``[-32768, 32767]``:
+
+.. code-block:: text
+
+   q = floor(v / 2^15);  r = v - q*2^15
+   if r > 2^14, or r = 2^14 and q is odd:  q = q + 1
+   result = min(max(q, -32768), 32767)
+
+``rs2`` is the same with 2 bits in place of 15, and is used only by the phasor
+generator.
+
+Phasor generator
+----------------
+
+The phasor of angle ``theta`` (24 bits, unsigned view) is formed by octant
+folding, a table over one octant and a first-order correction:
+
+.. code-block:: text
+
+   o = theta[23:21]                 octant
+   a = theta[20:0]                  angle within the octant
+   if o is odd:  a = ~a (21 bits)   reflected, 2^21 - 1 - a
+   i = a[20:14]                     table index, 0 to 127
+   d = a[13:0] - 8192               residual from the interval's centre, -8192 to 8191
+   sf = S[i] + floor(d * GC[i] / 2^16)
+   cf = C[i] - floor(d * GS[i] / 2^16)
+   s0 = rs2(sf),  c0 = rs2(cf)      Q1.15, 0 to 32767
+
+The tables have 128 entries each. With ``x(i) = (i + 0.5) * pi / 512`` radians
+(the centre of interval ``i``, one octant being ``pi/4``) and
+``rnd(v) = floor(v + 0.5)``:
+
+.. code-block:: text
+
+   S[i]  = rnd(sin(x(i)) * 2^17)               17 bits
+   C[i]  = rnd(cos(x(i)) * 2^17)               17 bits
+   GS[i] = rnd(sin(x(i)) * (pi/512) * 2^19)    12 bits
+   GC[i] = rnd(cos(x(i)) * (pi/512) * 2^19)    12 bits
+
+The residual ``d`` counts ``(pi/512) / 2^14`` radians, so ``d * GC[i] / 2^16``
+is the first-order term ``d * cos(x(i))`` in units of 2^-17. The second-order
+error is below 2^-17 over the whole interval. The octant is then unfolded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - octant ``o``
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - cosine ``c``
+     - ``c0``
+     - ``s0``
+     - ``-s0``
+     - ``-c0``
+     - ``-c0``
+     - ``-s0``
+     - ``s0``
+     - ``c0``
+   * - sine ``s``
+     - ``s0``
+     - ``c0``
+     - ``c0``
+     - ``s0``
+     - ``-s0``
+     - ``-c0``
+     - ``-c0``
+     - ``-s0``
+
+The reference model computes the tables with IEEE double arithmetic and the
+RTL holds them as constants generated from the same formulas. A CORDIC was
+rejected because its sixteen dependent steps need about nine stages at 1 GHz
+and miss the phasor deadline of cycle ``6+s``.
+
+Angles
+------
+
+For each site, the angle of a vector is ``theta = phase_active`` when the
+vector has ``k = 0`` and ``theta = theta_prev + slope_active`` otherwise, where
+``theta_prev`` is the angle of the previous vector. The active values used are
+those after any swap that the same vector causes. The angle advances on every
+vector that arrives, and is 0 after reset.
+
+Weight banks
+============
+
+Each site has two banks (0 and 1), each one SRAM of 256 words of 128 bits. The
+word at address ``2*g + p`` holds the four weights of port ``p`` for group
+``g``; 138 of the 256 words are used. One bank is active (read) and the other is
+inactive (loaded). Both SRAMs are single-port. The active one only reads and
+the inactive one only writes.
+
+Loads
+-----
+
+A load is the weight-load port's transfer in one cycle. Take the cycle in
+which it is on the port as its cycle 0. It is judged in this order:
+
+1. ``wgt_site`` of ``SITES`` or more, or ``wgt_group`` of 69 or more: dropped,
+   and the dropped-load counter increments.
+2. ``wgt_bank`` equal to the site's active bank as it stands in the load's
+   cycle 2, that is after any swap decided in its cycle 1: dropped, and the
+   site's active-write counter increments.
+3. ``wgt_bank`` equal to the read bank of a subcarrier that was on the layer
+   port one cycle before the load (whose port 1 read is still to come): dropped
+   and counted as in 2. This arises only when a dropped slot start has swapped
+   the banks one cycle after an accepted vector.
+4. Otherwise the word is written to the SRAM at the end of the load's cycle 2,
+   and the flag of its word is set at the same edge, unless that cycle is a
+   swap decision cycle.
+
+Swap decision
+-------------
+
+A slot start (accepted or dropped) makes the swap decision for every site in
+its cycle 1, the decision cycle. A site swaps when all 138 flags of its
+inactive bank were set in cycle 0 (the completeness bit is a register formed
+from the flags of the previous cycle). On a swap, the active bank toggles, the
+flags are cleared, and the loop copies the next phase and slope to the active
+ones. A site with a flag still clear refuses: it keeps its bank, its flags are
+cleared as well, the loop reloads the next phase and slope from the active
+ones, and the site's refused-swap counter increments. Clearing the flags on a
+refusal keeps a bank from being swapped in with words left over from an
+earlier slot, and the reload keeps a pilot correction from being applied twice
+when the same error is reported again in the next slot.
+
+In port cycles relative to the slot start (cycle 0):
+
+- a load in cycle ``-3`` or earlier counts towards that slot start;
+- loads in cycles ``-2`` and ``-1`` are written to the bank that was inactive
+  before the decision, but their flags are cleared or discarded, so they count
+  towards nothing;
+- a load in cycle 0 (with the slot start) is judged against the roles after
+  the decision, and counts towards the next slot start.
+
+Every write ends at least one cycle before the first read of a bank that has
+just become active (port 0 of the slot start, at the end of its cycle 2).
+
+After reset, both banks' roles are bank 0 active and bank 1 inactive, all flags
+are clear, and the site has had no swap. A site that has had no swap since
+reset sends zero samples.
+
+Rotation loop
+=============
+
+Each site has ``phase_active``, ``slope_active``, ``phase_next`` and
+``slope_next``, all 0 after reset, and the gains ``phase_gain`` and
+``slope_gain`` (0 to 15) from its register. A pilot error (``plt_valid`` high,
+``plt_site`` below ``SITES``) arrives at the loop in its cycle 1 and updates
+the site's next values at the end of that cycle:
+
+.. code-block:: text
+
+   phase_next = phase_next + ( (sext(plt_phase_err) << 8) >>> phase_gain )
+   slope_next = slope_next + ( sext(plt_time_err) >>> slope_gain )
+
+``sext`` extends to 24 bits and ``>>>`` is an arithmetic shift (rounding
+towards minus infinity). A pilot error for a site of ``SITES`` or more is
+dropped and the dropped-pilot counter increments. Pilot errors may come in
+consecutive cycles for one site, and all are applied.
+
+A slot start's decision cycle (its cycle 1) is also a loop cycle. A pilot error
+that reaches the loop in that cycle is applied after the copy or the reload:
+
+.. code-block:: text
+
+   swap:    active = next;    next = next + delta
+   refuse:  (active kept);    next = active + delta
+
+Gains take effect from the next pilot update after their write.
+
+APB and the register file
+=========================
+
+Registers and counters live in ``clk_core``. The bridge (``jtx_apb``) holds
+address, data and direction in ``clk_apb`` registers and raises a request
+level, which a ``jtx_sync`` brings into ``clk_core``. The register file
+(``jtx_regs``) performs the access, returns read data in a held register and
+raises an acknowledge, which returns through a ``jtx_sync``. ``apb_pready``
+then rises, and the request and acknowledge fall in turn (a four-phase
+handshake). The held fields cross as qualified data.
+
+A second ``jtx_reset_sync``, clocked by ``clk_apb`` and cleared asynchronously
+by ``rst_core_n``, gives the bridge a core-in-reset status. It is set while
+``rst_core_n`` is low and stays set for four ``clk_apb`` edges after it rises,
+which is longer than the core's own synchronizer takes, so that even a short
+pulse between two ``clk_apb`` edges is seen. While the status is set, the
+bridge ends any transfer with ``apb_pslverr`` and drops its request, and it
+raises no new request until the synchronized acknowledge is low and the status
+is clear. The core takes a request only after it has seen the request low since
+its own reset ended. An access that meets a core reset therefore ends with an
+error within a few ``clk_apb`` cycles and has no effect, and no stale access is
+performed later. An APB reset alone returns the bridge to idle, and an access
+that the core has already taken completes there once.
+
+Counters are 16 bits, saturate at 65,535 and are cleared by a write of any
+value. An event in the cycle of a clear leaves the counter at 1. Enables take
+effect from the next accepted subcarrier.
+
+Floorplan
+=========
+
+The die is a 1.5:1 rectangle with long edges north and south, sized so that
+cells and SRAMs fill 52% of the core after the first synthesis. The SRAMs
+(16.72 by 84 um) stand in one row along the south edge, from the west strip
+eastward, one face-to-face pair per site in site order. In each pair the pins
+face the channel between the two macros (west SRAM ``R180``, east SRAM ``MX``).
+The channel, 8 to 10 um wide, holds the read mux, the channel weight register
+and the hold buffers of the SRAM inputs. The west strip, at most 10 um wide,
+holds the input, weight-load and pilot registers and the sequencer. The lanes
+share the band above the SRAM row, each centred over its pair. The loop, the
+phasor generator, the rotator and the output registers take the area east of
+the SRAM row and the east end of the band, with the output registers at the
+east edge.
+
+The pass-through pins lie on the south edge over the east part of the SRAM
+row, bit 0 westmost, and each output bit sits on the north edge at the x of its
+input bit. The bus crosses the SRAMs on M5 and M7, which the SRAMs leave free.
+The first register stage sits just north of the SRAM row and the second near
+the north edge. APB pins and the bridge sit on the north edge, west of the
+pass-through. Pins are on M4 on the east and west edges and on M5 on the north
+and south edges. Signals route on M2 to M7.
+
+Power grid
+==========
+
+Followpins run on M1 and M2. A mesh of M8 (horizontal) and M9 (vertical) straps
+covers the core, with via stacks from M9 to the followpins. M5 straps over each
+SRAM join its M4 supply pins to M8. The block's supply pins are its M9 straps.
+The requirement's 3% a rail covers the SoC's grid and the block's together,
+since their drops add. The block takes 1.5% (10.5 mV of 0.7 V) at the typical
+corner with the workload's power and 1.5 mW per SRAM, fed at the points on its
+M9 straps that the integration notes give.
+
+Clock trees
+===========
+
+The ``clk_core`` tree starts near the middle of the west edge. The SRAM clock
+pins are taken off the tree builder and joined to the register tree after it,
+to keep them near the flops' arrival. Registers on port paths stay within 30
+ps of the mean arrival. Clock gates (``jtx_clock_gate``, an ICG cell) cover the
+lane stages, the lane vector copies and the bank channel registers. Every gate's
+enable is ORed with its domain's synchronous reset, so that every register
+with a reset sees clock edges while the reset is asserted, and its test enable
+is ``scan_en``. ``clk_apb`` has its own small tree at the north edge. Clock
+wires use M4 to M7.
+
+Scan
+====
+
+Scan flops replace the flops after the floorplan, and chains are stitched by
+placement after the first global placement. A chain holds at most 400 flops of
+one clock domain. The reset synchronizers and the ``jtx_sync`` stages stay off
+the chains. ``CHAINS`` (18) is fixed from the flop count of the first synthesis
+with about 10% headroom for the clones that placement adds. The RTL declares
+the scan ports, with outputs tied low until insertion.
+
+Timing budget
+=============
+
+A stage at the slow corner (SS, 0.63 V, 100 C) has about 800 ps for logic and
+wire: 1,000 ps less 30 of uncertainty, about 45 of derate, 75 of
+clock-to-output, 25 of setup and 25 of skew. Lane and rotator stages are cut
+by adder levels (about six full-adder levels after the Booth selection) so that
+their routed worst paths lie within 200 ps of each other. No datapath register
+drives more than 24 loads after placement. LVT is the base flavour, RVT serves
+slack-rich logic, and SLVT comes only from repair, at most 32% of cells.

@@ -287,8 +287,11 @@ APB3 slave on ``clk_apb``. A transfer starts with ``apb_psel`` high and
 setup cycle and during the crossing; a transfer normally takes four to six
 ``clk_apb`` cycles. ``apb_prdata`` and ``apb_pslverr`` are valid with
 ``apb_pready`` and are 0 otherwise. ``apb_pslverr`` is high for an unmapped
-address, a write to a read-only register, and any transfer that meets a core
-reset. Such a transfer has no effect, and its read data is 0.
+address, a write to a read-only register, and a transfer that meets a core
+reset before the core has performed it. Such a transfer has no effect, and its
+read data is 0. A transfer that the core had already performed when the reset
+came completes normally with its read data, and the reset then returns the
+registers to their reset values.
 
 Registers
 =========
@@ -327,28 +330,28 @@ sites ``SITES`` and above are unmapped.
      - [3:0] ``phase_gain``, [11:8] ``slope_gain``
    * - 0x040
      - ``VEC_DROPS``
-     - RC
+     - WC
      - 0x0
      - [15:0] layer vectors dropped for spacing, overrun or before the first symbol start
    * - 0x044
      - ``LOAD_DROPS``
-     - RC
+     - WC
      - 0x0
      - [15:0] loads dropped for a bad site or group
    * - 0x048
      - ``PILOT_DROPS``
-     - RC
+     - WC
      - 0x0
      - [15:0] pilot errors dropped for a bad site
    * - 0x080 + 4s
      - ``ACTIVE_WRITES``\ s
-     - RC
+     - WC
      - 0x0
      - [15:0] loads dropped because they targeted the active bank (or a bank
        still being read)
    * - 0x0A0 + 4s
      - ``REFUSED``\ s
-     - RC
+     - WC
      - 0x0
      - [15:0] refused swaps
    * - 0x0C0 + 4s
@@ -378,7 +381,7 @@ sites ``SITES`` and above are unmapped.
      - 0x0
      - [23:0] next slope
 
-RC counters are 16 bits, saturate at 0xFFFF, and are cleared by a write of any
+WC counters are 16 bits, saturate at 0xFFFF, and are cleared by a write of any
 value. All registers are in the ``clk_core`` domain and are read and written
 there, once, when the core takes the request.
 

@@ -305,7 +305,8 @@ Swap decision
 A slot start (accepted or dropped) makes the swap decision for every site in
 its cycle 1, the decision cycle. A site swaps when all 138 flags of its
 inactive bank were set in cycle 0 (the completeness bit is a register formed
-from the flags of the previous cycle). On a swap, the active bank toggles, the
+from the flags of the previous cycle, and a decision clears it together with
+the flags, so a second slot start in the next cycle refuses). On a swap, the active bank toggles, the
 flags are cleared, and the loop copies the next phase and slope to the active
 ones. A site with a flag still clear refuses: it keeps its bank, its flags are
 cleared as well, the loop reloads the next phase and slope from the active
@@ -377,8 +378,16 @@ which is longer than the core's own synchronizer takes, so that even a short
 pulse between two ``clk_apb`` edges is seen. While the status is set, the
 bridge ends any transfer with ``apb_pslverr`` and drops its request, and it
 raises no new request until the synchronized acknowledge is low and the status
-is clear. The core takes a request only after it has seen the request low since
-its own reset ended. An access that meets a core reset therefore ends with an
+is clear. The core takes a request only after, since its own reset ended, it
+has seen the status set and then clear (through a ``jtx_sync`` into
+``clk_core``) and has seen the request low. A request that the core takes was
+therefore raised after the bridge had seen the status clear, and the bridge
+never ends with an error an access that the core has performed. Once the
+synchronized acknowledge is seen, the bridge completes normally even if the
+status is set in the same cycle, because the access has then been performed.
+The held read data in the core has no reset, so that a core reset that comes
+after the acknowledge has left does not change the data that the bridge
+returns. An access that meets a core reset therefore ends with an
 error within a few ``clk_apb`` cycles and has no effect, and no stale access is
 performed later. An APB reset alone returns the bridge to idle, and an access
 that the core has already taken completes there once.
@@ -429,7 +438,8 @@ The ``clk_core`` tree starts near the middle of the west edge. The SRAM clock
 pins are taken off the tree builder and joined to the register tree after it,
 to keep them near the flops' arrival. Registers on port paths stay within 30
 ps of the mean arrival. Clock gates (``jtx_clock_gate``, an ICG cell) cover the
-lane stages, the lane vector copies and the bank channel registers. Every gate's
+lane stages, the lane vector copies, the phasor generator's angle snapshot and
+the bank channel registers. Every gate's
 enable is ORed with its domain's synchronous reset, so that every register
 with a reset sees clock edges while the reset is asserted, and its test enable
 is ``scan_en``. ``clk_apb`` has its own small tree at the north edge. Clock

@@ -1,0 +1,292 @@
+=============================
+Merapi-JTX verification
+=============================
+
+Reference model
+===============
+
+``model/jtx_model.py`` is a cycle model of ``jtx`` at its ports. Its class
+``Jtx`` takes the core-domain inputs of one ``clk_core`` cycle, returns the
+outputs on the ports during that cycle and then applies the rising edge that
+ends it. Register accesses are applied between cycles. The model is written
+from the Merapi-JTX joint-transmission expander specification and the
+Merapi-JTX interface document alone, and shares no code or tables with the
+RTL. The phasor tables are computed from their formulas in IEEE double
+arithmetic. ``SITES`` is a constructor argument (3 to 5, default 4).
+
+The model covers the reset synchronizer of the core domain edge by edge, so an
+output is exact in every cycle around a core reset. Only the power-up state is
+unknown. The model reports it as unknown until the first edge at which the
+logic is in reset, and reports the pass-through data as unknown until two
+cycles of input have passed.
+
+Where the documents leave a point open, the model takes the following reading.
+A slot start's own subcarrier uses the bank, the loop values and the
+has-swapped state after its own decision, so the first swap after reset
+already gives non-zero samples for that subcarrier. A subcarrier accepted while
+``CTRL.enable`` is 0 still counts as the subcarrier on the layer port for the
+load rule on a bank still being read. Of two slot starts one cycle apart, the
+second refuses, because the first decision clears the completeness bit with
+the flags.
+
+``model/gen_cases.py`` drives the model through the runs below and writes one
+case file per run. Both use Python 3 and its standard library only. The seeds
+are fixed, so the files are reproduced exactly. They are regenerated with
+
+.. code-block:: text
+
+   python3 model/gen_cases.py --out tests/cases
+
+``--sites N`` builds the same runs for another value of ``SITES``, for checks
+of the model only, since the testbench runs the default. ``--coverage`` prints
+how often each rounding and saturation branch, octant, swap decision and drop
+was reached. The model's own tests run with
+``python3 -m unittest discover -s model``.
+
+Case files
+==========
+
+A run reads ``tests/cases/NAME.txt`` (plusarg ``+test=NAME``), relative to the
+project root. The file is plain text with one command a line and fields
+separated by single spaces. Numbers are hexadecimal without prefix, and leading
+zeros are dropped. The first line names the command that wrote the file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - meaning
+   * - ``# text``
+     - comment
+   * - ``C`` and 27 fields
+     - one ``clk_core`` cycle (below)
+   * - ``W addr data err``
+     - APB write of ``data`` to ``addr``, run on ``clk_apb`` to completion,
+       with ``apb_pslverr`` equal to ``err``
+   * - ``R addr data mask err``
+     - APB read, with ``apb_prdata & mask`` equal to ``data`` and
+       ``apb_pslverr`` equal to ``err``
+   * - ``A n``
+     - ``rst_apb_n`` low for ``n`` ``clk_apb`` cycles, released, then 6
+       ``clk_apb`` cycles of waiting
+   * - ``X name``
+     - directed scenario run by the testbench (see Directed scenarios)
+   * - ``E``
+     - end of file, after which the testbench prints its figures and its
+       verdict
+
+Cycle lines
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - fields
+     - contents
+   * - 1
+     - ``rst_core_n``
+   * - 2 to 5
+     - ``lyr_valid``, ``lyr_sym_start``, ``lyr_slot_start``, ``lyr_data``
+   * - 6 to 11
+     - ``wgt_valid``, ``wgt_site``, ``wgt_bank``, ``wgt_group``,
+       ``wgt_port``, ``wgt_data``
+   * - 12 to 15
+     - ``plt_valid``, ``plt_site``, ``plt_phase_err``, ``plt_time_err``
+   * - 16, 17
+     - ``ul_in_valid``, ``ul_in_data``
+   * - 18
+     - ``emit``
+   * - 19
+     - ``care``
+   * - 20 to 25
+     - expected ``smp_valid``, ``smp_data``, ``smp_site``, ``smp_port``,
+       ``smp_sym_start``, ``smp_slot_start``
+   * - 26, 27
+     - expected ``ul_out_valid``, ``ul_out_data``
+
+At each falling edge of ``clk_core`` the testbench compares the outputs with
+the expected fields of the current line and then drives its inputs, which the
+next rising edge samples. The expected values are those on the ports during
+the same cycle. Since every output is registered, they do not depend on the
+inputs of the same line.
+
+``care`` bit 0 enables the comparison of the six ``smp_*`` fields and bit 1
+that of ``ul_out_valid`` and ``ul_out_data``. Fields that are not compared are
+written as 0. Care is clear only in the first three lines of a file, before
+the power-up reset has reached the logic. Every other line is compared in
+full.
+
+``emit`` is 1 on a line whose layer vector is accepted while
+``CTRL.enable`` is 1, so that it gives ``2*SITES`` samples unless a core
+reset follows. A reset that takes effect while a subcarrier is in flight loses
+the rest of its samples (from the third edge that samples ``rst_core_n`` low).
+This occurs in ``core_reset`` only, where four subcarriers are cut short after
+some of their samples. ``emit`` is never set on a line with ``rst_core_n``
+low.
+
+Input fields of a port whose valid is 0 are written as 0. The pass-through
+data is also 0 in most cycles without ``ul_in_valid``, to keep the files
+small.
+
+Sequence rules
+--------------
+
+The generator keeps these rules, which the testbench may rely on:
+
+- Every file begins with ``rst_core_n`` low for six lines, followed by idle
+  lines and ``A 4``, so that both domains start from reset.
+- Every ``W``, ``R``, ``A`` or ``X`` line follows at least 40 idle ``C``
+  lines, or another such line, which itself lasts longer than 40 ``clk_core``
+  cycles. Idle means ``rst_core_n`` 1 and every other input 0.
+- A ``W``, ``R`` or ``A`` line comes at least 120 ``clk_core`` cycles after
+  the last line with ``rst_core_n`` low, so the bridge has seen the
+  core-in-reset status clear.
+- The last ``C`` lines before ``E`` are idle.
+
+During ``W``, ``R``, ``A`` and ``X`` lines the testbench holds the core inputs
+idle with ``clk_core`` running and checks that ``smp_valid`` and
+``ul_out_valid`` stay 0. The model takes such a line as taking no
+``clk_core`` cycles. It applies a write at once. It treats an ``X`` line as a
+reset of both domains, after which every register, count, flag, role and loop
+value is at its reset value and the SRAM contents are kept but unusable until
+a swap.
+
+Directed scenarios
+------------------
+
+The testbench defines the stimulus and the checks of each scenario. Every
+scenario ends with both resets low together for 20 ``clk_apb`` cycles, then
+released, then 10 ``clk_apb`` cycles of waiting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - name
+     - content
+   * - ``apb_reset_write``
+     - APB reset while a ``GAIN`` write is open, then the first transfer after
+       the reset ends
+   * - ``apb_reset_read``
+     - APB reset while a read is open, then the first read after the reset
+       ends
+   * - ``apb_reset_idle_access``
+     - APB resets of several lengths while idle, each followed by an access
+       in the first cycle that the interface document allows
+   * - ``core_pulse_gain``
+     - core reset pulses of 1, 3, 5 and 30 ns at ten phases of ``clk_apb``
+       during a ``GAIN`` write, then the access right after the core-in-reset
+       status clears
+   * - ``core_pulse_clear``
+     - the same during a counter clear
+   * - ``core_pulse_between_edges``
+     - core reset pulses shorter than a ``clk_apb`` period that fall between
+       two of its edges during a request
+   * - ``core_held_access``
+     - transfers while ``rst_core_n`` is held low, then the first access
+       after the status clears
+
+Runs
+====
+
+The figures are for ``SITES = 4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - run
+     - ``C`` lines
+     - contents
+   * - ``workload``
+     - 20,722
+     - Bank 1 of every site is loaded together with pilot errors, and the
+       first slot start swaps it in with a non-zero phase and slope at every
+       site. Then 2,000 subcarriers follow at a spacing of 10 cycles, with
+       symbol starts at subcarriers 500 and 1,500 and a slot start at 1,000.
+       Bank 0 of every site is loaded during the first slot, and pilot errors
+       arrive throughout, so every site swaps at the slot start with new loop
+       values. ``ul_in_valid`` is random with a duty of one quarter, with
+       random data. This run gives the activity for the power estimate.
+   * - ``banks``
+     - 4,520
+     - Complete and incomplete bank loads, loads to the active bank, loads
+       with a bad site or group (alone and together with the active bank).
+       The word at address 0 is loaded in cycle -3, -2, -1 or 0 of a slot
+       start, once when it completes a bank and once over a complete bank,
+       with new data that the slot start's own subcarrier reads. Each case is
+       followed by a slot with that word missing, so a flag that survives
+       wrongly shows as a swap. A refused swap is followed by a load of the
+       remaining words, which must not swap. Loads to the active bank are
+       placed beside subcarriers. Status and counters are read and cleared.
+   * - ``loop``
+     - 2,007
+     - Phase and slope gains of 0, 1, 7 and 15, extreme and negative errors,
+       up to four consecutive errors for one site, errors for bad sites.
+       Errors in cycle -1, 0 and 1 of a swapping slot start and of a refusing
+       one. A refusal that discards stale next values. The gains are changed
+       and read back. All loop registers are read after every slot start.
+       The weights pass layer 0 (port 0) and layer 1 (port 1) through
+       unchanged, so each sample shows its rotation.
+   * - ``drops``
+     - 5,896
+     - Vectors before the first symbol start, vectors 1 to 9 cycles after an
+       accepted one, one symbol with a vector in every cycle up to
+       ``k`` = 3,301 and then at a spacing of 10 past 3,312 (every group is
+       read). A slot start 9 cycles after an accepted vector, followed by
+       ``k`` = 1 from the new bank. A dropped slot start 1 cycle after an
+       accepted vector, with loads to the bank that the vector still reads
+       in the cycle of the slot start and the cycle before it. Slot starts 1
+       to 9 cycles after an accepted vector with nothing to swap.
+   * - ``extremes``
+     - 2,284
+     - Weights and layer values at -32768, 32767, 16384, -16384 and small
+       odd values, so that every rounding branch (down, up, tie kept even, tie
+       rounded up) and both saturation limits occur in the port sums and in
+       the rotation, for I and Q. Phases of 0, 1, -1, 2, -2 and other
+       offsets with a slope of one octant, so that every octant boundary is
+       crossed. ``SITE_EN`` and ``CTRL`` are changed between subcarriers,
+       also with address bits 1:0 set, and vectors 5 cycles apart arrive
+       while ``CTRL.enable`` is 0.
+   * - ``core_reset``
+     - 3,938
+     - Four core resets (9, 1, 2 and 3 cycles low) in the middle of
+       vectors, loads, pilot errors, pass-through traffic and samples leaving
+       the block. Accesses on every core port while the logic is in reset,
+       on the fourth edge that samples ``rst_core_n`` high (ignored) and on
+       the fifth (taken). Registers, status and counters are read after each
+       reset. A slot start after reset with no loads gives zero samples and
+       one refused swap per site.
+   * - ``apb_reset``
+     - 531
+     - Every register is read at its reset value. Unmapped addresses are
+       read and written, and read-only registers are written, all with
+       ``apb_pslverr``. Writable bits are set and cleared and read back.
+       APB resets of 1, 3 and 12 cycles leave the core registers and
+       counters as they were. The scenarios ``apb_reset_write``,
+       ``apb_reset_read`` and ``apb_reset_idle_access``, each followed by
+       register accesses and traffic.
+   * - ``apb_core_reset``
+     - 356
+     - The scenarios ``core_pulse_gain``, ``core_pulse_clear``,
+       ``core_pulse_between_edges`` and ``core_held_access``, each followed
+       by register reads at their reset values, register accesses and
+       traffic.
+
+Together the runs reach each branch of the two rounding stages at least 11
+times, each octant, 63 swaps and 69 refusals (counted per site), every spacing
+from 1 to 9 cycles, the overrun, every precoding group, the loss of a flag in
+a decision cycle and the drop of a load to the bank that a subcarrier still
+reads.
+
+Not covered
+===========
+
+The model does not include the APB bridge, because the case files have no
+``clk_apb`` cycles. The reset timing of the APB domain and every crossing of a
+reset with a transfer are checked by the directed scenarios alone. Counter
+saturation at 0xFFFF is not reached, since it needs 65,535 events of one
+counter. Register accesses take place only while the core is idle, so a
+counter event in the cycle of its clear and the order of a ``GAIN`` or enable
+write against traffic are not tested. Two slot starts one cycle apart are not
+generated.

@@ -372,8 +372,9 @@ then rises, and the request and acknowledge fall in turn (a four-phase
 handshake). The held fields cross as qualified data.
 
 A second ``jtx_reset_sync``, clocked by ``clk_apb`` and cleared asynchronously
-by ``rst_core_n``, gives the bridge a core-in-reset status. It is set while
-``rst_core_n`` is low and stays set for four ``clk_apb`` edges after it rises,
+by ``rst_core_n``, gives the bridge a core-in-reset status. It is set from the
+second ``clk_apb`` edge after ``rst_core_n`` falls and stays set until the
+fourth ``clk_apb`` edge after it rises,
 which is longer than the core's own synchronizer takes, so that even a short
 pulse between two ``clk_apb`` edges is seen. While the status is set, the
 bridge ends any transfer with ``apb_pslverr`` and drops its request, and it

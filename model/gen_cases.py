@@ -596,6 +596,16 @@ def run_drops(case_file):
     case_file.play(schedule)
     read_counters(case_file, clear=True)
 
+    case_file.comment('two slot starts in consecutive cycles after a full load, the second refuses')
+    schedule, start = fill_banks(case_file, [random_bank(rng) for site in range(sites)])
+    schedule.vector(start + 1, rng.getrandbits(128), slot=1)
+    for index in range(1, 5):
+        schedule.vector(start + 1 + 10 * index, rng.getrandbits(128))
+    case_file.play(schedule)
+    for site in range(sites):
+        case_file.read(bank_status(site))
+    read_counters(case_file, clear=True)
+
 
 def run_extremes(case_file):
     rng = case_file.rng

@@ -457,3 +457,7 @@ Resets
 
 The first transfer after a reset of either domain may come in the first cycle
 that the table gives, and is then handled like any other.
+
+With ``test_mode`` high and ``scan_en`` low, the reset synchronizers are
+bypassed, so the core and the bridge are in reset exactly while their reset
+input is low. Everything else works as in function mode.

@@ -1,0 +1,47 @@
+# flow/flow.mk includes this file and calls its recipes.
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= $(shell command -v laypnr)
+EQUIV_EXE ?= eqcheck
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# synthesis: $(1) output folder
+define run-synthesis
+	mkdir -p $(1)
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(1) SITES=$(SITES) CHAINS=$(CHAINS) \
+	RTL_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(abspath $(SDC_FILE)) \
+	JTX_SDC_MODE=flow THREADS=$(THREADS) \
+	$(SYNTH_EXE) --run-record $(1)/run.json $(TOOLS_DIR)/synth.tcl > $(1)/synth.log 2>&1 \
+	  || { tail -30 $(1)/synth.log; exit 1; }
+endef
+
+# a layout script in a fresh session: $(1) script, $(2) log
+define run-layout-script
+	$(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+	  || { tail -30 $(2); exit 1; }
+endef
+
+# equivalence of a layout netlist with the RTL, scan held off: $(1) work
+# folder, $(2) netlist without scan_out, $(3) synthesis folder (for its stages).
+# Where the reference holds an x that the RTL leaves open (the findings print
+# it), the netlist may give any value there.
+define run-equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTH_EXE) ref --top jtx -G SITES=$(SITES) -G CHAINS=$(CHAINS) \
+	  $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	  --remove-port scan_out \
+	  --findings $(1)/in/ref.found -o $(1)/in/ref.v $(abspath $(RTL_FILES)) > $(1)/ref.log 2>&1 \
+	  || { tail -30 $(1)/ref.log; exit 1; }
+	cp $(2) $(1)/in/net.v
+	cp -r $(3)/stages $(1)/in/stages
+	golden_x=free; \
+	if grep -E '^(x|undriven|full_case|parallel_case) ' $(1)/in/ref.found; then golden_x=dont_care; fi; \
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))|' \
+	  -e "s|@GOLDEN_X@|$$golden_x|" -e 's|@THREADS@|$(THREADS)|' \
+	  $(TOOLS_DIR)/eqcheck.yaml.in > $(1)/job.yaml
+	cd $$(readlink -f $(1)) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  tail -20 eqcheck.log; test $$status -eq 0
+endef
+
+comma := ,
+space := $(empty) $(empty)

@@ -45,3 +45,37 @@ endef
 
 comma := ,
 space := $(empty) $(empty)
+
+# simulator: every bench run in four states, from its own seed; $(1) build
+# folder, $(2) run names. Prints a line a run and the closing count.
+SIM_EXE ?= poppy
+define run-bench
+	mkdir -p $(1)
+	{ ls $(abspath rtl)/*.v; echo $(abspath tb/jtx_tb.sv); ls $(abspath tb/models)/*.v; } > $(1)/files.f
+	@passed=0; failed=0; seed=1; \
+	for name in $(2); do \
+	  $(SIM_EXE) sim -f $(1)/files.f --top jtx_tb --seed $$seed --threads 2 \
+	    +test=$$name +period_ns=1 > $(1)/$$name.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(1)/$$name.log)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); echo "PASS $$name $$(grep '^FIGURE' $(1)/$$name.log | cut -d' ' -f2- | paste -sd' ')"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$name: $$(grep -m 1 -e 'BENCH FAIL' -e 'rror' $(1)/$$name.log || echo exit $$status)"; \
+	  fi; \
+	  seed=$$((seed + 1)); \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+endef
+
+# four-state reset check: $(1) build folder, $(2) bench file
+define run-reset-check
+	mkdir -p $(1)
+	{ ls $(abspath rtl)/*.v; echo $(abspath $(2)); ls $(abspath tb/models)/*.v; } > $(1)/reset.f
+	$(SIM_EXE) sim -f $(1)/reset.f --top reset_x_tb --seed 1 > $(1)/reset.log 2>&1; status=$$?; \
+	  tail -n 2 $(1)/reset.log; test $$status -eq 0 && grep -q '^RESET CHECK PASS' $(1)/reset.log
+endef
+
+# every program present
+tools-present:
+	@for program in $(SYNTH_EXE) $(EQUIV_EXE) $(SIM_EXE) laypnr; do \
+	  command -v $$program > /dev/null || { echo "missing program: $$program"; exit 1; }; \
+	done

@@ -452,8 +452,9 @@ Scan
 Scan flops replace the flops after the floorplan, and chains are stitched by
 placement after the first global placement. A chain holds at most 400 flops of
 one clock domain. The reset synchronizers and the ``jtx_sync`` stages stay off
-the chains. ``CHAINS`` (18) is fixed from the flop count of the first synthesis
-with about 10% headroom for the clones that placement adds. The RTL declares
+the chains. ``CHAINS`` is 23: the first synthesis at four sites gave 7,826
+flops, of which 7,808 go on chains, which need 20 chains of 400 at least, and
+about 10% headroom for the clones that placement adds gives 23. The RTL declares
 the scan ports, with outputs tied low until insertion.
 
 Timing budget

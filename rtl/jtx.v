@@ -1,6 +1,6 @@
 module jtx #(
   parameter SITES = 4,
-  parameter CHAINS = 18
+  parameter CHAINS = 23
 ) (
   // clocks and resets
   input          clk_core,

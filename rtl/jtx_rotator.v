@@ -136,8 +136,13 @@ module jtx_rotator #(
   end
 
   // phasor register of each site
-  wire [SITES*32-1:0] phasors;
-  wire [SITES*64-1:0] port_sums;
+  // Both arrays are padded to every value of the index, with zeros beyond
+  // the last site, so that no select reads past the end.
+  wire [8*32-1:0] phasors;
+  wire [16*32-1:0] port_sums;
+
+  assign phasors[8*32-1:SITES*32] = {(8-SITES)*32{1'b0}};
+  assign port_sums[16*32-1:SITES*64] = {(16-2*SITES)*32{1'b0}};
 
   genvar site;
   generate

@@ -1,0 +1,70 @@
+SITES ?= 4
+THREADS ?= 8
+
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+
+RUNS := workload banks loop drops extremes core_reset apb_reset apb_core_reset
+SIM_BUILD := build/sim
+CI_BUILD := build/ci
+SIGNOFF := signoff run signoff/jtx.toml
+
+.PHONY: help vectors vectors-check model-test phasor-table-check sim reset-check
+.PHONY: function early place-check ci signoff
+
+help:
+	@echo "make ci         the checks of continuous integration"
+	@echo "make sim        every bench run in the simulator"
+	@echo "make place      synthesis, floorplan and global placement (SITES=$(SITES))"
+	@echo "make final      the routed layout and its GDS"
+	@echo "make signoff    the layout and the whole sign-off run"
+
+# model and cases
+vectors:
+	python3 model/gen_cases.py --out tests/cases
+
+vectors-check:
+	rm -rf $(CI_BUILD)/cases && mkdir -p $(CI_BUILD)/cases
+	python3 model/gen_cases.py --out $(CI_BUILD)/cases > /dev/null
+	diff -r -q tests/cases $(CI_BUILD)/cases
+
+model-test:
+	python3 -m unittest discover -s model
+
+phasor-table-check:
+	python3 scripts/gen_phasor_table.py --check
+
+# simulation
+sim:
+	$(call run-bench,$(SIM_BUILD),$(RUNS))
+
+reset-check:
+	$(call run-reset-check,$(SIM_BUILD),tests/reset_x_tb.sv)
+
+# sign-off of the function and of the placed design's constraints
+function:
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 4 --out $(CI_BUILD)/function
+
+early: place
+	$(SIGNOFF) --early $(FLOW_BUILD)/jtx_place.def -j 4 --out $(CI_BUILD)/early
+
+ci: model-test vectors-check phasor-table-check sim reset-check function \
+    place place-check eqcheck-place early check-floorplan check-floorplan-selftest
+
+# the whole layout and the sign-off run
+signoff: final
+	$(SIGNOFF) -j 8
+
+# placed design: constraints in each mode, endpoints, macros and supplies,
+# and the floorplan's power grid
+place-check: $(FLOW_RESULTS)/3_3_place_gp.odb
+	@status=0; for mode in func shift; do \
+	  SITES=$(SITES) CHECK_MODE=$$mode $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/check_place.tcl) \
+	    RUN_LOG_NAME_STEM=3_check_$$mode STAGE_DB=3_3_place_gp.odb > $(FLOW_BUILD)/place_check_$$mode.log 2>&1 \
+	    || status=1; \
+	  grep -E '^(FAIL|place check)' $(FLOW_BUILD)/place_check_$$mode.log | sed "s/^/$$mode: /" | head -20; \
+	done; \
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/check_grid.tcl) RUN_LOG_NAME_STEM=2_check_grid \
+	  STAGE_DB=2_floorplan.odb STAGE_SDC=2_floorplan.sdc > $(FLOW_BUILD)/grid_check.log 2>&1 || status=1; \
+	grep -E '^(FAIL|grid check)' $(FLOW_BUILD)/grid_check.log; exit $$status

@@ -1,0 +1,148 @@
+SITES ?= 4
+THREADS ?= 8
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Chains hold at most 400 flops, with a tenth spare for the copies that
+# placement adds.
+CHAINS_3 = 18
+CHAINS_4 = 23
+CHAINS_5 = 27
+CHAINS ?= $(CHAINS_$(SITES))
+
+FLOW_DIR := flow
+FLOW_BUILD := build/flow/sites$(SITES)
+SYNTH_DIR := $(FLOW_BUILD)/synth
+ORFS_HOME := $(FLOW_BUILD)/orfs
+FLOW_RESULTS := $(ORFS_HOME)/results/asap7/jtx/base
+SDC_FILE := constraints/jtx.sdc
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+
+LIBERTY_DIR := $(PLATFORM_DIR)/lib/NLDM
+EQUIV_LIBS := $(foreach flavour,LVT RVT SLVT,$(sort $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_*_$(flavour)_SS_nldm_2*.lib*))) \
+              $(LIBERTY_DIR)/fakeram_256x128.lib
+
+include tools/tools.mk
+
+# the platform's own list is replaced, so it is given on the command line
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(FLOW_DIR)/config.mk) WORK_HOME=$(abspath $(ORFS_HOME)) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
+
+# Each stage reruns when the content of its inputs changes, not their dates:
+# the stamp of $(1) files and $(2) settings is rewritten only when its hash
+# changes.
+define content-hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+FLOW_SETTINGS = SITES=$(SITES) CHAINS=$(CHAINS) DONT_USE=$(DONT_USE)
+
+.PHONY: synth floorplan place eqcheck-place cts route final check-floorplan check-floorplan-selftest
+.PHONY: FORCE
+FORCE:
+
+# synthesis
+$(FLOW_BUILD)/synth.hash: FORCE
+	$(call content-hash,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl tools/tools.mk,$(FLOW_SETTINGS))
+
+$(SYNTH_DIR)/jtx.v: $(FLOW_BUILD)/synth.hash
+	$(call run-synthesis,$(SYNTH_DIR))
+
+synth: $(SYNTH_DIR)/jtx.v
+
+# floorplan: SRAM row, pins, scan flops, taps and power grid
+FLOORPLAN_FILES := $(FLOW_DIR)/config.mk $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl \
+  $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/scan_lib.tcl $(FLOW_DIR)/taps.tcl $(FLOW_DIR)/pdn.tcl
+
+$(FLOW_BUILD)/floorplan.hash: $(SYNTH_DIR)/jtx.v FORCE
+	$(call content-hash,$(SYNTH_DIR)/jtx.v $(SDC_FILE) $(FLOORPLAN_FILES),$(FLOW_SETTINGS))
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_BUILD)/floorplan.hash
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_DIR)/jtx.v $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(SDC_FILE) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) do-1_synth do-floorplan
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+# placement: a first placement for the scan chains, then timing-driven
+$(FLOW_BUILD)/place.hash: $(FLOW_RESULTS)/2_floorplan.odb FORCE
+	$(call content-hash,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_lib.tcl,$(FLOW_SETTINGS))
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_BUILD)/place.hash
+	$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(FLOW_BUILD)/jtx_place.def $(FLOW_BUILD)/jtx_place.v: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_DIR)/write_views.tcl
+	DB_FILE=$(FLOW_RESULTS)/3_3_place_gp.odb VIEW_BASE=$(FLOW_BUILD)/jtx_place \
+	$(call run-layout-script,$(FLOW_DIR)/write_views.tcl,$(FLOW_BUILD)/write_views_place.log)
+
+$(FLOW_BUILD)/place_timing.rpt: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_DIR)/report_timing.tcl
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/report_timing.tcl) RUN_LOG_NAME_STEM=3_timing \
+	  STAGE_DB=3_3_place_gp.odb STAGE_SDC=2_floorplan.sdc > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	sed -n '/^timing of/,$$p' $@.log > $@
+
+place: $(FLOW_BUILD)/jtx_place.def $(FLOW_BUILD)/place_timing.rpt
+
+# equivalence of the placed netlist with the RTL
+$(FLOW_BUILD)/eqcheck/place.pass: $(FLOW_BUILD)/jtx_place.v $(SYNTH_DIR)/jtx.v tools/eqcheck.yaml.in
+	$(call run-equivalence,$(FLOW_BUILD)/eqcheck/place,$(FLOW_BUILD)/jtx_place.v,$(SYNTH_DIR))
+	touch $@
+
+eqcheck-place: $(FLOW_BUILD)/eqcheck/place.pass
+
+# clock tree, with repair and detailed placement of the placed design first
+$(FLOW_BUILD)/cts.hash: $(FLOW_RESULTS)/3_3_place_gp.odb FORCE
+	$(call content-hash,$(FLOW_RESULTS)/3_3_place_gp.odb $(SDC_FILE) $(FLOW_DIR)/config.mk $(FLOW_DIR)/cts_pre.tcl $(FLOW_DIR)/cts_post.tcl,$(FLOW_SETTINGS))
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_BUILD)/cts.hash
+	$(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+# routing
+$(FLOW_BUILD)/route.hash: $(FLOW_RESULTS)/4_cts.odb FORCE
+	$(call content-hash,$(FLOW_RESULTS)/4_cts.odb $(FLOW_DIR)/config.mk,$(FLOW_SETTINGS))
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_BUILD)/route.hash
+	$(FLOW_MAKE) do-route
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+# final views
+$(FLOW_BUILD)/final.hash: $(FLOW_RESULTS)/5_route.odb FORCE
+	$(call content-hash,$(FLOW_RESULTS)/5_route.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/final_pre.tcl,$(FLOW_SETTINGS))
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_BUILD)/final.hash
+	$(FLOW_MAKE) do-finish
+
+$(FLOW_BUILD)/final/jtx.def: $(FLOW_RESULTS)/6_final.odb
+	$(FLOW_MAKE) do-gds
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final.def $@
+	cp $(FLOW_RESULTS)/6_final.gds $(@D)/jtx.gds
+	cp $(FLOW_RESULTS)/6_final.v $(@D)/jtx.v
+
+final: $(FLOW_BUILD)/final/jtx.def
+
+# floorplan check on the placed design, and on a broken copy that must fail
+define run-check
+	DEF_FILE=$(1) FLOW_CONFIG=$(FLOW_DIR)/config.mk PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl > $(2) 2>&1
+endef
+
+check-floorplan: $(FLOW_BUILD)/jtx_place.def
+	$(call run-check,$<,$(FLOW_BUILD)/check_floorplan.log); status=$$?; \
+	  grep -E '^(PASS|FAIL|floorplan check)' $(FLOW_BUILD)/check_floorplan.log; exit $$status
+
+# The copy turns site 0's east SRAM from MX to R0, so its pins face away
+# from the channel; the check must fail on that orientation.
+check-floorplan-selftest: $(FLOW_BUILD)/jtx_place.def
+	sed -E 's/^( *- site\\\[0\\\]\.u_bank\.u_sram1\.u_ram fakeram_256x128 .*\)) FS ;/\1 N ;/' $< \
+	  > $(FLOW_BUILD)/jtx_place_broken.def
+	! cmp -s $< $(FLOW_BUILD)/jtx_place_broken.def
+	$(call run-check,$(FLOW_BUILD)/jtx_place_broken.def,$(FLOW_BUILD)/check_floorplan_broken.log); \
+	  status=$$?; grep '^FAIL' $(FLOW_BUILD)/check_floorplan_broken.log; \
+	  test $$status -ne 0 && grep -q '^FAIL orientation_0' $(FLOW_BUILD)/check_floorplan_broken.log

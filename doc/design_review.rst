@@ -156,3 +156,41 @@ Second review
      - Two plain flops follow the asynchronously cleared pair in every reset
        synchronizer, so assertion is synchronous and timed.
      - Timing of the reset paths in every mode, and ``apb_reset``.
+
+Found during modelling and integration
+======================================
+
+The reference model, the RTL and the testbench were written apart from the
+plan and from each other, and their authors reported these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The completeness bit was formed from the previous cycle's flags, so a
+       second slot start one cycle after a swap swapped the banks back.
+     - medium
+     - A decision clears the completeness bit together with the flags.
+     - ``drops``: two slot starts in consecutive cycles after a full load.
+   * - M2
+     - A core reset pulse that ended before the bridge raised its request let
+       the core perform the access, while the late status made the bridge
+       answer with an error.
+     - high
+     - The core takes a request only after it has seen the core-in-reset
+       status, brought into ``clk_core``, set and clear since its reset; the
+       bridge completes normally once it has the acknowledge.
+     - ``apb_core_reset``: pulses at ten ``clk_apb`` phases, with the outcome
+       checked against the read-back.
+   * - M3
+     - The core's held read data was reset by a core reset while the
+       acknowledge was still crossing, so a read completed normally with 0.
+     - medium
+     - The held read data has no reset.
+     - ``apb_core_reset``: a read of ``INFO`` during a short core reset.

@@ -143,9 +143,11 @@ The generator keeps these rules, which the testbench may rely on:
   core-in-reset status clear.
 - The last ``C`` lines before ``E`` are idle.
 
-During ``W``, ``R``, ``A`` and ``X`` lines the testbench holds the core inputs
-idle with ``clk_core`` running and checks that ``smp_valid`` and
-``ul_out_valid`` stay 0. The model takes such a line as taking no
+During ``W``, ``R`` and ``A`` lines, and ``X`` lines other than
+``test_mode_access`` and ``counter_flood``, the testbench holds the core
+inputs idle with ``clk_core`` running and checks that ``smp_valid`` and
+``ul_out_valid`` stay 0. Those two scenarios drive the core ports themselves
+and check the samples with the latency and order monitor. The model takes such a line as taking no
 ``clk_core`` cycles. It applies a write at once. It treats an ``X`` line as a
 reset of both domains, after which every register, count, flag, role and loop
 value is at its reset value and the SRAM contents are kept but unusable until
@@ -185,6 +187,19 @@ released, then 10 ``clk_apb`` cycles of waiting.
    * - ``core_held_access``
      - transfers while ``rst_core_n`` is held low, then the first access
        after the status clears
+   * - ``test_mode_access``
+     - ``test_mode`` high with ``scan_en`` low: both resets pulsed, a symbol
+       start on the first core edge that samples ``rst_core_n`` high (eight
+       zero samples), an ``INFO`` read and a ``GAIN`` write and read on the
+       first APB edge that samples ``rst_apb_n`` high, and a core reset that
+       stops samples from the first edge that samples it low
+   * - ``counter_flood``
+     - 74,000 cycles with a slot start, a pilot error for a bad site and a
+       load (bad site or active bank, in turn) in every cycle; every counter
+       read during the flood must lie between its event count at the read's
+       setup edge and that count one ``clk_apb`` period and five
+       ``clk_core`` cycles later, and is read exactly after it, with three
+       counters saturated at 65,535
 
 Runs
 ====
@@ -229,7 +244,7 @@ The figures are for ``SITES = 4``.
        The weights pass layer 0 (port 0) and layer 1 (port 1) through
        unchanged, so each sample shows its rotation.
    * - ``drops``
-     - 5,896
+     - 6,584
      - Vectors before the first symbol start, vectors 1 to 9 cycles after an
        accepted one, one symbol with a vector in every cycle up to
        ``k`` = 3,301 and then at a spacing of 10 past 3,312 (every group is
@@ -237,7 +252,9 @@ The figures are for ``SITES = 4``.
        ``k`` = 1 from the new bank. A dropped slot start 1 cycle after an
        accepted vector, with loads to the bank that the vector still reads
        in the cycle of the slot start and the cycle before it. Slot starts 1
-       to 9 cycles after an accepted vector with nothing to swap.
+       to 9 cycles after an accepted vector with nothing to swap. Two slot
+       starts in consecutive cycles after a full load, of which the second
+       refuses. The scenario ``counter_flood``.
    * - ``extremes``
      - 2,284
      - Weights and layer values at -32768, 32767, 16384, -16384 and small
@@ -267,9 +284,10 @@ The figures are for ``SITES = 4``.
        ``apb_reset_read`` and ``apb_reset_idle_access``, each followed by
        register accesses and traffic.
    * - ``apb_core_reset``
-     - 356
+     - 417
      - The scenarios ``core_pulse_gain``, ``core_pulse_clear``,
-       ``core_pulse_between_edges`` and ``core_held_access``, each followed
+       ``core_pulse_between_edges``, ``core_held_access`` and
+       ``test_mode_access``, each followed
        by register reads at their reset values, register accesses and
        traffic.
 
@@ -284,9 +302,8 @@ Not covered
 
 The model does not include the APB bridge, because the case files have no
 ``clk_apb`` cycles. The reset timing of the APB domain and every crossing of a
-reset with a transfer are checked by the directed scenarios alone. Counter
-saturation at 0xFFFF is not reached, since it needs 65,535 events of one
-counter. Register accesses take place only while the core is idle, so a
-counter event in the cycle of its clear and the order of a ``GAIN`` or enable
-write against traffic are not tested. Two slot starts one cycle apart are not
-generated.
+reset with a transfer are checked by the directed scenarios alone. Register
+writes take place only while the core is idle, so a counter event in the
+cycle of its clear and the order of a ``GAIN`` or enable write against traffic
+are not tested. The counters of loads reach about 14,800 and do not
+saturate.

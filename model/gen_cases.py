@@ -606,6 +606,17 @@ def run_drops(case_file):
         case_file.read(bank_status(site))
     read_counters(case_file, clear=True)
 
+    case_file.scenario('counter_flood')
+    read_counters(case_file)
+    schedule = Schedule()
+    schedule.vector(0, rng.getrandbits(128), slot=1)
+    schedule.vector(3, rng.getrandbits(128))
+    schedule.pilot(4, 7, 1, 1)
+    schedule.load(5, sites, 0, 0, 0, rng.getrandbits(128))
+    schedule.vector(10, rng.getrandbits(128))
+    case_file.play(schedule)
+    read_counters(case_file)
+
 
 def run_extremes(case_file):
     rng = case_file.rng
@@ -875,7 +886,8 @@ def run_apb_reset(case_file):
 def run_apb_core_reset(case_file):
     rng = case_file.rng
     power_up(case_file)
-    for name in ('core_pulse_gain', 'core_pulse_clear', 'core_pulse_between_edges', 'core_held_access'):
+    for name in ('core_pulse_gain', 'core_pulse_clear', 'core_pulse_between_edges', 'core_held_access',
+                 'test_mode_access'):
         case_file.write(gain(0), 0x0302)
         case_file.scenario(name)
         case_file.read(gain(0))

@@ -34,6 +34,14 @@ if {[llength $clock_gates] == 0} {
 }
 set_dont_touch $clock_gates
 
+# the reset bypass selects stay as instantiated, so that no raw reset path
+# appears through a restructured mux
+set bypass_cells [get_cells -hierarchical -filter {ref_name =~ AO22x1*}]
+if {[llength $bypass_cells] == 0} {
+  error "no reset bypass cells found"
+}
+set_dont_touch $bypass_cells
+
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 set_thread_count $::env(THREADS)

@@ -11,7 +11,7 @@ CI_BUILD := build/ci
 SIGNOFF := signoff run signoff/jtx.toml
 
 .PHONY: help vectors vectors-check model-test phasor-table-check sim reset-check
-.PHONY: function early place-check ci signoff
+.PHONY: function early place-check place-check-selftest ci signoff
 
 help:
 	@echo "make ci         the checks of continuous integration"
@@ -50,7 +50,7 @@ early: place
 	$(SIGNOFF) --early $(FLOW_BUILD)/jtx_place.def -j 4 --out $(CI_BUILD)/early
 
 ci: model-test vectors-check phasor-table-check sim reset-check function \
-    place place-check eqcheck-place early check-floorplan check-floorplan-selftest
+    place place-check place-check-selftest eqcheck-place early check-floorplan check-floorplan-selftest
 
 # the whole layout and the sign-off run
 signoff: final
@@ -68,3 +68,14 @@ place-check: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/check_grid.tcl) RUN_LOG_NAME_STEM=2_check_grid \
 	  STAGE_DB=2_floorplan.odb STAGE_SDC=2_floorplan.sdc > $(FLOW_BUILD)/grid_check.log 2>&1 || status=1; \
 	grep -E '^(FAIL|grid check)' $(FLOW_BUILD)/grid_check.log; exit $$status
+
+# The check must fail on constraints that name a port the block lacks.
+place-check-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(FLOW_BUILD)/selftest
+	{ cat $(SDC_FILE); echo 'set_input_delay 0 -clock clk_core [get_ports no_such_port]'; } \
+	  > $(FLOW_BUILD)/selftest/broken.sdc
+	SITES=$(SITES) CHECK_MODE=func $(FLOW_MAKE) run JTX_SDC=$(abspath $(FLOW_BUILD)/selftest/broken.sdc) \
+	  RUN_SCRIPT=$(abspath flow/check_place.tcl) RUN_LOG_NAME_STEM=3_check_broken \
+	  STAGE_DB=3_3_place_gp.odb > $(FLOW_BUILD)/selftest/place_check.log 2>&1; \
+	  status=$$?; grep -m 3 '^FAIL' $(FLOW_BUILD)/selftest/place_check.log; \
+	  test $$status -ne 0 && grep -q '^FAIL constraint' $(FLOW_BUILD)/selftest/place_check.log

@@ -92,18 +92,34 @@ set_output_delay {*}$apb_edge -min 0 $apb_out
 
 # scan chains
 # The shift budget is 2 ns of the 10 ns shift clock. At the functional period
-# the chains get the same share of it, 200 ps.
-set scan_in_ports [get_ports {scan_in[*]}]
-set scan_out_ports [get_ports {scan_out[*]}]
+# the chains get the same share of their clock's period, 200 ps on clk_core
+# and 2 ns on clk_apb.
+# Chain 0 holds the clk_apb flops, since the stitch takes the domains in the
+# order of their clock names; the other chains are on clk_core.
+set chain_count [llength [get_ports {scan_in[*]}]]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 1} {$chain < $chain_count} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_scan_in [get_ports $core_scan_in]
+set core_scan_out [get_ports $core_scan_out]
+set apb_scan_in [get_ports {scan_in[0]}]
+set apb_scan_out [get_ports {scan_out[0]}]
 if {$mode eq "shift"} {
   set scan_budget 2000
 } else {
   set scan_budget [expr {0.2 * $core_period}]
 }
-set_input_delay {*}$core_edge -max $scan_budget $scan_in_ports
-set_input_delay {*}$core_edge -min 0 $scan_in_ports
-set_output_delay {*}$core_edge -max $scan_budget $scan_out_ports
-set_output_delay {*}$core_edge -min 0 $scan_out_ports
+set_input_delay {*}$core_edge -max $scan_budget $core_scan_in
+set_input_delay {*}$core_edge -min 0 $core_scan_in
+set_output_delay {*}$core_edge -max $scan_budget $core_scan_out
+set_output_delay {*}$core_edge -min 0 $core_scan_out
+set_input_delay {*}$apb_edge -max 2000 $apb_scan_in
+set_input_delay {*}$apb_edge -min 0 $apb_scan_in
+set_output_delay {*}$apb_edge -max 2000 $apb_scan_out
+set_output_delay {*}$apb_edge -min 0 $apb_scan_out
 
 # resets
 # Both resets are asynchronous at the ports, so each is bounded for recovery

@@ -1,5 +1,7 @@
-# Each SRAM clock pin joins the leaf net of the nearest register-tree buffer
-# that hangs from its old clock net.
+# Each SRAM clock pin gets a buffer of its own beside the nearest leaf buffer
+# of the register tree under its old clock net, driven from that buffer's
+# input. The pin's 25 fF on a shared leaf net slowed the flops' clock edges
+# there beyond the slew limit.
 set block [ord::get_db_block]
 
 proc tree_root {net} {
@@ -34,6 +36,7 @@ foreach net [$block getNets] {
   lappend leaves [list $net $driver [tree_root $net]]
 }
 
+set sram_index 0
 dict for {name old_net} $::sram_clock_nets {
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
@@ -50,12 +53,28 @@ dict for {name old_net} $::sram_clock_nets {
     }
   }
   if {$best eq ""} {
-    set best [$block findNet $old_net]
-    utl::warn FLW 941 "$name: no leaf of $old_net found, joined to the root"
+    utl::error FLW 941 "$name: no leaf of $old_net found"
   }
-  $pin connect $best
-  utl::info FLW 942 "$name clock joined to [$best getName]"
+  set leaf_driver [lindex [lsearch -inline -index 0 $leaves $best] 1]
+  set parent ""
+  foreach iterm [$leaf_driver getITerms] {
+    if {[$iterm isInputSignal]} { set parent [$iterm getNet] }
+  }
+  incr sram_index
+  set sram_net [odb::dbNet_create $block "sram_clock_$sram_index"]
+  $sram_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "sram_clock_buffer_$sram_index"]
+  lassign [$leaf_driver getLocation] bx by
+  $buffer setLocation $bx $by
+  $buffer setPlacementStatus PLACED
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $parent }
+    if {[$iterm isOutputSignal]} { $iterm connect $sram_net }
+  }
+  $pin connect $sram_net
+  utl::info FLW 942 "$name clock driven by [$buffer getName] from [$parent getName]"
 }
+global_connect
 
 # Port budgets follow the built tree, so the constraints are read again with
 # the clock latencies known, and timing is repaired against them.

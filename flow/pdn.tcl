@@ -39,9 +39,11 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 # SRAMs: M5 straps over the M4 supply pins, and M8 straps over the SRAM row
 # up to M9. M8 stays off the cell rows, where it would cover the rails and cut
 # their stacks to M9.
+# The M8 straps are narrower than the 640 nm that M6 allows a vertical shape,
+# since the stacks from M5 take their landing pads on M6 and M7 from them.
 define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.48 -pitch 2.88 -offset 1.0
-add_pdn_stripe -grid sram -layer M8 -width 1.2 -spacing 1.0 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid sram -layer M8 -width 0.576 -spacing 1.0 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114

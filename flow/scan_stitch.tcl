@@ -73,6 +73,7 @@ while {$spare > 0} {
 }
 
 # stitch: scan_in, the flops in curve order, scan_out
+set input_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set chain 0
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 foreach root [lsort [dict keys $domains]] {
@@ -84,7 +85,17 @@ foreach root [lsort [dict keys $domains]] {
     set last [expr {($part + 1) * $total / $count - 1}]
     set input [$block findBTerm "scan_in\[$chain\]"]
     set output [$block findBTerm "scan_out\[$chain\]"]
+
+    # The port meets its chain through a buffer of its own, since the port
+    # buffering of placement passed one of them over.
+    set port_net [odb::dbNet_create $block "scan_input_$chain"]
     set previous [$input getNet]
+    $input disconnect
+    $input connect $port_net
+    set buffer [odb::dbInst_create $block $input_buffer "scan_input_buffer_$chain"]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $previous
+
     foreach inst [lrange $flops $first $last] {
       [$inst findITerm SI] connect $previous
       set previous [pin_net $inst QN]
@@ -107,3 +118,6 @@ foreach root [lsort [dict keys $domains]] {
 }
 close $report
 utl::info FLW 922 "$flop_count scan flops stitched into $chain chains"
+
+# the port buffers join the supplies
+global_connect

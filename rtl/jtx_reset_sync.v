@@ -29,6 +29,19 @@ module jtx_reset_sync (
   end
 
   // scan bypass
-  assign rst = test_mode ? ~rst_n : ~stage4;
+  // The select is a kit cell kept through synthesis. A mux left to synthesis
+  // came out with a consensus term, through which the raw reset reaches the
+  // logic even with test_mode held at 0.
+  wire raw_reset = ~rst_n;
+  wire synced_reset = ~stage4;
+  wire functional = ~test_mode;
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (raw_reset),
+    .B1 (functional),
+    .B2 (synced_reset),
+    .Y  (rst)
+  );
 
 endmodule

@@ -87,14 +87,13 @@ foreach root [lsort [dict keys $domains]] {
     set output [$block findBTerm "scan_out\[$chain\]"]
 
     # The port meets its chain through a buffer of its own, since the port
-    # buffering of placement passed one of them over.
-    set port_net [odb::dbNet_create $block "scan_input_$chain"]
-    set previous [$input getNet]
-    $input disconnect
-    $input connect $port_net
+    # buffering of placement passed one of them over. The port keeps its net,
+    # so that the netlist needs no alias for it.
+    set head_net [odb::dbNet_create $block "scan_head_$chain"]
     set buffer [odb::dbInst_create $block $input_buffer "scan_input_buffer_$chain"]
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $previous
+    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm Y] connect $head_net
+    set previous $head_net
 
     foreach inst [lrange $flops $first $last] {
       [$inst findITerm SI] connect $previous

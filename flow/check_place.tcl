@@ -23,13 +23,31 @@ foreach line [split $sdc_messages "\n"] {
 }
 
 # endpoints without a clock or a port delay
+# An endpoint that only an asynchronous input reaches is listed as
+# unconstrained, although its set_max_delay bounds it; it passes when a
+# bounded path to it is reported.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set setup_messages [sta::redirect_string_end]
 foreach line [split $setup_messages "\n"] {
-  if {[string trim $line] ne "" && ![string match {*STA-1122*} $line]} {
-    fail "timing setup: $line"
+  set line [string trim $line]
+  if {$line eq "" || [string match {*STA-1122*} $line]} {
+    continue
   }
+  if {[regexp {^There (is|are) \d+ unconstrained endpoints?\.$} [regsub {^Warning: } $line {}]]} {
+    continue
+  }
+  set pins [get_pins -quiet $line]
+  if {[llength $pins] == 1} {
+    sta::redirect_string_begin
+    report_checks -to $pins -path_delay max -format end
+    set bounded [sta::redirect_string_end]
+    if {[regexp {max_delay} $bounded] && [regexp {MET|VIOLATED} $bounded]} {
+      puts "bounded only by set_max_delay: $line"
+      continue
+    }
+  }
+  fail "timing setup: $line"
 }
 
 # macros: placed, inside the core, on the grid, apart

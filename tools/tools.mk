@@ -5,6 +5,10 @@ PNR_EXE ?= $(shell command -v laypnr)
 EQUIV_EXE ?= eqcheck
 TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
+# the router's hook that holds every clock net to the clock layers
+export PRE_GLOBAL_ROUTE_TCL = $(abspath $(TOOLS_DIR)/route_pre.tcl)
+ROUTE_HOOK_FILES := $(TOOLS_DIR)/route_pre.tcl
+
 # synthesis: $(1) output folder
 define run-synthesis
 	mkdir -p $(1)
@@ -72,6 +76,28 @@ define run-reset-check
 	{ ls $(abspath rtl)/*.v; echo $(abspath $(2)); ls $(abspath tb/models)/*.v; } > $(1)/reset.f
 	$(SIM_EXE) sim -f $(1)/reset.f --top reset_x_tb --seed 1 > $(1)/reset.log 2>&1; status=$$?; \
 	  tail -n 2 $(1)/reset.log; test $$status -eq 0 && grep -q '^RESET CHECK PASS' $(1)/reset.log
+endef
+
+# Scan shift of a layout netlist through every chain: $(1) build folder,
+# $(2) netlist, $(3) chain lengths of the layout (hex, one a line). The kit's
+# cell models name the RVT cells alone, so the LVT and SLVT cells get renamed
+# copies in the build folder, without the UDPs that the RVT files define.
+define run-scan-shift
+	rm -rf $(1)/models && mkdir -p $(1)/models
+	for flavour in L SL; do \
+	  for model in $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v; do \
+	    sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model \
+	      > $(1)/models/$${flavour}_$$(basename $$model) || exit 1; \
+	  done; \
+	done
+	{ ls $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v $(abspath $(1))/models/*.v; \
+	  echo $(abspath tb/models/fakeram_256x128.v); echo $(abspath $(2)); \
+	  echo $(abspath tests/scan_shift_tb.sv); } > $(1)/scan.f
+	$(SIM_EXE) sim -f $(1)/scan.f --top scan_shift_tb --seed 1 --threads 3 -nospecify \
+	  +chains=$(abspath $(3)) > $(1)/scan_shift.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|SCAN SHIFT)|rror' $(1)/scan_shift.log | head -40; \
+	  echo "$$(grep -c '^PASS' $(1)/scan_shift.log) passed, $$(grep -c '^FAIL' $(1)/scan_shift.log) failed"; \
+	  test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(1)/scan_shift.log
 endef
 
 # every program present

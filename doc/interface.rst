@@ -215,7 +215,7 @@ Ports
      - 0 in function, 1 in scan shift
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 23 each
+     - 34 each
      - core or apb
      - south
      - scan chains; ``scan_out`` is not defined in function mode

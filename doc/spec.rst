@@ -95,16 +95,16 @@ is high on the port.
    * - cycle
      - register contents
    * - 1
-     - vector and flags in the input register; ``k``, the group and the swap
-       decision are formed
+     - vector (one copy for each pair of lanes) and flags in the input
+       register; ``k``, the group and the swap decision are formed
    * - 2
-     - vector copy in each lane; port 0 SRAM address beside the SRAMs; angle
-       snapshot of every site
+     - vector copy in each lane, as the Booth digits of every layer sample;
+       port 0 SRAM address beside the SRAMs; angle snapshot of every site
    * - 3
      - port 0 word at the SRAM output; port 1 address
    * - 4
-     - port 0 weights in the bank channel register; port 1 word at the SRAM
-       output
+     - port 0 weights in the bank channel register (four copies); port 1 word
+       at the SRAM output
    * - 5
      - port 0 after Booth selection and the reduction of each layer's two
        products (18 rows to 2)
@@ -116,7 +116,8 @@ is high on the port.
      - port 0 rounded and saturated in the lane's port 0 hold register (port 1
        one cycle behind in every row from 4 on)
    * - 9 to 16
-     - rotator input, one port sum a cycle, site-major and port-minor: site
+     - rotator input, one port sum a cycle (four copies) with its site's
+       phasor as Booth digits (two copies), site-major and port-minor: site
        ``s`` port ``p`` in cycle ``9+2s+p``
    * - 10 to 19
      - rotator product tree (18 rows to 2), carry-propagate add, rounding and
@@ -439,8 +440,8 @@ The ``clk_core`` tree starts near the middle of the west edge. The SRAM clock
 pins are taken off the tree builder and joined to the register tree after it,
 to keep them near the flops' arrival. Registers on port paths stay within 30
 ps of the mean arrival. Clock gates (``jtx_clock_gate``, an ICG cell) cover the
-lane stages, the lane vector copies, the phasor generator's angle snapshot and
-the bank channel registers. Every gate's
+lane stages, the lane vector copies, the phasor generator's angle snapshot,
+the bank channel registers and the rotator's input registers. Every gate's
 enable is ORed with its domain's synchronous reset, so that every register
 with a reset sees clock edges while the reset is asserted, and its test enable
 is ``scan_en``. ``clk_apb`` has its own small tree at the north edge. Clock
@@ -452,9 +453,11 @@ Scan
 Scan flops replace the flops after the floorplan, and chains are stitched by
 placement after the first global placement. A chain holds at most 400 flops of
 one clock domain. The reset synchronizers and the ``jtx_sync`` stages stay off
-the chains. ``CHAINS`` is 23: the first synthesis at four sites gave 7,826
-flops, of which 7,808 go on chains, which need 20 chains of 400 at least, and
-about 10% headroom for the clones that placement adds gives 23. The RTL declares
+the chains. ``CHAINS`` is 34. The first synthesis at four sites gave 7,826
+flops and 23 chains; the register copies of the section Fanout below raised
+that to 12,373 flops, of which 12,355 go on chains, which need 31 chains of 400
+at least, and about 10% headroom for the clones that placement adds gives 34
+(28 at three sites and 41 at five, by the same rule). The RTL declares
 the scan ports, with outputs tied low until insertion.
 
 Timing budget
@@ -465,5 +468,52 @@ wire: 1,000 ps less 30 of uncertainty, about 45 of derate, 75 of
 clock-to-output, 25 of setup and 25 of skew. Lane and rotator stages are cut
 by adder levels (about six full-adder levels after the Booth selection) so that
 their routed worst paths lie within 200 ps of each other. No datapath register
-drives more than 24 loads after placement. LVT is the base flavour, RVT serves
-slack-rich logic, and SLVT comes only from repair, at most 32% of cells.
+drives more than 24 loads after placement (see Fanout below). LVT is the base
+flavour, RVT serves slack-rich logic, and SLVT comes only from repair, at most
+32% of cells.
+
+Fanout
+======
+
+Loads are counted through buffers and inverters, so only a copy of a register
+lowers them. A radix-4 Booth product tree selects from each multiplicand bit
+in two places a row, eight rows a product, and with each digit's selects in
+all 17 positions of one row; synthesis takes each such use into one or two
+cells. The registers that feed the product trees are therefore held as equal
+copies, each serving a share of the rows or positions, and synthesis keeps
+them apart. A Booth digit is held twice over in six bits, ``{negative, two,
+one, negative, two, one}``, the low three for positions 0 to 8 of its row and
+the row's +1, the high three for positions 9 to 16.
+
+- The input register holds the vector once for each pair of lanes (lanes
+  ``2j`` and ``2j+1`` take copy ``j``), since each lane's Booth encoding reads
+  every odd sample bit twice, and its valid bit twice, one copy for the
+  phasor generator's angle accumulators and one for the rest.
+- Each lane holds its vector copy as the Booth digits of the eight layer
+  samples (six bits a digit, eight digits a sample), once for each part, so
+  that a digit bit drives half a row of one product.
+- Each bank holds its channel register four times, copy ``2p+h`` for rows
+  ``4h`` to ``4h+3`` of part ``p`` in the lane, so that a weight bit selects in
+  four rows of one product.
+- The rotator holds each port sum four times (``in_sum_ri0``, ``in_sum_ri1``,
+  ``in_sum_rq0``, ``in_sum_rq1``: part 0 or 1, rows 0 to 3 or 4 to 7), and the
+  phasor as Booth digits once for each part (``in_phasor0``, ``in_phasor1``).
+  Its input registers have a clock gate of their own, opened by
+  ``load_busy``, which therefore drives the gate and not every register's
+  enable, and the port sum is selected by four one-hot copies of the index,
+  one for each byte.
+- The rotation loop holds the pilot's valid bit twice, one copy for sites 0
+  and 1 and one for the others.
+- The phasor generator forms each term ``d * G`` as the exact sum of four
+  part products of ``d[6:0]`` or ``d[13:7]`` (signed) with ``G[5:0]`` or
+  ``G[12:6]``. It holds the residual four times (one copy for the ``G[5:0]``
+  products of a term, one for the ``G[12:6]`` products) and each gain twice
+  (one copy for the products of ``d[6:0]``, one for those of ``d[13:7]``), so
+  that each register bit takes part in one part product of six or seven bits.
+
+The layout of commit 2d77d02, without the copies, had 843 of 7,520 datapath
+registers over 24 loads, up to 239 (``load_busy``), with the bank channel
+registers at 41 to 62 and the odd bits of the vector copies at 39 to 74
+(``make check-routed``). On the way, digits of three bits left the selects
+``one`` and ``two`` at 25 to 35 loads and digits of five bits the sign at 25,
+and two part products of the phasor terms left a gain bit at 29.

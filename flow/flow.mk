@@ -5,9 +5,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # Chains hold at most 400 flops, with a tenth spare for the copies that
 # placement adds.
-CHAINS_3 = 18
-CHAINS_4 = 23
-CHAINS_5 = 27
+CHAINS_3 = 28
+CHAINS_4 = 34
+CHAINS_5 = 41
 CHAINS ?= $(CHAINS_$(SITES))
 
 FLOW_DIR := flow
@@ -104,7 +104,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 
 # routing
 $(FLOW_BUILD)/route.hash: $(FLOW_RESULTS)/4_cts.odb FORCE
-	$(call content-hash,$(FLOW_RESULTS)/4_cts.odb $(FLOW_DIR)/config.mk,$(FLOW_SETTINGS))
+	$(call content-hash,$(FLOW_RESULTS)/4_cts.odb $(FLOW_DIR)/config.mk $(ROUTE_HOOK_FILES),$(FLOW_SETTINGS))
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_BUILD)/route.hash
 	$(FLOW_MAKE) do-route

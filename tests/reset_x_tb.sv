@@ -26,7 +26,7 @@ module reset_x_tb;
   wire [31:0] apb_prdata;
   wire apb_pready;
   wire apb_pslverr;
-  wire [22:0] scan_out;
+  wire [33:0] scan_out;
 
   integer failures = 0;
   integer index;
@@ -79,7 +79,7 @@ module reset_x_tb;
     .apb_pslverr    (apb_pslverr),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
-    .scan_in        (23'd0),
+    .scan_in        (34'd0),
     .scan_out       (scan_out)
   );
 

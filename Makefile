@@ -52,9 +52,54 @@ early: place
 ci: model-test vectors-check phasor-table-check sim reset-check function \
     place place-check place-check-selftest eqcheck-place early check-floorplan check-floorplan-selftest
 
-# the whole layout and the sign-off run
+# the whole layout, the sign-off run, and the project's own checks of what
+# sign-off does not measure; every part runs, and any failure fails the target
 signoff: final
-	$(SIGNOFF) -j 8
+	@status=0; \
+	$(SIGNOFF) -j 8 || status=1; \
+	$(MAKE) --no-print-directory check-routed check-fanout-placed scan-shift check-routed-faults \
+	  reset-check check-floorplan || status=1; \
+	exit $$status
+
+# routed design: SLVT share, datapath fanout, stage balance, routing layers
+# and scan chains, the fanout again after placement, and the scan shift
+CHECKS_BUILD := build/checks
+FINAL_DEF ?= $(FLOW_BUILD)/final/jtx.def
+FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+PLACED_DEF ?= $(FLOW_BUILD)/jtx_place.def
+SCAN_NETLIST ?= $(FLOW_BUILD)/final/jtx.v
+SCAN_DIR ?= $(CHECKS_BUILD)/scan
+
+define run-routed-check
+	DEF_FILE=$(1) CHECKS='$(2)' PLATFORM_DIR=$(PLATFORM_DIR) SPEF_FILE=$(FINAL_SPEF) SDC_FILE=$(SDC_FILE) \
+	  CHAIN_FILE=$(3:.log=.hex) FANOUT_REPORT=$(3:.log=.fanout) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_routed.tcl > $(3) 2>&1
+endef
+
+.PHONY: check-routed check-fanout-placed scan-shift check-routed-faults
+
+check-routed: $(FINAL_DEF)
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call run-routed-check,$(FINAL_DEF),slvt fanout balance layers chains,$(CHECKS_BUILD)/routed.log); \
+	  status=$$?; grep -E '^(PASS|FAIL|INFO (balance|fanout|clock_layers|slvt_share)|routed check)' \
+	  $(CHECKS_BUILD)/routed.log; exit $$status
+
+check-fanout-placed: $(PLACED_DEF)
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call run-routed-check,$(PLACED_DEF),fanout,$(CHECKS_BUILD)/fanout_placed.log); \
+	  status=$$?; grep -E '^(PASS|FAIL|INFO fanout|routed check)' $(CHECKS_BUILD)/fanout_placed.log; exit $$status
+
+scan-shift: $(FINAL_DEF)
+	@mkdir -p $(SCAN_DIR)
+	@$(call run-routed-check,$(FINAL_DEF),chains,$(SCAN_DIR)/chains.log) \
+	  || { grep -E '^FAIL' $(SCAN_DIR)/chains.log; exit 1; }
+	$(call run-scan-shift,$(SCAN_DIR),$(SCAN_NETLIST),$(SCAN_DIR)/chains.hex)
+
+# each script builds a bad input and passes only when its check fails on it
+check-routed-faults: $(FINAL_DEF) $(PLACED_DEF)
+	@passed=0; failed=0; for script in tests/faults/*.sh; do \
+	  if bash $$script; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # placed design: constraints in each mode, endpoints, macros and supplies,
 # and the floorplan's power grid

@@ -1,21 +1,6 @@
 # openroad -exit scripts/check_floorplan.tcl, with DEF_FILE, FLOW_CONFIG and PLATFORM_DIR set
 set failures 0
-proc result {name passed detail} {
-  global failures
-  if {$passed} {
-    puts "PASS $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
-    incr failures
-  }
-}
-
-# a check that cannot run fails
-proc check {name body} {
-  if {[catch {uplevel 1 $body} message]} {
-    result $name 0 "could not run: $message"
-  }
-}
+source [file dirname [info script]]/check_lib.tcl
 
 # flow settings, as config.mk sets them
 set settings {}
@@ -33,18 +18,11 @@ proc setting {name} {
 }
 
 # layout
-set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x128.lef
-read_def $::env(DEF_FILE)
+read_layout $::env(PLATFORM_DIR) $::env(DEF_FILE)
 source [file dirname [info script]]/../flow/scan_lib.tcl
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-proc microns {value} { expr {$value / $::dbu} }
 set die [$block getDieArea]
 set core [$block getCoreArea]
 lassign [lmap v [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { microns $v }] die_lx die_ly die_ux die_uy
@@ -282,69 +260,15 @@ check pins {
   result test_pins $west_of_row "scan and test pins west of the SRAM row"
 }
 
-# scan chains: at most 400 flops and one clock a chain, every scan flop on one
-proc scan_loads {net} {
-  set found {}
-  if {$net eq "NULL"} { return $found }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName]] }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|CKINV|HB\d)} $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal]} { lappend found {*}[scan_loads [$output getNet]] }
-      }
-    } elseif {[regexp {^SDFH} $master] && [[$iterm getMTerm] getName] eq "SI"} {
-      lappend found [list flop $inst]
-    }
-  }
-  return $found
-}
+# scan chains: at most 400 flops and one clock a chain, every scan flop on one chain
 check chains {
-  set on_chain {}
-  set bad {}
-  set lengths {}
-  set inputs [lsort -dictionary [lmap bterm [$block getBTerms] {
-    if {![string match {scan_in\[*\]} [$bterm getName]]} continue
-    $bterm getName
-  }]]
-  foreach input $inputs {
-    regexp {\[(\d+)\]} $input -> chain
-    set net [[$block findBTerm $input] getNet]
-    set length 0
-    set roots {}
-    set end ""
-    while {1} {
-      set loads [scan_loads $net]
-      set flops [lmap load $loads { if {[lindex $load 0] ne "flop"} continue; lindex $load 1 }]
-      set ports [lmap load $loads { if {[lindex $load 0] ne "port"} continue; lindex $load 1 }]
-      if {[llength $flops] > 1} { lappend bad "chain $chain forks"; break }
-      if {[llength $flops] == 0} {
-        set end [expr {"scan_out\[$chain\]" in $ports ? "scan_out\[$chain\]" : [lindex $ports 0]}]
-        break
-      }
-      set flop [lindex $flops 0]
-      if {[dict exists $on_chain [$flop getName]]} { lappend bad "chain $chain loops"; break }
-      dict set on_chain [$flop getName] $chain
-      dict set roots [clock_root $flop] 1
-      incr length
-      set net [pin_net $flop QN]
-    }
-    if {$end ne "scan_out\[$chain\]"} { lappend bad "chain $chain ends at '$end'" }
-    if {$length > 400} { lappend bad "chain $chain has $length flops" }
-    if {[dict size $roots] > 1} { lappend bad "chain $chain mixes [dict keys $roots]" }
-    lappend lengths $length
-  }
-  set scan_flops 0
-  foreach inst [$block getInsts] {
-    if {[regexp {^SDFH} [[$inst getMaster] getName]]} { incr scan_flops }
-  }
-  set stitched [dict size $on_chain]
-  result chains [expr {[llength $bad] == 0 && $stitched == $scan_flops && [llength $inputs] > 0}] \
-    "[llength $inputs] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops,\
+  set trace [trace_chains $block]
+  set lengths [dict values [dict get $trace lengths]]
+  set bad [dict get $trace bad]
+  set stitched [dict get $trace stitched]
+  set scan_flops [dict get $trace scan_flops]
+  result chains [expr {[llength $bad] == 0 && $stitched == $scan_flops}] \
+    "[dict get $trace chains] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops,\
  $stitched of $scan_flops scan flops stitched [lrange $bad 0 4]"
 }
 

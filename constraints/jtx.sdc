@@ -38,7 +38,11 @@ if {$mode eq "func"} {
 }
 
 # drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# JTX_SDC_DRIVERS=0 leaves the driving cell out for the block's timing views,
+# because the model writer would add the clock port's driver to every arc.
+if {![info exists ::env(JTX_SDC_DRIVERS)] || $::env(JTX_SDC_DRIVERS)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # derates

@@ -22,11 +22,16 @@ Views
    * - LEF
      - ``make views``
      - abstract with pins on M4 (east and west) and M5 (north and south),
-       supply pins on M9, obstructions on M1 to M9
+       supply pins on M9, obstructions on M1 to M9 and on the implant layers
+       of the three threshold voltages
    * - Liberty
      - ``make views``
-     - one timing view per corner, each written in a session with that corner
-       alone, from the SDC without the driving-cell lines
+     - ``jtx_slow.lib`` (SS), ``jtx_typical.lib`` (TT) and ``jtx_fast.lib``
+       (FF), each written in a session with that corner alone, from the
+       ``func`` SDC without its driving cell (``JTX_SDC_DRIVERS=0``), with
+       propagated clocks and no source latency. The delay arcs carry no
+       derate, so the top applies its own, while the setup and hold checks at
+       the inputs already hold the block's 5%.
    * - netlist, SPEF
      - ``make final``
      - flat, from the routed database

@@ -40,7 +40,7 @@ define content-hash
 endef
 FLOW_SETTINGS = SITES=$(SITES) CHAINS=$(CHAINS) DONT_USE=$(DONT_USE)
 
-.PHONY: synth floorplan place eqcheck-place cts route final check-floorplan check-floorplan-selftest
+.PHONY: synth floorplan place eqcheck-place cts route final views check-floorplan check-floorplan-selftest
 .PHONY: FORCE
 FORCE:
 
@@ -126,6 +126,30 @@ $(FLOW_BUILD)/final/jtx.def: $(FLOW_RESULTS)/6_final.odb
 	cp $(FLOW_RESULTS)/6_final.v $(@D)/jtx.v
 
 final: $(FLOW_BUILD)/final/jtx.def
+
+# hand-off views: LEF abstract and one Liberty view a corner
+# The views are taken from the routed database as it stands, so make final
+# must have run, and this target never rebuilds the layout. Each corner gets a
+# session of its own, since a session with several corners gives the fast
+# view the slow clock-to-output.
+VIEWS_DIR := $(FLOW_BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEW_FILES := $(VIEWS_DIR)/jtx.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/jtx_$(corner).lib)
+
+$(FLOW_BUILD)/views.hash: FORCE
+	$(call content-hash,$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(SDC_FILE) $(FLOW_DIR)/write_abstract.tcl,$(FLOW_SETTINGS))
+
+$(VIEW_FILES) &: $(FLOW_BUILD)/views.hash
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  DB_FILE=$(FLOW_RESULTS)/6_final.odb SPEF_FILE=$(FLOW_RESULTS)/6_final.spef \
+	  SDC_FILE=$(SDC_FILE) SIGNOFF_MODE=func JTX_SDC_DRIVERS=0 \
+	  $(call run-layout-script,$(FLOW_DIR)/write_abstract.tcl,$(VIEWS_DIR)/$$corner.log); \
+	done
+	for view in $(VIEW_FILES); do test -s $$view || { echo "missing view: $$view"; exit 1; }; done
+
+views: $(VIEW_FILES)
 
 # floorplan check on the placed design, and on a broken copy that must fail
 define run-check

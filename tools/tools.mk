@@ -100,6 +100,17 @@ define run-scan-shift
 	  test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(1)/scan_shift.log
 endef
 
+# one RTL unit synthesized and timed alone at the slow corner: $(1) unit,
+# $(2) its SDC, $(3) output folder; prints the worst path's slack
+define run-unit-timing
+	mkdir -p $(3)
+	UNIT=$(1) SDC_FILE=$(abspath $(2)) RTL_FILES="$(abspath $(RTL_FILES)) $(abspath tb/models)/ICGx1_ASAP7_75t_L.v" \
+	  SITES=$(SITES) PLATFORM_DIR=$(PLATFORM_DIR) UNIT_OUT=$(3) THREADS=$(THREADS) \
+	  $(SYNTH_EXE) $(TOOLS_DIR)/unit_timing.tcl > $(3)/timing.log 2>&1 || { tail -30 $(3)/timing.log; exit 1; }
+	grep -E 'slack|Startpoint|Endpoint|[Aa]rea' $(3)/timing.log | head -12
+	grep -q 'slack' $(3)/timing.log
+endef
+
 # every program present
 tools-present:
 	@for program in $(SYNTH_EXE) $(EQUIV_EXE) $(SIM_EXE) laypnr; do \

@@ -10,7 +10,7 @@ SIM_BUILD := build/sim
 CI_BUILD := build/ci
 SIGNOFF := signoff run signoff/jtx.toml
 
-.PHONY: help vectors vectors-check model-test phasor-table-check sim reset-check
+.PHONY: help vectors vectors-check model-test phasor-table-check phasor-timing sim reset-check
 .PHONY: function early place-check place-check-selftest ci signoff
 
 help:
@@ -41,6 +41,10 @@ sim:
 
 reset-check:
 	$(call run-reset-check,$(SIM_BUILD),tests/reset_x_tb.sv)
+
+# the phasor generator synthesized and timed alone
+phasor-timing:
+	$(call run-unit-timing,jtx_phasor,constraints/jtx_phasor.sdc,build/units/phasor)
 
 # sign-off of the function and of the placed design's constraints
 function:

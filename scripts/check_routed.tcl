@@ -128,7 +128,7 @@ if {"fanout" in $checks} {
 
 # Only the adder stages of the lanes and the rotator are bounded. The
 # transport stages (vector copy, rotator input, phasor and output registers)
-# are listed beside them.
+# and the phasor generator's stages are listed beside them.
 proc stage_of {name} {
   if {[regexp {^site\[(\d+)\]\.u_lane\.(.*)$} $name -> site rest]} {
     foreach {pattern stage} {
@@ -143,6 +143,12 @@ proc stage_of {name} {
       {\.total\[} add {\.round_value\[} round {^smp_data\[} output
     } {
       if {[regexp $pattern $rest]} { return [list u_rotator $stage] }
+    }
+  } elseif {[regexp {^u_phasor\.(.*)$} $name -> rest]} {
+    foreach {pattern stage} {
+      {^g_site\[\d+\]\.(angle|snapshot)\[} angle {^stage1_} table {^stage2_} terms {^stage3_} correct
+    } {
+      if {[regexp $pattern $rest]} { return [list u_phasor $stage] }
     }
   }
   return {}
@@ -214,7 +220,8 @@ if {"balance" in $checks} {
       if {$group ne ""} { dict set units [lindex $group 0] 1 }
     }
     foreach unit [lsort -dictionary [dict keys $units]] {
-      set stages [expr {[string match site* $unit] ? {copy stage1 stage2 stage3 hold} : {input phasor tree add round output}}]
+      set stages [dict get {lane {copy stage1 stage2 stage3 hold} u_rotator {input phasor tree add round output}
+        u_phasor {angle table terms correct}} [expr {[string match site* $unit] ? "lane" : $unit}]]
       foreach stage $stages {
         set group [list $unit $stage]
         if {![dict exists $worst $group]} {

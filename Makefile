@@ -60,10 +60,23 @@ ci: model-test vectors-check phasor-table-check sim reset-check function \
 # sign-off does not measure; every part runs, and any failure fails the target
 signoff: final
 	@status=0; \
+	$(MAKE) --no-print-directory feed-check || status=1; \
 	$(SIGNOFF) -j 8 || status=1; \
 	$(MAKE) --no-print-directory check-routed check-fanout-placed scan-shift check-routed-faults \
 	  reset-check check-floorplan || status=1; \
 	exit $$status
+
+# supply feed points on the routed layout's M9 straps, as the integration
+# notes place them; sign-off reads the committed file
+feed: $(FINAL_DEF)
+	python3 scripts/feed_points.py $(FINAL_DEF) signoff/feed.toml
+
+feed-check: $(FINAL_DEF)
+	@mkdir -p build/checks
+	@python3 scripts/feed_points.py $(FINAL_DEF) build/checks/feed.toml
+	@cmp -s signoff/feed.toml build/checks/feed.toml \
+	  || { echo "FAIL feed: signoff/feed.toml differs from the points of the routed layout (make feed)"; exit 1; }
+	@echo "PASS feed: signoff/feed.toml matches the routed layout"
 
 # routed design: SLVT share, datapath fanout, stage balance, routing layers
 # and scan chains, the fanout again after placement, and the scan shift
@@ -80,7 +93,7 @@ define run-routed-check
 	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_routed.tcl > $(3) 2>&1
 endef
 
-.PHONY: check-routed check-fanout-placed scan-shift check-routed-faults
+.PHONY: feed feed-check check-routed check-fanout-placed scan-shift check-routed-faults
 
 check-routed: $(FINAL_DEF)
 	@mkdir -p $(CHECKS_BUILD)

@@ -160,8 +160,8 @@ Second review
 Found during modelling and integration
 ======================================
 
-The reference model, the RTL and the testbench were written apart from the
-plan and from each other, and their authors reported these cases.
+Writing the reference model, the RTL and the testbench apart from each other
+brought up these cases.
 
 .. list-table::
    :header-rows: 1

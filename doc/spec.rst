@@ -1,6 +1,6 @@
-=====================================
+======================================
 Merapi-JTX joint-transmission expander
-=====================================
+======================================
 
 The expander takes one layer vector per subcarrier, applies the precoding
 weights of each cooperating site for two antenna ports, rotates every port sum
@@ -425,9 +425,14 @@ and south edges. Signals route on M2 to M7.
 Power grid
 ==========
 
-Followpins run on M1 and M2. A mesh of M8 (horizontal) and M9 (vertical) straps
-covers the core, with via stacks from M9 to the followpins. M5 straps over each
-SRAM join its M4 supply pins to M8. The block's supply pins are its M9 straps.
+Followpins run on M1 and M2. Vertical M9 straps, 1.2 um wide in VDD and VSS
+pairs at a pitch of 7.2 um, cover the core, with via stacks two cuts wide from
+M9 to the followpins. The pairs are centred on the SRAM channels, so that the
+short rows between two SRAMs and in the west strip have straps of both nets.
+M5 straps over each SRAM join its M4 supply pins to M8 straps over the SRAM
+row, and those to M9. M8 stays off the cell rows, where its straps would
+cover the rails and cut their stacks to M9, so the grid has no M8 mesh over
+the logic. The block's supply pins are its M9 straps.
 The requirement's 3% a rail covers the SoC's grid and the block's together,
 since their drops add. The block takes 1.5% (10.5 mV of 0.7 V) at the typical
 corner with the workload's power and 1.5 mW per SRAM, fed at the points on its

@@ -1,0 +1,121 @@
+# Merapi-JTX
+
+`jtx` is the coherent joint-transmission expander of a distributed massive-MIMO
+radio unit. For every subcarrier it applies the precoding weights of each
+cooperating site to a four-layer vector for two antenna ports, rotates each port
+sum by the site's phase and timing correction, and sends the samples out one per
+cycle with a fixed latency. It also carries the 256-bit uplink bus across the
+block. It is a flat ASAP7 block at 1.0 GHz with four sites and eight
+`fakeram_256x128` SRAMs (two per site, ping-ponged by slot), handed to the SoC
+top as GDS, LEF, Liberty, netlist, SPEF and SDC.
+
+![layout](doc/images/layout.png)
+
+The picture shows the signal metals M2 to M7 of the routed block of commit
+f82d5ec: the row of four SRAM pairs along the south edge, the lanes above
+them, and the shared phasor, rotator and output registers at the east end. It
+is drawn from the GDS by `scripts/layout_picture.py`.
+
+## Targets and results
+
+Figures come from the layout of commit f82d5ec, where the RTL was frozen.
+"full6" is the whole sign-off run `signoff run signoff/jtx.toml -j 8` on it
+with the configuration of commit 0aed53a (`runs/06-signoff.rst`), "checks" the
+project's own checks on the same layout (`make check-routed
+check-fanout-placed scan-shift check-floorplan feed-check`), "bench" the
+testbench runs inside full6.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| functional clock, setup slack at SS | 1.0 GHz, slack >= 0 | +32.5 ps | full6 |
+| hold slack at FF | >= 0 | +5.8 ps | full6 |
+| scan shift clock, setup slack at SS | 100 MHz, slack >= 0 | +5.65 ns | full6 |
+| latency, `lyr_valid` to last `smp_valid` | at most 24 cycles | 20 cycles | bench |
+| subcarrier rate | one every 10 cycles | 10 cycles | bench |
+| static IR drop, block's share | at most 1.5% (10.5 mV) | 0.99% (6.96 mV) | full6 |
+| clock pin slew at TT | at most 60 ps | 27.1 ps | full6 |
+| port register skew | at most 30 ps | 14.4 ps | full6 |
+| clock skew, latency | none given | 28.0 ps, 299 ps | full6 |
+| cells after synthesis | at most 104,000 (about 52,000 planned) | 68,106 | full6 |
+| SLVT share | at most 32% | 3.2% | checks |
+| datapath register fanout after placement | at most 24 loads | 23 | checks |
+| lane and rotator worst stages | within 200 ps | 853.5 to 889.8 ps, 36.2 apart | checks |
+| scan chains | at most 400 flops, one clock | 34 chains, 47 to 373 flops | checks |
+| scan shift through every chain | passes | passes | checks |
+| routing layers | signals M2-M7, clocks M4-M7, supplies M8-M9 | as limited | checks, full6 |
+| outline, utilization at floorplan | 1.5:1, 52% | 252.3 x 168.2 um, 52% (57.4% routed) | checks, full6 |
+| DRC beyond a stock block, router violations | 0 | 0, 0 | full6 |
+| line and branch coverage | at least 90% | 100%, 99.0% | full6 |
+| mutants caught | all | 100% | full6 |
+| power (workload, TT), leakage | none given | 50.0 mW, 1.06 mW | full6 |
+
+## Status
+
+Closed: the RTL at full size with its testbench, mutants and coverage; the
+routed layout and GDS; every sign-off check but one, and every own check.
+RTL freeze is declared at commit f82d5ec. From there, an RTL change needs a
+reason from a report, a review finding or a failing test.
+
+Open, so the block is not signed off (the verdict of full6 is SIGNOFF OPEN):
+
+- `sdc` fails only on port entries that the locked limits lack: the scan ports
+  have budgets in `shift` alone and the functional ports in `func` alone,
+  while the SDC constrains every port in both modes. Each item stands in
+  `signoff/pending` with the SDC's value.
+- Sign-off's DRC samples the die: each run checks 89 of its 442 windows of
+  10 um. Runs with other seeds are listed in `runs/06-signoff.rst`.
+- Sign-off compares the netlists with `scan_en` at 0 and leaves `scan_out`
+  out. The scan shift simulation covers the chains. Sign-off's own RTL check
+  rests 20 of 38,561 compare points (the phasor terms) on random cycles; the
+  project's equivalence check in CI proves the placed netlist equal to the RTL.
+- SRAM timing and power are estimates, from the SRAM's typical-only view and
+  1.5 mW per SRAM.
+
+Departures from the plan, each with its reason in the specification:
+
+- Four sites give 68,106 cells, against the planned 52,000. The requirements
+  fix eight SRAMs, so `SITES` stays 4, though three sites came nearer the cell
+  count at the trial (`runs/01-trial-sites.rst`). The register copies that
+  hold the fanout limit added 4,547 registers.
+- The chain count is 34, not the 23 fixed at the trial, because the copies
+  raised the register count.
+- The grid has no M8 mesh over the logic. The M9 straps reach the rails by
+  via stacks, and M8 runs only over the SRAM row.
+
+## Documents
+
+| document | contents |
+|---|---|
+| `doc/spec.rst` | the specification: schedule, arithmetic, banks, loop, floorplan, clocking, grid, scan, fanout |
+| `doc/interface.rst` | ports, registers, outcomes where requests meet, resets |
+| `doc/design_review.rst` | review findings and the test or run that covers each |
+| `doc/verification.rst` | reference model, bench cases and runs |
+| `doc/integration.rst` | views, pins, supply feed points and clocks for the SoC top |
+| `runs/` | the runs table and a record of each run that decided something |
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs the model's tests, regenerates the bench cases and compares them with
+the committed ones, checks the generated phasor table, runs every bench run and
+the four-state reset check in the simulator, runs sign-off's lock, design,
+bench, mutant and coverage checks, synthesizes and places the block, checks the
+placed design's constraints, macros and supplies, proves the placed netlist
+equal to the RTL, runs sign-off's early checks on the placed DEF, and checks the
+floorplan (and that this check fails on a broken DEF).
+
+Other targets: `make sim` (bench runs), `make place`, `make final` (routed
+layout and GDS), `make views` (LEF and Liberty), `make signoff` (the layout,
+the whole sign-off run and the own checks). The build folder `build/` should
+be a link to a folder outside the checkout, such as one under `/var/cache`.
+
+## Tools
+
+The project needs the `signoff` command, which is its sign-off, and the
+machine's synthesis, layout, simulation and equivalence programs, which are
+named only in `tools/` (see `tools/README.rst` for versions and the step each
+runs). OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, OpenROAD,
+Verilator, KLayout and Python 3 are used as installed.

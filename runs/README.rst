@@ -88,6 +88,10 @@ The steps between 2d77d02 and f82d5ec, each taken to a routed layout, are in
 whose SDC gained a switch for the views alone, and came out identical (DEF,
 GDS, netlist and SPEF).
 
+``signoff.csv`` is written by sign-off itself (``signoff run
+signoff/jtx.toml --record``) and holds the figures of the run of record,
+full6. The short summaries of whole runs are in ``excerpts/``.
+
 RTL freeze
 ==========
 

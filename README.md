@@ -52,7 +52,8 @@ testbench runs inside full6.
 ## Status
 
 Closed: the RTL at full size with its testbench, mutants and coverage; the
-routed layout and GDS; every sign-off check but one, and every own check.
+routed layout, its GDS and the hand-off views (`make views`); every sign-off
+check but one, and every own check.
 RTL freeze is declared at commit f82d5ec. From there, an RTL change needs a
 reason from a report, a review finding or a failing test.
 
@@ -60,8 +61,8 @@ Open, so the block is not signed off (the verdict of full6 is SIGNOFF OPEN):
 
 - `sdc` fails only on port entries that the locked limits lack: the scan ports
   have budgets in `shift` alone and the functional ports in `func` alone,
-  while the SDC constrains every port in both modes. Each item stands in
-  `signoff/pending` with the SDC's value.
+  while the SDC constrains every port in both modes. The limits are locked,
+  so each item stands in `signoff/pending` with the SDC's value.
 - Sign-off's DRC samples the die: each run checks 89 of its 442 windows of
   10 um. Runs with other seeds are listed in `runs/06-signoff.rst`.
 - Sign-off compares the netlists with `scan_en` at 0 and leaves `scan_out`
@@ -71,7 +72,7 @@ Open, so the block is not signed off (the verdict of full6 is SIGNOFF OPEN):
 - SRAM timing and power are estimates, from the SRAM's typical-only view and
   1.5 mW per SRAM.
 
-Departures from the plan, each with its reason in the specification:
+Departures from the plan:
 
 - Four sites give 68,106 cells, against the planned 52,000. The requirements
   fix eight SRAMs, so `SITES` stays 4, though three sites came nearer the cell
@@ -105,7 +106,8 @@ the four-state reset check in the simulator, runs sign-off's lock, design,
 bench, mutant and coverage checks, synthesizes and places the block, checks the
 placed design's constraints, macros and supplies, proves the placed netlist
 equal to the RTL, runs sign-off's early checks on the placed DEF, and checks the
-floorplan (and that this check fails on a broken DEF).
+floorplan (and that this check fails on a broken DEF). On a clean checkout of
+commit 7993ce3 it took 5.5 minutes on eight threads.
 
 Other targets: `make sim` (bench runs), `make place`, `make final` (routed
 layout and GDS), `make views` (LEF and Liberty), `make signoff` (the layout,

@@ -297,6 +297,69 @@ from 1 to 9 cycles, the overrun, every precoding group, the loss of a flag in
 a decision cycle and the drop of a load to the bank that a subcarrier still
 reads.
 
+Checks of the layout
+====================
+
+Sign-off judges the layout as a whole. The targets that it does not measure
+are held by the project's own checks on the routed and placed design. Each
+has a script that builds a bad input and passes only when the check fails on
+it (``make check-routed-faults``, ``make check-floorplan-selftest``,
+``make place-check-selftest``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+     - make target
+     - bad input
+   * - SLVT share
+     - at most 32% of the cells
+     - ``check-routed``
+     - RVT cells turned SLVT up to 33%
+   * - datapath fanout
+     - at most 24 loads a register, through buffers and inverters, placed and
+       routed
+     - ``check-routed``, ``check-fanout-placed``
+     - one lane register given 30 loads
+   * - stage balance
+     - worst adder stages of the lanes and the rotator within 200 ps
+     - ``check-routed``
+     - 100 fF more on a rotator register output
+   * - signal layers
+     - M2 to M7, M1 only at pins
+     - ``check-routed``
+     - a segment moved to M8, another to M1
+   * - clock layers
+     - M4 to M7, lower only within a routing cell of a pin
+     - ``check-routed``
+     - a clock segment moved to M3
+   * - supply layers
+     - M1 and M2 rails, M5 and M8 over the SRAMs, M9 straps
+     - ``check-routed``
+     - a strap moved to M4, an M8 strap moved over the cell rows
+   * - scan chains
+     - at most 400 flops of one clock, every scan flop on a chain
+     - ``check-routed``, ``check-floorplan``
+     - one flop's scan input taken off its net
+   * - scan shift
+     - every chain shifts its length and pattern in the routed netlist
+     - ``scan-shift``
+     - one scan input of chain 5 reconnected in the routed netlist
+   * - floorplan
+     - outline, utilization, SRAM row and orientations, keep-outs, lane
+       density, pin sides and bit order
+     - ``check-floorplan``
+     - an SRAM turned from ``MX`` to ``R0``
+   * - feed points
+     - sign-off's sources on the routed layout's M9 straps
+     - ``feed-check``
+     - feed points of an earlier layout
+   * - reset
+     - no control output unknown after reset, in four states
+     - ``reset-check``
+     - a patch that removes the active bank's reset
+
 Not covered
 ===========
 

@@ -71,8 +71,11 @@ hold paths are at inputs: ``scan_in[8]`` to the first flop of its chain
 budget's minimum input delay of 0.
 
 The DRC deck runs on a fifth of the die's windows, 89 of 442 at each draw.
-Besides the draw of full6, ``signoff run --only drc --seed N`` checked 89
-more windows at seed 2, with no marker beyond the stock rules.
+Besides the draw of full6, ``signoff run --only drc --seed N -j 8`` drew 89
+windows at each seed from 2 to 13 (about seven minutes each), with no marker
+beyond the stock rules in any. Read from the extents of their window files,
+the thirteen draws cover about 250 of the 442 windows; the rest of the die
+has not been checked by the deck.
 
 Phasor generator alone
 ----------------------

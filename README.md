@@ -64,7 +64,9 @@ Open, so the block is not signed off (the verdict of full6 is SIGNOFF OPEN):
   while the SDC constrains every port in both modes. The limits are locked,
   so each item stands in `signoff/pending` with the SDC's value.
 - Sign-off's DRC samples the die: each run checks 89 of its 442 windows of
-  10 um. Runs with other seeds are listed in `runs/06-signoff.rst`.
+  10 um. Thirteen draws (full6 and seeds 2 to 13) found no marker beyond the
+  stock rules and cover about 250 windows; the rest is unchecked
+  (`runs/06-signoff.rst`).
 - Sign-off compares the netlists with `scan_en` at 0 and leaves `scan_out`
   out. The scan shift simulation covers the chains. Sign-off's own RTL check
   rests 20 of 38,561 compare points (the phasor terms) on random cycles; the

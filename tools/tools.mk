@@ -9,6 +9,9 @@ TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 export PRE_GLOBAL_ROUTE_TCL = $(abspath $(TOOLS_DIR)/route_pre.tcl)
 ROUTE_HOOK_FILES := $(TOOLS_DIR)/route_pre.tcl
 
+# the equivalence job's template, an input of every equivalence run
+EQUIV_FILES := $(TOOLS_DIR)/eqcheck.yaml.in
+
 # synthesis: $(1) output folder
 define run-synthesis
 	mkdir -p $(1)

@@ -40,7 +40,7 @@ define content-hash
 endef
 FLOW_SETTINGS = SITES=$(SITES) CHAINS=$(CHAINS) DONT_USE=$(DONT_USE)
 
-.PHONY: synth floorplan place eqcheck-place cts route final views check-floorplan check-floorplan-selftest
+.PHONY: synth floorplan place equiv-place cts route final views check-floorplan check-floorplan-selftest
 .PHONY: FORCE
 FORCE:
 
@@ -87,11 +87,11 @@ $(FLOW_BUILD)/place_timing.rpt: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_DIR)/rep
 place: $(FLOW_BUILD)/jtx_place.def $(FLOW_BUILD)/place_timing.rpt
 
 # equivalence of the placed netlist with the RTL
-$(FLOW_BUILD)/eqcheck/place.pass: $(FLOW_BUILD)/jtx_place.v $(SYNTH_DIR)/jtx.v tools/eqcheck.yaml.in
-	$(call run-equivalence,$(FLOW_BUILD)/eqcheck/place,$(FLOW_BUILD)/jtx_place.v,$(SYNTH_DIR))
+$(FLOW_BUILD)/equiv/place.pass: $(FLOW_BUILD)/jtx_place.v $(SYNTH_DIR)/jtx.v $(EQUIV_FILES)
+	$(call run-equivalence,$(FLOW_BUILD)/equiv/place,$(FLOW_BUILD)/jtx_place.v,$(SYNTH_DIR))
 	touch $@
 
-eqcheck-place: $(FLOW_BUILD)/eqcheck/place.pass
+equiv-place: $(FLOW_BUILD)/equiv/place.pass
 
 # clock tree, with repair and detailed placement of the placed design first
 $(FLOW_BUILD)/cts.hash: $(FLOW_RESULTS)/3_3_place_gp.odb FORCE

@@ -119,3 +119,17 @@ tools-present:
 	@for program in $(SYNTH_EXE) $(EQUIV_EXE) $(SIM_EXE) laypnr; do \
 	  command -v $$program > /dev/null || { echo "missing program: $$program"; exit 1; }; \
 	done
+
+# no file outside this folder names one of the four programs, and the check
+# fails on a file that does
+tool-names:
+	@bash $(TOOLS_DIR)/check_names.sh
+
+tool-names-selftest:
+	@mkdir -p build/checks
+	@echo 'placed and routed by laypnr' > build/checks/tool_names_bad.txt
+	@if bash $(TOOLS_DIR)/check_names.sh build/checks/tool_names_bad.txt > build/checks/tool_names_bad.log; then \
+	  echo "FAIL tool-names-selftest: a file naming a program passed"; exit 1; \
+	else \
+	  echo "PASS tool-names-selftest: the check fails on a file naming a program"; \
+	fi

@@ -9,12 +9,16 @@ block. It is a flat ASAP7 block at 1.0 GHz with four sites and eight
 `fakeram_256x128` SRAMs (two per site, ping-ponged by slot), handed to the SoC
 top as GDS, LEF, Liberty, netlist, SPEF and SDC.
 
-![layout](doc/images/layout.png)
+![floorplan](doc/images/floorplan.png)
 
-The picture shows the signal metals M2 to M7 of the routed block of commit
-f82d5ec: the row of four SRAM pairs along the south edge, the lanes above
-them, and the shared phasor, rotator and output registers at the east end. It
-is drawn from the GDS by `scripts/layout_picture.py`.
+The picture shows the placed cells of the routed block of commit f82d5ec,
+coloured by unit: the row of eight SRAMs along the south edge, two for each
+site, the four site lanes above them from west to east, each site's bank
+logic beside its SRAM pair, and the shared units (rotation loop, phasor
+generator, rotator) along the north edge in the west half. The pass-through
+registers of the uplink bus run between the east SRAM pairs. It is drawn from
+the routed DEF by `scripts/floorplan_picture.py` (`make picture`). The routed
+metals are drawn in `doc/images/layout.png` by `scripts/layout_picture.py`.
 
 ## Targets and results
 

@@ -2,76 +2,429 @@
 Merapi-JTX integration notes
 =============================
 
-``jtx`` is handed to the SoC top as a hardened block with GDS, LEF, Liberty
-(slow, typical and fast), a flat netlist, SPEF and the SDC of each mode. The
-SoC carries four instances, one per 100 MHz carrier. Ports and registers are
-described in the Merapi-JTX interface document.
+``jtx`` is a hardened block of 252.296 by 168.206 um. The SoC top carries
+four instances, one per 100 MHz carrier. Ports and registers are specified in
+the Merapi-JTX interface document, and the function in the Merapi-JTX
+joint-transmission expander specification. Figures in this document come
+from the layout of commit f82d5ec and its sign-off run full6, or from the file
+that is named with them. The block is not signed off (full6 ended SIGNOFF
+OPEN), and the open items are listed in the Merapi-JTX README, Status.
 
 Views
 =====
 
+``make handoff`` writes the views into one folder,
+``build/flow/sites4/handoff/``, from the routed database. ``MANIFEST`` in that
+folder gives the commit and the size and checksum of each file. The target
+ends by reading the netlist, the SPEF and the SDC of each mode back in a fresh
+timing session, and fails on a read error or on a constraint whose object
+matches nothing.
+
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - made by
-     - notes
-   * - GDS
-     - ``make final``
-     - merged with the cell and SRAM layouts
-   * - LEF
-     - ``make views``
-     - abstract with pins on M4 (east and west) and M5 (north and south),
-       supply pins on M9, obstructions on M1 to M9 and on the implant layers
-       of the three threshold voltages
-   * - Liberty
-     - ``make views``
-     - ``jtx_slow.lib`` (SS), ``jtx_typical.lib`` (TT) and ``jtx_fast.lib``
-       (FF), each written in a session with that corner alone, from the
-       ``func`` SDC without its driving cell (``JTX_SDC_DRIVERS=0``), with
-       propagated clocks and no source latency. The delay arcs carry no
-       derate, so the top applies its own, while the setup and hold checks at
-       the inputs already hold the block's 5%.
-   * - netlist, SPEF
-     - ``make final``
-     - flat, from the routed database
-   * - SDC
-     - ``constraints/jtx.sdc``
-     - ``func`` and ``shift`` through ``SIGNOFF_MODE`` or ``JTX_SDC_MODE``
+   * - file
+     - made from
+     - left to the top
+   * - ``jtx.gds``
+     - the routed layout, merged with the standard-cell layouts
+     - The eight ``fakeram_256x128`` SRAMs are empty cells, since the SRAM of
+       the kit has no layout, and the top merges the layout of the real SRAM.
+       Sign-off DRC has covered about 250 of its 442 windows of 10 um (full6
+       and twelve more draws), its LVS traced the metal to the cell pins
+       without extracting devices, and the kit has no antenna rules. Chip DRC
+       and LVS are therefore the first complete checks of this layout.
+   * - ``jtx.lef``
+     - an abstract of the routed database, with the occupied layers bloated
+       to the outline
+     - The top places and routes nothing over the block on M1 to M9 (see
+       Routing over the block).
+   * - ``jtx_slow.lib``, ``jtx_typical.lib``, ``jtx_fast.lib``
+     - a timing model of the routed database and its SPEF at SS, TT and FF,
+       with the ``func`` SDC, propagated clocks and no source latency
+     - Delay arcs and clock tree paths carry no derate, so the top applies
+       its own. The setup and hold checks at the inputs already include the
+       derate of the block (5%, and 10% on SRAM arcs). The views model
+       ``func`` alone.
+   * - ``jtx.v``
+     - a flat netlist of the routed database
+     - It holds the stitched scan chains and the SRAMs as ``fakeram_256x128``
+       instances, without supply pins. The top supplies a simulation model
+       of the SRAM.
+   * - ``jtx.spef``
+     - the parasitics extracted from the routed layout
+     - One extraction serves all corners.
+   * - ``jtx_func.sdc``, ``jtx_shift.sdc``
+     - the SDC of each mode, with all numbers resolved, no file of the build
+       machine referenced, and the budgets counted against a named register
+       clock pin at the mean clock arrival of the block
+     - They time the block from its netlist and SPEF, for example in a flat
+       timing of the top. Where the top uses the Liberty views, its
+       constraints replace the port budgets.
+
+Each Liberty view is written in a session that holds its corner alone,
+because a session with several corners gave the fast view the slow
+clock-to-output. The SDC is read without its driving cell, because the model
+writer would otherwise add the driver of the clock port to each arc.
 
 Pins
 ====
 
 Layer input, weight load, pilot errors, ``clk_core`` and ``rst_core_n`` are on
 the west edge, with ``clk_core`` near the middle. Samples are on the east
-edge. ``ul_in_*`` are on the south edge over the east part of the SRAM row,
-bit 0 westmost, and each ``ul_out_*`` bit is on the north edge at the x of its
-input bit, so that the uplink bus runs straight through. APB, ``clk_apb`` and
-``rst_apb_n`` are on the north edge west of the uplink bus, and the scan pins
-on the south edge west of the SRAMs.
+edge. APB, ``clk_apb`` and ``rst_apb_n`` are on the north edge west of the
+uplink bus, and the scan pins are on the south edge west of the SRAMs. Signal
+pins are 24 nm wide and 84 nm deep, on M4 on the east and west edges and on M5
+on the north and south edges. The supply pins are described under Supply.
 
-Budgets count from the mean clock arrival at the block's registers. The top
-must deliver each input within its budget (layer input 400 ps, weight load
-550 ps, pilot errors 500 ps, uplink 500 ps, APB 4 ns) and take each output
-within its budget (samples and uplink 450 ps, APB 4 ns), driving inputs no
-more weakly than ``BUFx4_ASAP7_75t_R`` and loading outputs with at most
-10 fF.
+The uplink bus runs straight through. ``ul_in_data`` is on the south edge over
+the east half of the SRAM row, bit 0 westmost, with ``ul_in_valid`` east of
+bit 255. Each ``ul_out`` pin is on the north edge at the x of its ``ul_in``
+pin, so the bus keeps the neighbours' bit order with no crossing on either
+side. The sides and the bit order hold for an instance placed in R0.
+
+The table is generated from the routed DEF by ``scripts/pin_table.py``, which
+fails when a ``ul_out`` pin is not at the x of its ``ul_in`` pin. Positions
+are pin centres in um from the south-west corner of the block, x on the north
+and south edges and y on the east and west edges. First and last are the
+positions of the lowest and the highest bit.
+
+.. include:: pin_table.rst
+
+Port budgets
+============
+
+Budgets are given in ``constraints/jtx.sdc`` and ``signoff/jtx.limits.toml``.
+Each counts from the mean clock arrival at the registers of the block, and all
+minimum delays are 0 against the same reference. An input budget is the latest
+time after the clock edge at which the top delivers the input to the pin. An
+output budget is the time that the top keeps for itself, from the pin to its
+register, before the next edge. The port register skew was 14.4 ps in full6,
+within the 30 ps that sign-off allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func``
+     - ``shift``
+     - driver or load
+   * - ``lyr_*`` in
+     - ``clk_core``
+     - 400 ps
+     - 400 ps
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``wgt_*`` in
+     - ``clk_core``
+     - 550 ps
+     - 550 ps
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``plt_*`` in
+     - ``clk_core``
+     - 500 ps
+     - 500 ps
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``ul_in_*`` in
+     - ``clk_core``
+     - 500 ps
+     - 500 ps
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``smp_*`` out
+     - ``clk_core``
+     - 450 ps
+     - 450 ps
+     - 10 fF
+   * - ``ul_out_*`` out
+     - ``clk_core``
+     - 450 ps
+     - 450 ps
+     - 10 fF
+   * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_pwdata`` in
+     - ``clk_apb``
+     - 4 ns
+     - 4 ns
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` out
+     - ``clk_apb``
+     - 4 ns
+     - 4 ns
+     - 10 fF
+   * - ``scan_in[33:1]`` in
+     - ``clk_core``
+     - 200 ps
+     - 2 ns
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``scan_out[33:1]`` out
+     - ``clk_core``
+     - 200 ps
+     - 2 ns
+     - 10 fF
+   * - ``scan_in[0]`` in
+     - ``clk_apb``
+     - 2 ns
+     - 2 ns
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``scan_out[0]`` out
+     - ``clk_apb``
+     - 2 ns
+     - 2 ns
+     - 10 fF
+   * - ``rst_core_n`` in
+     - asynchronous
+     - 1 ns
+     - 10 ns
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``rst_apb_n`` in
+     - asynchronous
+     - 10 ns
+     - 10 ns
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``scan_en``, ``test_mode`` in
+     - static
+     - held at 0
+     - held at 1
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``clk_core``, ``clk_apb`` in
+     -
+     -
+     -
+     - ``BUFx4_ASAP7_75t_R``
+
+The reset bounds are maximum delays from the pin without clock latency, to
+the synchronizers in ``func`` and through their bypass to the registers in
+``shift``. The top treats both resets as asynchronous.
+
+The block meets hold at its inputs with a minimum delay of 0 and little to
+spare. In full6 the worst margins were ``scan_in[8]`` into its chain (5.8 ps
+at FF) and ``lyr_data`` into the input register (8.1 ps), so no input may
+change before the mean clock arrival at the block's registers.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - uncertainty (setup, hold)
+     - mean arrival at SS, TT, FF (full6)
+   * - ``clk_core``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps, 10 ps
+     - 299.0, 216.9, 170.4 ps
+   * - ``clk_apb``
+     - 10 ns
+     - 10 ns
+     - 30 ps, 10 ps
+     - 81.8, 55.4, 40.9 ps
+
+``clk_core`` and ``clk_apb`` are asynchronous to each other. Inside the block
+each crossing passes through a two-stage synchronizer or is held stable by the
+four-phase APB handshake, and each direction is bounded to one ``clk_core``
+period. Each data port is timed against one clock, so the top declares the
+two clocks asynchronous and needs no phase relation between them.
+
+The Liberty views give the insertion delay of each clock pin as the earliest
+and the latest arrival at the clock sinks of the block
+(``min_clock_tree_path`` and ``max_clock_tree_path``), as tables against the
+transition at the pin. The table gives the rising edge at a transition of
+20 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view (corner)
+     - ``clk_core`` earliest
+     - ``clk_core`` latest
+     - ``clk_apb`` earliest
+     - ``clk_apb`` latest
+   * - ``jtx_slow.lib`` (SS, 0.63 V, 100 C)
+     - 268.5 ps
+     - 323.2 ps
+     - 46.2 ps
+     - 65.3 ps
+   * - ``jtx_typical.lib`` (TT, 0.70 V, 25 C)
+     - 194.9 ps
+     - 233.3 ps
+     - 34.9 ps
+     - 46.9 ps
+   * - ``jtx_fast.lib`` (FF, 0.77 V, 0 C)
+     - 151.8 ps
+     - 182.3 ps
+     - 27.7 ps
+     - 36.3 ps
+
+These are the views that ``make views`` wrote from the layout of commit
+f82d5ec. The timing arcs of the views already contain the clock tree of the
+block, so the top must not add these delays to them. They serve the clock tree
+of the top, which should reach the clock pin of the block earlier than the
+neighbouring registers by about this insertion delay. Without that, the
+inputs fail hold, because the hold checks of the views at the ``clk_core``
+inputs are large. For ``lyr_data`` they are up to 256 ps at SS
+(``jtx_slow.lib``) and 140 ps at FF (``jtx_fast.lib``), at zero transitions.
+
+Resets
+======
+
+Both resets are active low, asserted asynchronously and released through a
+synchronizer in their domain. The logic behind each synchronizer uses
+synchronous reset, so a reset acts only while the clock of its domain runs.
+After power-up the outputs of a domain are unknown until its clock has given
+three edges with its reset low, and ``ul_out_data`` until two cycles of input
+have passed. ``scan_en`` and ``test_mode`` must be held at 0 in function,
+because ``test_mode`` bypasses the synchronizers. The two resets may be
+applied in either order or alone, with the effects below, as in the
+Merapi-JTX interface document, Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - at the ports
+   * - ``rst_core_n`` low
+     - From the third ``clk_core`` edge that samples it low, ``smp_*`` and
+       ``ul_out_valid`` are 0, and the layer, weight and pilot inputs are
+       ignored. ``ul_out_data`` still follows ``ul_in_data`` two cycles later,
+       since its registers have no reset. Once the core-in-reset status of
+       the bridge is set, two ``clk_apb`` edges after ``rst_core_n`` falls,
+       each APB transfer ends with ``apb_pready`` and ``apb_pslverr`` high and
+       ``apb_prdata`` at 0. The registers return to their reset values, so no
+       access leaves an effect. The SRAM contents stay but are not used until
+       each site has been loaded and swapped again.
+   * - ``rst_core_n`` high again
+     - The core inputs accept transfers from the fifth ``clk_core`` edge that
+       samples it high. The APB port performs accesses again once the
+       core-in-reset status has cleared, four ``clk_apb`` edges after
+       ``rst_core_n`` rises, plus the two-edge crossing.
+   * - ``rst_apb_n`` low
+     - From the third ``clk_apb`` edge, ``apb_pready``, ``apb_pslverr`` and
+       ``apb_prdata`` are 0 and ``apb_psel`` is ignored. An access that the
+       core had already taken completes there once, without a response. The
+       ``clk_core`` ports are not affected.
+   * - ``rst_apb_n`` high again
+     - A transfer is accepted when its setup cycle is at the fifth ``clk_apb``
+       edge that samples the reset high or later, once any access still in
+       the core has been acknowledged.
 
 Supply
 ======
 
-The block's supply pins are its vertical M9 straps, in pairs of VDD and VSS at
-a pitch of 7.2 um. The SoC feeds every strap where its supply rails cross it,
-at 20, 60, 100 and 140 um from the south edge. Sign-off of the block takes
-these points as its only sources. The block's share of the static drop is
-1.5% of the supply (10.5 mV), and the SoC's grid up to these points may take
-the other 1.5%.
+.. list-table::
+   :header-rows: 1
 
-Clocks and resets
-=================
+   * - item
+     - value
+     - source
+   * - supply pins
+     - 35 VDD and 35 VSS straps on M9, vertical, 1.2 um wide, from about
+       y = 1.1 um to 166.9 um
+     - ``jtx.lef``
+   * - strap positions
+     - pairs at a pitch of 7.2 um, VSS centred at 2.339 + 7.2k um and VDD at
+       4.539 + 7.2k um (k = 0 to 34)
+     - ``jtx.lef``
+   * - feed points
+     - every strap at y = 20, 60, 100 and 140 um, 140 points a net
+     - ``signoff/feed.toml``
+   * - static drop limit
+     - 3% a rail (21 mV of 0.7 V), of which 1.5% (10.5 mV) is the block's and
+       1.5% the SoC's up to the feed points
+     - ``signoff/jtx.limits.toml``
+   * - static drop of the block
+     - 0.99% (6.96 mV) at TT with the power of the workload, fed at ideal
+       sources on the feed points
+     - full6
+   * - current
+     - about 71 mA per instance at TT (50.0 mW at 0.7 V)
+     - full6
 
-``clk_core`` (1.0 GHz) and ``clk_apb`` (100 MHz) are asynchronous to each
-other. Both resets are asynchronous, active low and synchronized inside the
-block, which needs the clock of the domain running for a reset to act. The
-block's clock latency from its ``clk_core`` pin to its registers is given by
-its Liberty view, so that the top can balance its own tree against it.
+The SoC must feed each strap at all four points, because sign-off of the
+block takes these points as its only sources. The grid of the SoC must keep
+its drop up to the points within 1.5% at the typical corner, with the current
+of all four instances.
+
+Routing over the block
+======================
+
+The LEF obstructs M1 to M9 and the six threshold-voltage implant layers over
+the whole outline, so the top can route nothing over the block below Pad.
+This holds for M8 and M9 too, although inside the block M8 carries straps
+only over the SRAM row (south of y = 81 um in the routed DEF) and M9 leaves
+3.8 um between strap pairs. Offering that room would take an abstract
+with obstructions cut to the shapes, which this LEF does not have. Pad, the
+kit's layer above M9, is not obstructed, so the rails of the SoC can reach the
+feed points only from Pad through V9. Nets that cross the area of the block
+route around it, except the uplink bus, which passes through.
+
+Power
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - one instance
+     - four instances
+     - run
+   * - power at the workload, TT
+     - 50.0 mW
+     - 200 mW
+     - full6
+   * - of which the eight SRAMs
+     - 34.6 mW
+     - 138 mW
+     - full6
+   * - leakage
+     - 1.06 mW
+     - 4.24 mW
+     - full6
+
+The workload is the sustained run of the testbench, with 2,000 subcarriers at
+one every 10 cycles on all four sites, weight loads and pilot errors, and the
+uplink bus valid a quarter of the time with random data. Its activity comes
+from a simulation without cell delays, so glitch power is left out.
+
+The SRAM is ``fakeram_256x128`` of the kit, whose only timing view is typical
+and whose power is not that of a real SRAM. Its arcs get twice the derate of
+the logic at each corner, and full6 counts each SRAM at the power of its
+Liberty view at the workload (2.8 mW) plus the 1.5 mW that the limits give it.
+Timing through the SRAMs, the power and the static drop are therefore
+estimates, and they must be checked again with the views of the real SRAM.
+
+Scan
+====
+
+The block has 34 scan chains with 12,355 flops, stitched by placement. Chain 0
+holds the ``clk_apb`` flops, and the others are on ``clk_core``. The lengths
+come from the project's check of the routed layout (``make check-routed``),
+and the scan shift simulation passes through every chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0
+     - ``clk_apb``
+     - 47
+   * - 1
+     - ``clk_core``
+     - 372
+   * - 2 to 33
+     - ``clk_core``
+     - 373 each
+
+``scan_in[k]`` feeds the first flop of chain ``k`` and ``scan_out[k]`` comes
+from its last. In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks
+run at 100 MHz. The clock gates are then open through their test enable, and
+the reset synchronizers are bypassed, so the tester must hold both resets
+high. With ``test_mode`` at 1 and ``scan_en`` at 0 the block captures as in
+function, with each reset acting directly. Shift met setup by 5.65 ns at SS
+(full6). The chains are described by the netlist alone, and the hand-off holds
+no test patterns.

@@ -4,6 +4,7 @@ THREADS ?= 8
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include flow/handoff.mk
 
 RUNS := workload banks loop drops extremes core_reset apb_reset apb_core_reset
 SIM_BUILD := build/sim
@@ -19,6 +20,9 @@ help:
 	@echo "make place      synthesis, floorplan and global placement (SITES=$(SITES))"
 	@echo "make final      the routed layout and its GDS"
 	@echo "make signoff    the layout and the whole sign-off run"
+	@echo "make picture    the floorplan picture, from the routed layout as it stands"
+	@echo "make handoff    the hand-off package of the routed block, read back as the top reads it"
+	@echo "make pin-table  the integration notes' pin table, from the routed layout as it stands"
 
 # model and cases
 vectors:
@@ -53,15 +57,17 @@ function:
 early: place
 	$(SIGNOFF) --early $(FLOW_BUILD)/jtx_place.def -j 4 --out $(CI_BUILD)/early
 
-ci: model-test vectors-check phasor-table-check sim reset-check function \
+ci: tool-names tool-names-selftest model-test vectors-check phasor-table-check sim reset-check function \
     place place-check place-check-selftest equiv-place early check-floorplan check-floorplan-selftest
 
 # the whole layout, the sign-off run, and the project's own checks of what
 # sign-off does not measure; every part runs, and any failure fails the target
+# (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)
+SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory feed-check || status=1; \
-	$(SIGNOFF) -j 8 || status=1; \
+	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-routed check-fanout-placed scan-shift check-routed-faults \
 	  reset-check check-floorplan || status=1; \
 	exit $$status
@@ -141,3 +147,18 @@ place-check-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
 	  STAGE_DB=3_3_place_gp.odb > $(FLOW_BUILD)/selftest/place_check.log 2>&1; \
 	  status=$$?; grep -m 3 '^FAIL' $(FLOW_BUILD)/selftest/place_check.log; \
 	  test $$status -ne 0 && grep -q '^FAIL constraint' $(FLOW_BUILD)/selftest/place_check.log
+
+# floorplan picture for the README
+# It reads the routed DEF as it stands and never rebuilds the layout. Qt is
+# told to draw offscreen, since klayout needs a display for text otherwise.
+.PHONY: picture
+picture:
+	QT_QPA_PLATFORM=offscreen klayout -z -r scripts/floorplan_picture.py -rd def_file=$(FINAL_DEF) \
+	  -rd lef_dir=$(PLATFORM_DIR)/lef -rd image=doc/images/floorplan.png
+
+# pin table of the integration notes
+# It reads the routed DEF as it stands and never rebuilds the layout.
+.PHONY: pin-table
+pin-table:
+	python3 scripts/pin_table.py $(FINAL_DEF) -o doc/pin_table.rst \
+	  --layout "the layout of commit $$(git log -1 --format=%h -- rtl flow/pins.tcl), the last to change the RTL or the pin placement"

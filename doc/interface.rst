@@ -288,10 +288,11 @@ setup cycle and during the crossing; a transfer normally takes four to six
 ``clk_apb`` cycles. ``apb_prdata`` and ``apb_pslverr`` are valid with
 ``apb_pready`` and are 0 otherwise. ``apb_pslverr`` is high for an unmapped
 address, a write to a read-only register, and a transfer that meets a core
-reset before the core has performed it. Such a transfer has no effect, and its
-read data is 0. A transfer that the core had already performed when the reset
-came completes normally with its read data, and the reset then returns the
-registers to their reset values.
+reset before its acknowledge has come back from the core. Such a transfer has
+no effect, and its read data is 0. This holds even where the core had already
+performed it, because the reset then returns the registers to their reset
+values. A transfer whose acknowledge was back before the reset completes
+normally with its read data.
 
 Registers
 =========

@@ -383,15 +383,15 @@ raises no new request until the synchronized acknowledge is low and the status
 is clear. The core takes a request only after, since its own reset ended, it
 has seen the status set and then clear (through a ``jtx_sync`` into
 ``clk_core``) and has seen the request low. A request that the core takes was
-therefore raised after the bridge had seen the status clear, and the bridge
-never ends with an error an access that the core has performed. Once the
-synchronized acknowledge is seen, the bridge completes normally even if the
-status is set in the same cycle, because the access has then been performed.
-The held read data in the core has no reset, so that a core reset that comes
-after the acknowledge has left does not change the data that the bridge
-returns. An access that meets a core reset therefore ends with an
-error within a few ``clk_apb`` cycles and has no effect, and no stale access is
-performed later. An APB reset alone returns the bridge to idle, and an access
+therefore raised after the bridge had seen the status clear. The status takes
+precedence over the acknowledge: a transfer whose acknowledge has not been
+seen by the cycle in which the status is set ends with an error, even where
+the core had already performed it. The same reset returns every register to
+its reset value, so such an access leaves no effect either. The held read data
+in the core has no reset, so that a core reset that comes after the
+acknowledge has left does not change the data that the bridge returns. An
+access that meets a core reset therefore ends with an error within a few
+``clk_apb`` cycles and has no effect, and no stale access is performed later. An APB reset alone returns the bridge to idle, and an access
 that the core has already taken completes there once.
 
 Counters are 16 bits, saturate at 65,535 and are cleared by a write of any
@@ -522,3 +522,11 @@ registers at 41 to 62 and the odd bits of the vector copies at 39 to 74
 (``make check-routed``). On the way, digits of three bits left the selects
 ``one`` and ``two`` at 25 to 35 loads and digits of five bits the sign at 25,
 and two part products of the phasor terms left a gain bit at 29.
+
+The copies are written in the RTL rather than made by the router from placed
+timing, because the router made none. With the copies taken out and its
+register copying switched on, the layout kept the same 843 registers over 24
+loads (``runs/07-register-copies.rst``). The router copies a register only to
+repair a late path and only where the register's clock never stops, while 800
+of the 843 registers stand behind clock gates and repair closed the late
+paths of the rest by sizing and buffering.

@@ -162,3 +162,8 @@ picture:
 pin-table:
 	python3 scripts/pin_table.py $(FINAL_DEF) -o doc/pin_table.rst \
 	  --layout "the layout of commit $$(git log -1 --format=%h -- rtl flow/pins.tcl), the last to change the RTL or the pin placement"
+
+# DRC windows that sign-off's draws in build/signoff have checked, and those left
+.PHONY: drc-coverage
+drc-coverage:
+	python3 scripts/drc_windows.py $(FINAL_DEF) $$(ls -d build/signoff/*/drc | xargs -n 1 dirname | sort -V)

@@ -194,3 +194,78 @@ brought up these cases.
      - medium
      - The held read data has no reset.
      - ``apb_core_reset``: a read of ``INFO`` during a short core reset.
+   * - M4
+     - The specification had the bridge complete normally once the
+       acknowledge was seen, even with the core-in-reset status set in the
+       same cycle, while the bridge gives the status precedence. A transfer
+       that the core had performed, but whose acknowledge had not come back
+       before the status, ended with ``apb_pslverr``.
+     - low
+     - None in the RTL, which was frozen. The reset returns every register to
+       its reset value, so the transfer has no effect either way, and the
+       error tells software so. The specification and the interface document
+       now describe the precedence.
+     - ``core_pulse_gain`` in ``apb_core_reset``: after every transfer that
+       ends with an error, ``GAIN0`` must read its reset value.
+
+First full pass
+===============
+
+The first whole sign-off of the routed block and the layout work around it
+brought up these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The locked limits gave the scan ports no budget in ``func`` and the
+       functional ports none in ``shift``, while the SDC constrains every port
+       in both modes. The ``sdc`` check failed on those 16 items, so the block
+       could not be signed off.
+     - high
+     - The corrected limits give every port its budget in both modes and add
+       the outline goal. They are copied unchanged, and the pending rows that
+       they settle are gone.
+     - ``sdc`` in run sdc1 and in the run of record full8, 21 of 21 items
+       each.
+   * - C2
+     - The requirements have the copies of datapath registers come from
+       placed timing, but they are written in the RTL, sized from a placed
+       fanout report.
+     - low
+     - None. With the copies taken out of the RTL and the router's register
+       copying switched on, the router made no copy, so 843 registers stayed
+       over 24 loads. The copies stay in the RTL, and the specification
+       (Fanout) and the README's departures say why.
+     - ``runs/07-register-copies.rst``; ``make check-fanout-placed`` and
+       ``make check-routed`` on every layout.
+   * - C3
+     - ``constraints/jtx.sdc`` sources the sign-off command's helper from this
+       machine, so the SoC top cannot read the constraints as handed over.
+     - medium
+     - ``make handoff`` writes each mode's SDC with every number resolved and
+       the budgets' reference pins named, and reads the package back in a
+       fresh timing session.
+     - ``make handoff`` and ``make handoff-selftest``, which passes only when
+       the read-back fails on an SDC naming a port the block lacks.
+   * - C4
+     - The Makefile and the flow's make include named the equivalence tool in
+       a target and a build folder.
+     - low
+     - The target is ``equiv-place`` and the folder ``equiv``. The job's
+       template comes from a variable of the tools' make include.
+     - ``make tool-names`` in CI, which fails when a tracked file outside
+       ``tools/`` names one of the four programs.
+   * - C5
+     - Sign-off's DRC draws 89 of the 442 windows of the die at each run, so
+       no single run checks the whole layout.
+     - medium
+     - Further draws with other seeds, one at a time, until the count of
+       checked windows stopped rising. The windows never drawn are listed.
+     - ``scripts/drc_windows.py`` on the draws, ``runs/08-drc-coverage.rst``.

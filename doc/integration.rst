@@ -6,9 +6,11 @@ Merapi-JTX integration notes
 four instances, one per 100 MHz carrier. Ports and registers are specified in
 the Merapi-JTX interface document, and the function in the Merapi-JTX
 joint-transmission expander specification. Figures in this document come
-from the layout of commit f82d5ec and its sign-off run full6, or from the file
-that is named with them. The block is not signed off (full6 ended SIGNOFF
-OPEN), and the open items are listed in the Merapi-JTX README, Status.
+from the run of record full8, ``make signoff`` on a fresh clone of commit
+e59ab5d (release 1.0), whose layout is that of the RTL of commit f82d5ec, or
+from the file that is named with them. full8 ended SIGNOFF PASS with nothing
+pending. What sign-off leaves unchecked is listed in the Merapi-JTX README,
+Status.
 
 Views
 =====
@@ -30,9 +32,10 @@ matches nothing.
      - the routed layout, merged with the standard-cell layouts
      - The eight ``fakeram_256x128`` SRAMs are empty cells, since the SRAM of
        the kit has no layout, and the top merges the layout of the real SRAM.
-       Sign-off DRC has covered about 250 of its 442 windows of 10 um (full6
-       and twelve more draws), its LVS traced the metal to the cell pins
-       without extracting devices, and the kit has no antenna rules. Chip DRC
+       Sign-off DRC has covered 300 of its 442 windows of about 10 um
+       over fifteen draws (seeds 1 to 15), its LVS traced the
+       metal to the cell pins without extracting devices, and the kit has no
+       antenna rules. Chip DRC
        and LVS are therefore the first complete checks of this layout.
    * - ``jtx.lef``
      - an abstract of the routed database, with the occupied layers bloated
@@ -99,7 +102,7 @@ Each counts from the mean clock arrival at the registers of the block, and all
 minimum delays are 0 against the same reference. An input budget is the latest
 time after the clock edge at which the top delivers the input to the pin. An
 output budget is the time that the top keeps for itself, from the pin to its
-register, before the next edge. The port register skew was 14.4 ps in full6,
+register, before the next edge. The port register skew was 14.4 ps in full8,
 within the 30 ps that sign-off allows.
 
 .. list-table::
@@ -197,7 +200,7 @@ the synchronizers in ``func`` and through their bypass to the registers in
 ``shift``. The top treats both resets as asynchronous.
 
 The block meets hold at its inputs with a minimum delay of 0 and little to
-spare. In full6 the worst margins were ``scan_in[8]`` into its chain (5.8 ps
+spare. In full8 the worst margins were ``scan_in[8]`` into its chain (5.8 ps
 at FF) and ``lyr_data`` into the input register (8.1 ps), so no input may
 change before the mean clock arrival at the block's registers.
 
@@ -211,7 +214,7 @@ Clocks
      - ``func``
      - ``shift``
      - uncertainty (setup, hold)
-     - mean arrival at SS, TT, FF (full6)
+     - mean arrival at SS, TT, FF (full8)
    * - ``clk_core``
      - 1.0 ns
      - 10 ns
@@ -338,10 +341,10 @@ Supply
    * - static drop of the block
      - 0.99% (6.96 mV) at TT with the power of the workload, fed at ideal
        sources on the feed points
-     - full6
+     - full8
    * - current
      - about 71 mA per instance at TT (50.0 mW at 0.7 V)
-     - full6
+     - full8
 
 The SoC must feed each strap at all four points, because sign-off of the
 block takes these points as its only sources. The grid of the SoC must keep
@@ -374,15 +377,15 @@ Power
    * - power at the workload, TT
      - 50.0 mW
      - 200 mW
-     - full6
+     - full8
    * - of which the eight SRAMs
      - 34.6 mW
      - 138 mW
-     - full6
+     - full8
    * - leakage
      - 1.06 mW
      - 4.24 mW
-     - full6
+     - full8
 
 The workload is the sustained run of the testbench, with 2,000 subcarriers at
 one every 10 cycles on all four sites, weight loads and pilot errors, and the
@@ -391,7 +394,7 @@ from a simulation without cell delays, so glitch power is left out.
 
 The SRAM is ``fakeram_256x128`` of the kit, whose only timing view is typical
 and whose power is not that of a real SRAM. Its arcs get twice the derate of
-the logic at each corner, and full6 counts each SRAM at the power of its
+the logic at each corner, and full8 counts each SRAM at the power of its
 Liberty view at the workload (2.8 mW) plus the 1.5 mW that the limits give it.
 Timing through the SRAMs, the power and the static drop are therefore
 estimates, and they must be checked again with the views of the real SRAM.
@@ -426,5 +429,5 @@ run at 100 MHz. The clock gates are then open through their test enable, and
 the reset synchronizers are bypassed, so the tester must hold both resets
 high. With ``test_mode`` at 1 and ``scan_en`` at 0 the block captures as in
 function, with each reset acting directly. Shift met setup by 5.65 ns at SS
-(full6). The chains are described by the netlist alone, and the hand-off holds
+(full8). The chains are described by the netlist alone, and the hand-off holds
 no test patterns.

@@ -82,15 +82,50 @@ do not have. Area is the standard-cell area without fill.
      - 0
      - 12,247
      - ``05-fanout-copies.rst``, ``06-signoff.rst``
+   * - corrected limits, layout of f82d5ec (full7)
+     - 3d60aee
+     - sign-off, PASS
+     - +32.5
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 12,247
+     - ``09-run-of-record.rst``
+   * - router's register copies, copies out of the RTL
+     - da0d246
+     - routed, own checks
+     - +20.5
+     -
+     -
+     -
+     -
+     -
+     - ``07-register-copies.rst``
+   * - run of record, fresh clone (full8)
+     - e59ab5d
+     - sign-off, PASS
+     - +32.5
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 12,247
+     - ``09-run-of-record.rst``
 
 The steps between 2d77d02 and f82d5ec, each taken to a routed layout, are in
 ``05-fanout-copies.rst``. The layout of f82d5ec was built again from ad90f9e,
 whose SDC gained a switch for the views alone, and came out identical (DEF,
 GDS, netlist and SPEF).
 
+The run with the router's register copies gives the flow's routed slack; it
+did not reach sign-off. Further DRC draws on the layout of f82d5ec, with their
+window coverage, are in ``08-drc-coverage.rst``.
+
 ``signoff.csv`` is written by sign-off itself (``signoff run
 signoff/jtx.toml --record``) and holds the figures of the run of record,
-full6. The short summaries of whole runs are in ``excerpts/``.
+full8, which equal those of full6 and full7. The short summaries of whole runs
+are in ``excerpts/``.
 
 RTL freeze
 ==========

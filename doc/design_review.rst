@@ -266,6 +266,8 @@ brought up these cases.
      - Sign-off's DRC draws 89 of the 442 windows of the die at each run, so
        no single run checks the whole layout.
      - medium
-     - Further draws with other seeds, one at a time, until the count of
-       checked windows stopped rising. The windows never drawn are listed.
+     - None in the layout. Draws with 22 further seeds, one at a time,
+       found no marker beyond the stock rules and checked 321 windows. The
+       121 never drawn, mostly over the SRAM row, are listed and remain
+       unchecked.
      - ``scripts/drc_windows.py`` on the draws, ``runs/08-drc-coverage.rst``.

@@ -32,8 +32,8 @@ matches nothing.
      - the routed layout, merged with the standard-cell layouts
      - The eight ``fakeram_256x128`` SRAMs are empty cells, since the SRAM of
        the kit has no layout, and the top merges the layout of the real SRAM.
-       Sign-off DRC has covered 300 of its 442 windows of about 10 um
-       over fifteen draws (seeds 1 to 15), its LVS traced the
+       Sign-off DRC has covered 321 of its 442 windows of about 10 um
+       over twenty-three draws (seeds 1 to 23), its LVS traced the
        metal to the cell pins without extracting devices, and the kit has no
        antenna rules. Chip DRC
        and LVS are therefore the first complete checks of this layout.

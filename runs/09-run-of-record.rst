@@ -60,3 +60,37 @@ Not checked by this run: the DRC windows that sign-off did not draw (89 of
 442 at this seed, see ``08-drc-coverage.rst``), the phasor terms that sign-off's
 RTL check rests on random cycles, and SRAM timing and power beyond the
 typical-only view and the fixed 1.5 mW.
+
+Hand-off SDC against the design's SDC
+-------------------------------------
+
+The hand-off SDC of each mode was also compared with ``constraints/jtx.sdc``
+read directly, each in a timing session at the slow corner on the routed
+netlist and the flow's SPEF of the same layout (built in the working checkout
+while ``make handoff`` was written). The two choose different reference pins,
+because the writer loads the slow and fast corners together, while the direct
+read had the slow corner alone, as each of sign-off's sessions has one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - slack
+     - hand-off SDC
+     - ``constraints/jtx.sdc``
+   * - ``func``
+     - setup
+     - +23.94 ps
+     - +23.94 ps
+   * - ``func``
+     - hold
+     - +17.98 ps
+     - +18.16 ps
+   * - ``shift``
+     - setup
+     - +5653.00 ps
+     - +5653.04 ps
+   * - ``shift``
+     - hold
+     - +45.94 ps
+     - +41.36 ps

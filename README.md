@@ -72,10 +72,12 @@ the reviews, listed in `doc/design_review.rst`.
 
 Open or partial, although sign-off passes:
 
-- Sign-off's DRC draws 89 of the 442 windows at each run. Fifteen draws (seeds 1 to 15)
-  together checked 300 windows with no marker beyond the stock rules;
-  the windows never drawn, mostly over the SRAM row, are listed in
-  `runs/08-drc-coverage.rst` and have not been checked by the deck.
+- Sign-off's DRC draws 89 of the 442 windows at each run. Twenty-three draws
+  (seeds 1 to 23) together checked 321 windows with no marker beyond the
+  stock rules. The 121 windows never drawn, 103 of them over the SRAM row,
+  are listed in `runs/08-drc-coverage.rst` and have not been checked by the
+  deck; the count still rose by about three windows a draw when the draws
+  were stopped.
 - Sign-off compares the netlists with `scan_en` at 0 and leaves `scan_out`
   out. The scan shift simulation covers the chains. Sign-off's own RTL check
   rests 20 of 38,561 compare points (the phasor terms) on random cycles; the
@@ -84,7 +86,13 @@ Open or partial, although sign-off passes:
   view, and sign-off counts each SRAM at its Liberty power plus 1.5 mW.
 - The hand-off SDCs name register clock pins as the budgets' reference, so
   they serve a top that times the block from its netlist and SPEF; a top that
-  uses the Liberty views sets its own port constraints.
+  uses the Liberty views sets its own port constraints. The pins are chosen
+  with the slow and fast corners loaded together, where sign-off chooses them
+  a corner at a time; read against the SDC of the design, slack moved by up
+  to 4.6 ps (hold in `shift`, `runs/09-run-of-record.rst`). The read-back of
+  `make handoff` judges reading, linking and constraint coverage at the slow
+  corner only, and its slack (+23.9 ps setup in `func`) uses the flow's SPEF,
+  not sign-off's extraction.
 
 Departures from the plan:
 
@@ -137,7 +145,8 @@ bench, mutant and coverage checks, synthesizes and places the block, checks the
 placed design's constraints, macros and supplies, proves the placed netlist
 equal to the RTL, runs sign-off's early checks on the placed DEF, and checks the
 floorplan (and that this check fails on a broken DEF). On a clean checkout of
-commit 7993ce3 it took 5.5 minutes on eight threads.
+commit 285e562, with an empty `HOME`, `.ci/run` passed in 6.1 minutes on eight
+threads.
 
 Other targets: `make sim` (bench runs), `make place`, `make final` (routed
 layout and GDS), `make views` (LEF and Liberty), `make signoff` (the layout,

@@ -23,6 +23,7 @@ help:
 	@echo "make picture    the floorplan picture, from the routed layout as it stands"
 	@echo "make handoff    the hand-off package of the routed block, read back as the top reads it"
 	@echo "make pin-table  the integration notes' pin table, from the routed layout as it stands"
+	@echo "make views-compare  the Liberty views against flat timing of the routed block"
 
 # model and cases
 vectors:

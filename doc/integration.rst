@@ -44,7 +44,8 @@ matches nothing.
        Routing over the block).
    * - ``jtx_slow.lib``, ``jtx_typical.lib``, ``jtx_fast.lib``
      - a timing model of the routed database and its SPEF at SS, TT and FF,
-       with the ``func`` SDC, propagated clocks and no source latency
+       with the ``func`` SDC read as after the clock tree, propagated clocks
+       and no source latency
      - Delay arcs and clock tree paths carry no derate, so the top applies
        its own. The setup and hold checks at the inputs already include the
        derate of the block (5%, and 10% on SRAM arcs). The views model
@@ -69,6 +70,79 @@ Each Liberty view is written in a session that holds its corner alone,
 because a session with several corners gave the fast view the slow
 clock-to-output. The SDC is read without its driving cell, because the model
 writer would otherwise add the driver of the clock port to each arc.
+
+Views against flat timing
+-------------------------
+
+The slow and fast views were held against flat timing of the routed netlist
+and its SPEF in run views1 (``make views-compare``, described in the run
+record Views against flat timing). Each port was timed once through a top
+that holds only the view and once flat, with the same clocks, budgets,
+drivers, loads and 5% derates. A top that uses a view cannot name the
+register clock pin that the budgets count from, so the budgets were stated
+against the clock at the block's pin, with the pin's clock arrival added to
+each number. The arrival added is the late one for a maximum delay and the
+early one for a minimum delay, and it is subtracted for an output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - arrival at SS, early and late
+     - arrival at FF, early and late
+   * - ``clk_core``
+     - 270.5, 320.0 ps
+     - 153.5, 180.0 ps
+   * - ``clk_apb``
+     - 71.7, 86.2 ps
+     - 36.1, 42.9 ps
+
+In ``func`` the views agree with flat timing as follows. The figure is the
+largest difference, view less flat, over the setup and hold slack of the
+inputs, the latest and earliest arrival at the outputs, or the insertion
+delay of the clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - SS
+     - FF
+   * - ``lyr_*``
+     - -5.3 ps
+     - -4.3 ps
+   * - ``wgt_*``, ``plt_*``, ``ul_in_*``, APB in
+     - within 1.9 ps
+     - within 1.9 ps
+   * - ``smp_*``, ``ul_out_*``, APB out, ``scan_out``
+     - within 2.5 ps
+     - within 2.2 ps
+   * - ``scan_in``
+     - -10.2 ps
+     - -6.5 ps
+   * - ``rst_core_n``, ``rst_apb_n``
+     - +54.5 ps
+     - +27.3 ps
+   * - ``clk_core``, ``clk_apb`` insertion delay
+     - within 1.3 ps
+     - within 1.4 ps
+
+The clock-to-output of ``jtx_fast.lib`` is that of FF (``smp_valid``
+266.9 ps, against 266.4 ps flat and 514.4 ps in ``jtx_slow.lib``).
+
+The view's setup checks at ``scan_in`` are up to 10.2 ps tighter than the
+block, because the view shows a long port net as a lumped pin capacitance.
+The reset checks are up to 54.5 ps looser, because the view counts the reset
+from the clock pin and the reset bound of the block ignores clock latency.
+The top therefore keeps treating both resets as asynchronous. The timer
+applies no derate to the insertion delay of a view, so a top that balances
+its tree to these delays adds its own (5% is about 16 ps at SS).
+
+The views model ``func`` alone and do not serve ``shift``. There the top
+times the block from its netlist and SPEF with ``jtx_shift.sdc``. Note that
+the timer then passes no clock edge through a clock gate whose test enable
+is held at 1, so most scan chains are left untimed there. Sign-off times
+them.
 
 Pins
 ====

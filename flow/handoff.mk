@@ -72,3 +72,64 @@ handoff-selftest: $(HANDOFF_FILES)
 	  else \
 	    echo "FAIL handoff-selftest: the read-back passed a port the block lacks"; exit 1; \
 	  fi
+
+# Liberty views against flat timing of the routed block, at the slow and fast
+# corners in each mode, one session a side, corner and mode. The flat side
+# also writes the port conditions that the view side reads.
+COMPARE_DIR := $(FLOW_BUILD)/views_compare
+COMPARE_SELFTEST := $(COMPARE_DIR)/selftest
+COMPARE_CORNERS := slow fast
+COMPARE_MODES := func shift
+COMPARE_CASES := $(foreach corner,$(COMPARE_CORNERS),$(foreach mode,$(COMPARE_MODES),$(corner)_$(mode)))
+COMPARE_FLAT_INPUTS := $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(SDC_FILE) $(HANDOFF_SDC_SOURCES) \
+  scripts/port_timing.tcl
+
+.PHONY: views-compare views-compare-selftest
+.SECONDARY: $(foreach case,$(COMPARE_CASES),$(COMPARE_DIR)/flat_$(case).txt $(COMPARE_DIR)/view_$(case).txt)
+
+# port timing of one side: $(1) side, $(2) case (corner_mode), $(3) folder, $(4) view
+define run-port-timing
+	TIMING_SIDE=$(1) VIEW_CORNER=$(firstword $(subst _, ,$(2))) SIGNOFF_MODE=$(lastword $(subst _, ,$(2))) \
+	  TIMING_DIR=$(3) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST_FILE=$(FLOW_RESULTS)/6_final.v \
+	  SPEF_FILE=$(FLOW_RESULTS)/6_final.spef SDC_FILE=$(SDC_FILE) VIEW_FILE=$(4) \
+	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/port_timing.tcl > $(3)/$(1)_$(2).log 2>&1 \
+	  || { echo "FAIL $(1) $(2): $$(grep -m 1 -E '^Error' $(3)/$(1)_$(2).log || tail -n 1 $(3)/$(1)_$(2).log)"; exit 1; }
+endef
+
+$(COMPARE_DIR)/flat_%.txt: $(COMPARE_FLAT_INPUTS)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@$(call run-port-timing,flat,$*,$(@D),)
+
+$(COMPARE_DIR)/view_%.txt: $(COMPARE_DIR)/flat_%.txt $(VIEW_FILES) scripts/port_timing.tcl
+	@rm -f $@
+	@$(call run-port-timing,view,$*,$(@D),$(VIEWS_DIR)/jtx_$(firstword $(subst _, ,$*)).lib)
+
+define run-compare
+	FLAT_DIR=$(1) VIEW_DIR=$(2) VIEW_CORNERS='$(3)' VIEW_MODES='$(4)' tclsh scripts/compare_views.tcl
+endef
+
+views-compare: $(foreach case,$(COMPARE_CASES),$(COMPARE_DIR)/view_$(case).txt)
+	@$(call run-compare,$(COMPARE_DIR),$(COMPARE_DIR),$(COMPARE_CORNERS),$(COMPARE_MODES)) > $(COMPARE_DIR)/compare.log; \
+	  status=$$?; cat $(COMPARE_DIR)/compare.log; exit $$status
+
+# A copy of the slow view with 30 ps more on the late rise of smp_data[0]
+# must fail the comparison in its group alone, with every other line as the
+# view itself gives it.
+views-compare-selftest: $(COMPARE_DIR)/view_slow_func.txt
+	@rm -rf $(COMPARE_SELFTEST) && mkdir -p $(COMPARE_SELFTEST)
+	@tclsh scripts/edit_view_arc.tcl $(VIEWS_DIR)/jtx_slow.lib $(COMPARE_SELFTEST)/jtx_slow.lib 'smp_data[0]' 30
+	@cp $(COMPARE_DIR)/ports_slow_func.sdc $(COMPARE_SELFTEST)/
+	@$(call run-port-timing,view,slow_func,$(COMPARE_SELFTEST),$(COMPARE_SELFTEST)/jtx_slow.lib)
+	@$(call run-compare,$(COMPARE_DIR),$(COMPARE_DIR),slow,func) > $(COMPARE_SELFTEST)/view.log; \
+	  $(call run-compare,$(COMPARE_DIR),$(COMPARE_SELFTEST),slow,func) > $(COMPARE_SELFTEST)/copy.log; status=$$?; \
+	  grep '^FAIL slow func samples' $(COMPARE_SELFTEST)/copy.log; \
+	  if [ $$status -ne 0 ] \
+	    && grep -q '^FAIL slow func samples: worst +3[0-9.]* ps at smp_data\[0\] (max arrival)' $(COMPARE_SELFTEST)/copy.log \
+	    && grep -v -e ' samples: ' -e '^views compare' $(COMPARE_SELFTEST)/view.log > $(COMPARE_SELFTEST)/view.rest \
+	    && grep -v -e ' samples: ' -e '^views compare' $(COMPARE_SELFTEST)/copy.log > $(COMPARE_SELFTEST)/copy.rest \
+	    && diff $(COMPARE_SELFTEST)/view.rest $(COMPARE_SELFTEST)/copy.rest; then \
+	    echo "PASS views-compare-selftest: the changed arc fails its group alone"; \
+	  else \
+	    echo "FAIL views-compare-selftest: the comparison did not fail on the changed arc alone"; exit 1; \
+	  fi

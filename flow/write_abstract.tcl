@@ -15,7 +15,8 @@ read_liberty $lib_dir/fakeram_256x128.lib
 read_db $::env(DB_FILE)
 read_spef $::env(SPEF_FILE)
 
-# constraints
+# constraints, with the tree as built
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]

@@ -151,7 +151,8 @@ threads.
 Other targets: `make sim` (bench runs), `make place`, `make final` (routed
 layout and GDS), `make views` (LEF and Liberty), `make signoff` (the layout,
 the whole sign-off run and the own checks), `make handoff` (the hand-off
-package and its read-back), `make picture` and `make pin-table` (the README's
+package and its read-back), `make views-compare` (the Liberty views against
+flat timing of the routed block), `make picture` and `make pin-table` (the README's
 picture and the integration notes' pin table, from the routed layout). The build folder `build/` should
 be a link to a folder outside the checkout, such as one under `/var/cache`.
 

@@ -70,7 +70,7 @@ signoff: final
 	$(MAKE) --no-print-directory feed-check || status=1; \
 	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-routed check-fanout-placed scan-shift check-routed-faults \
-	  reset-check check-floorplan || status=1; \
+	  reset-check check-floorplan equiv-final || status=1; \
 	exit $$status
 
 # supply feed points on the routed layout's M9 straps, as the integration

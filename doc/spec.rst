@@ -95,16 +95,16 @@ is high on the port.
    * - cycle
      - register contents
    * - 1
-     - vector (one copy for each pair of lanes) and flags in the input
-       register; ``k``, the group and the swap decision are formed
+     - vector and flags in the input register; ``k``, the group and the swap
+       decision are formed
    * - 2
-     - vector copy in each lane, as the Booth digits of every layer sample;
-       port 0 SRAM address beside the SRAMs; angle snapshot of every site
+     - vector copy in each lane; port 0 SRAM address beside the SRAMs; angle
+       snapshot of every site
    * - 3
      - port 0 word at the SRAM output; port 1 address
    * - 4
-     - port 0 weights in the bank channel register (four copies); port 1 word
-       at the SRAM output
+     - port 0 weights in the bank channel register; port 1 word at the SRAM
+       output
    * - 5
      - port 0 after Booth selection and the reduction of each layer's two
        products (18 rows to 2)
@@ -116,8 +116,7 @@ is high on the port.
      - port 0 rounded and saturated in the lane's port 0 hold register (port 1
        one cycle behind in every row from 4 on)
    * - 9 to 16
-     - rotator input, one port sum a cycle (four copies) with its site's
-       phasor as Booth digits (two copies), site-major and port-minor: site
+     - rotator input, one port sum a cycle, site-major and port-minor: site
        ``s`` port ``p`` in cycle ``9+2s+p``
    * - 10 to 19
      - rotator product tree (18 rows to 2), carry-propagate add, rounding and
@@ -445,8 +444,8 @@ The ``clk_core`` tree starts near the middle of the west edge. The SRAM clock
 pins are taken off the tree builder and joined to the register tree after it,
 to keep them near the flops' arrival. Registers on port paths stay within 30
 ps of the mean arrival. Clock gates (``jtx_clock_gate``, an ICG cell) cover the
-lane stages, the lane vector copies, the phasor generator's angle snapshot,
-the bank channel registers and the rotator's input registers. Every gate's
+lane stages, the lane vector copies, the phasor generator's angle snapshot and
+the bank channel registers. Every gate's
 enable is ORed with its domain's synchronous reset, so that every register
 with a reset sees clock edges while the reset is asserted, and its test enable
 is ``scan_en``. ``clk_apb`` has its own small tree at the north edge. Clock
@@ -458,11 +457,12 @@ Scan
 Scan flops replace the flops after the floorplan, and chains are stitched by
 placement after the first global placement. A chain holds at most 400 flops of
 one clock domain. The reset synchronizers and the ``jtx_sync`` stages stay off
-the chains. ``CHAINS`` is 34. The first synthesis at four sites gave 7,826
-flops and 23 chains; the register copies of the section Fanout below raised
-that to 12,373 flops, of which 12,355 go on chains, which need 31 chains of 400
-at least, and about 10% headroom for the clones that placement adds gives 34
-(28 at three sites and 41 at five, by the same rule). The RTL declares
+the chains. ``CHAINS`` is 34. The first synthesis at four sites gives 7,826
+flops, and the register copies that the placement stage adds (section Fanout)
+bring the layout to 9,544 scan flops (run full9), which need 24 chains of 400
+at least. The count stays at the 34 of release 1.0, when the copies were
+written in the RTL, so that the block's ports are unchanged, and the chains
+hold 47 to 288 flops. The RTL declares
 the scan ports, with outputs tied low until insertion.
 
 Timing budget
@@ -481,52 +481,30 @@ Fanout
 ======
 
 Loads are counted through buffers and inverters, so only a copy of a register
-lowers them. A radix-4 Booth product tree selects from each multiplicand bit
-in two places a row, eight rows a product, and with each digit's selects in
-all 17 positions of one row; synthesis takes each such use into one or two
-cells. The registers that feed the product trees are therefore held as equal
-copies, each serving a share of the rows or positions, and synthesis keeps
-them apart. A Booth digit is held twice over in six bits, ``{negative, two,
-one, negative, two, one}``, the low three for positions 0 to 8 of its row and
-the row's +1, the high three for positions 9 to 16.
+lowers them. The RTL holds the layer vector once in each lane, as the
+architecture has it, and no other copies. After the first placement 847 of
+7,520 datapath registers drive more than 24 loads, up to 229
+(``u_rotator.load_busy``), with the bank channel registers at 41 to 62 and the
+odd bits of the lane vector copies at up to 74, because a radix-4 Booth product
+tree selects from each multiplicand bit in two places a row.
 
-- The input register holds the vector once for each pair of lanes (lanes
-  ``2j`` and ``2j+1`` take copy ``j``), since each lane's Booth encoding reads
-  every odd sample bit twice, and its valid bit twice, one copy for the
-  phasor generator's angle accumulators and one for the rest.
-- Each lane holds its vector copy as the Booth digits of the eight layer
-  samples (six bits a digit, eight digits a sample), once for each part, so
-  that a digit bit drives half a row of one product.
-- Each bank holds its channel register four times, copy ``2p+h`` for rows
-  ``4h`` to ``4h+3`` of part ``p`` in the lane, so that a weight bit selects in
-  four rows of one product.
-- The rotator holds each port sum four times (``in_sum_ri0``, ``in_sum_ri1``,
-  ``in_sum_rq0``, ``in_sum_rq1``: part 0 or 1, rows 0 to 3 or 4 to 7), and the
-  phasor as Booth digits once for each part (``in_phasor0``, ``in_phasor1``).
-  Its input registers have a clock gate of their own, opened by
-  ``load_busy``, which therefore drives the gate and not every register's
-  enable, and the port sum is selected by four one-hot copies of the index,
-  one for each byte.
-- The rotation loop holds the pilot's valid bit twice, one copy for sites 0
-  and 1 and one for the others.
-- The phasor generator forms each term ``d * G`` as the exact sum of four
-  part products of ``d[6:0]`` or ``d[13:7]`` (signed) with ``G[5:0]`` or
-  ``G[12:6]``. It holds the residual four times (one copy for the ``G[5:0]``
-  products of a term, one for the ``G[12:6]`` products) and each gain twice
-  (one copy for the products of ``d[6:0]``, one for those of ``d[13:7]``), so
-  that each register bit takes part in one part product of six or seven bits.
+The further copies come from the placement. A stage of the flow between the
+first global placement and the scan stitch counts the loads of every datapath
+register as the fanout check counts them, and copies each register over 20
+loads until no share holds more than 20. The loads are ordered along a
+Hilbert curve over the core and cut into equal runs, so that each copy serves
+loads that lie together, and each copy is placed at the centre of its share. A
+copy has the cell, clock, data and scan enable of its source, loads of the
+other polarity get an inverter of the share's own, and the buffers and
+inverters that no longer drive anything are removed. The placement is then
+legalized, and the stage fails if any datapath register is still over 24
+loads. The share stays four below the limit because the scan stitch adds one
+load and timed placement and repair copy gates: with copies only over 24
+loads, six registers came to 25 at placement.
 
-The layout of commit 2d77d02, without the copies, had 843 of 7,520 datapath
-registers over 24 loads, up to 239 (``load_busy``), with the bank channel
-registers at 41 to 62 and the odd bits of the vector copies at 39 to 74
-(``make check-routed``). On the way, digits of three bits left the selects
-``one`` and ``two`` at 25 to 35 loads and digits of five bits the sign at 25,
-and two part products of the phasor terms left a gain bit at 29.
-
-The copies are written in the RTL rather than made by the router from placed
-timing, because the router made none. With the copies taken out and its
-register copying switched on, the layout kept the same 843 registers over 24
-loads (``runs/07-register-copies.rst``). The router copies a register only to
-repair a late path and only where the register's clock never stops, while 800
-of the 843 registers stand behind clock gates and repair closed the late
-paths of the rest by sizing and buffering.
+In the layout of run full9 the stage copied 881 registers into 1,736 copies,
+and no datapath register drives more than 21 loads placed or routed. Copies
+of registers without a reset may power up unlike their sources. The RTL leaves
+those registers unknown until their first load, and the equivalence check of
+the placed netlist holds for power-up states in which each copy starts as its
+source (see the README's status).

@@ -36,6 +36,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export REGISTER_COPY_LIMIT = 24
 export DONT_BUFFER_PORTS = 0
 
 # clock tree

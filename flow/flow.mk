@@ -40,7 +40,9 @@ define content-hash
 endef
 FLOW_SETTINGS = SITES=$(SITES) CHAINS=$(CHAINS) DONT_USE=$(DONT_USE)
 
-.PHONY: synth floorplan place equiv-place cts route final views check-floorplan check-floorplan-selftest
+
+.PHONY: register-copies-selftest
+.PHONY: synth floorplan place equiv-place equiv-final cts route final views check-floorplan check-floorplan-selftest
 .PHONY: FORCE
 FORCE:
 
@@ -70,7 +72,7 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 # placement: a first placement for the scan chains, then timing-driven
 $(FLOW_BUILD)/place.hash: $(FLOW_RESULTS)/2_floorplan.odb FORCE
-	$(call content-hash,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_lib.tcl,$(FLOW_SETTINGS))
+	$(call content-hash,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/register_copies.tcl $(FLOW_DIR)/scan_lib.tcl,$(FLOW_SETTINGS))
 
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_BUILD)/place.hash
 	$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -86,12 +88,32 @@ $(FLOW_BUILD)/place_timing.rpt: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_DIR)/rep
 
 place: $(FLOW_BUILD)/jtx_place.def $(FLOW_BUILD)/place_timing.rpt
 
+# The copy stage must fail when it leaves a register over the limit alone.
+COPY_SELFTEST := $(FLOW_BUILD)/copies_selftest
+register-copies-selftest: $(FLOW_RESULTS)/2_floorplan.odb
+	rm -rf $(COPY_SELFTEST) && mkdir -p $(COPY_SELFTEST)
+	DB_FILE=$(FLOW_RESULTS)/2_floorplan.odb FLOW_DIR=$(FLOW_DIR) REPORTS_DIR=$(COPY_SELFTEST) \
+	  REGISTER_COPY_LIMIT=24 REGISTER_COPY_SKIP='u_rotator.load_busy*' \
+	  $(call run-layout-script,$(FLOW_DIR)/register_copies_selftest.tcl,$(COPY_SELFTEST)/selftest.log)
+	@grep -E '^(PASS|FAIL) register-copies-selftest' $(COPY_SELFTEST)/selftest.log
+
 # equivalence of the placed netlist with the RTL
 $(FLOW_BUILD)/equiv/place.pass: $(FLOW_BUILD)/jtx_place.v $(SYNTH_DIR)/jtx.v $(EQUIV_FILES)
 	$(call run-equivalence,$(FLOW_BUILD)/equiv/place,$(FLOW_BUILD)/jtx_place.v,$(SYNTH_DIR))
 	touch $@
 
 equiv-place: $(FLOW_BUILD)/equiv/place.pass
+
+# equivalence of the routed netlist with the RTL
+$(FLOW_BUILD)/jtx_final.v: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/write_views.tcl
+	DB_FILE=$(FLOW_RESULTS)/6_final.odb VIEW_BASE=$(FLOW_BUILD)/jtx_final \
+	$(call run-layout-script,$(FLOW_DIR)/write_views.tcl,$(FLOW_BUILD)/write_views_final.log)
+
+$(FLOW_BUILD)/equiv/final.pass: $(FLOW_BUILD)/jtx_final.v $(SYNTH_DIR)/jtx.v $(EQUIV_FILES)
+	$(call run-equivalence,$(FLOW_BUILD)/equiv/final,$(FLOW_BUILD)/jtx_final.v,$(SYNTH_DIR))
+	touch $@
+
+equiv-final: $(FLOW_BUILD)/equiv/final.pass
 
 # clock tree, with repair and detailed placement of the placed design first
 $(FLOW_BUILD)/cts.hash: $(FLOW_RESULTS)/3_3_place_gp.odb FORCE

@@ -136,3 +136,55 @@ proc reset_stages {block} {
   }
   return $stages
 }
+
+# Hilbert index of a point on a 1024 x 1024 grid over the core
+proc hilbert_index {x y} {
+  set side 1024
+  set index 0
+  for {set half [expr {$side / 2}]} {$half > 0} {set half [expr {$half / 2}]} {
+    set right [expr {($x & $half) > 0}]
+    set up [expr {($y & $half) > 0}]
+    incr index [expr {$half * $half * ((3 * $right) ^ $up)}]
+    if {!$up} {
+      if {$right} {
+        set x [expr {$side - 1 - $x}]
+        set y [expr {$side - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $index
+}
+
+# registers held to the fanout limit: all but the APB side, the reset
+# synchronizers and the crossing stages
+proc is_datapath_register {inst} {
+  if {![is_flop $inst]} { return 0 }
+  set name [$inst getName]
+  if {[regexp {^(u_regs|u_apb)\.} $name]} { return 0 }
+  if {[regexp {(^|\.)(u_core_reset|u_apb_reset|u_core_status|u_\w+_sync)\.} $name]} { return 0 }
+  return 1
+}
+
+# Loads are counted through buffers and inverters, because only a copy of
+# the register meets the limit, not a buffer tree. Clock pins are not counted,
+# and the next flop's scan input is.
+proc fanout_loads {net} {
+  set count 0
+  if {$net eq "NULL"} { return 0 }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} { incr count }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|CKINV|HB\d)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} { incr count [fanout_loads [$output getNet]] }
+      }
+    } else {
+      incr count
+    }
+  }
+  return $count
+}

@@ -4,27 +4,13 @@ source $::env(FLOW_DIR)/scan_lib.tcl
 
 global_placement -density [place_density_with_lb_addon] -skip_io
 
+# register copies from this placement
+if {[env_var_exists_and_non_empty REGISTER_COPY_LIMIT]} {
+  source $::env(FLOW_DIR)/register_copies.tcl
+}
+
 set block [ord::get_db_block]
 set max_length 400
-
-# Hilbert index of a point on a 1024 x 1024 grid over the core
-proc hilbert_index {x y} {
-  set side 1024
-  set index 0
-  for {set half [expr {$side / 2}]} {$half > 0} {set half [expr {$half / 2}]} {
-    set right [expr {($x & $half) > 0}]
-    set up [expr {($y & $half) > 0}]
-    incr index [expr {$half * $half * ((3 * $right) ^ $up)}]
-    if {!$up} {
-      if {$right} {
-        set x [expr {$side - 1 - $x}]
-        set y [expr {$side - 1 - $y}]
-      }
-      lassign [list $y $x] x y
-    }
-  }
-  return $index
-}
 
 # scan flops by clock domain, in curve order
 set core [$block getCoreArea]

@@ -97,7 +97,7 @@ module jtx #(
   wire             slot;
   wire             emit;
   wire [6:0]       group;
-  wire [128*((SITES+1)/2)-1:0] vector;
+  wire [127:0]     vector;
   wire [SITES-1:0] site_enable_accepted;
   wire             vec_drop;
   wire             ctrl_enable;
@@ -166,7 +166,7 @@ module jtx #(
   genvar s;
   generate
     for (s = 0; s < SITES; s = s + 1) begin : site
-      wire [511:0] weights;
+      wire [127:0] weights;
 
       jtx_bank u_bank (
         .clk                  (clk_core),
@@ -194,7 +194,7 @@ module jtx #(
         .rst     (rst),
         .scan_en (scan_en),
         .accept  (accept),
-        .vector  (vector[128*(s/2) +: 128]),
+        .vector  (vector),
         .weights (weights),
         .sum0    (sum0[32*s +: 32]),
         .sum1    (sum1[32*s +: 32])
@@ -260,7 +260,6 @@ module jtx #(
   ) u_rotator (
     .clk            (clk_core),
     .rst            (rst),
-    .scan_en        (scan_en),
     .accept         (accept),
     .emit           (emit),
     .sym            (sym),

@@ -15,7 +15,7 @@ module jtx_bank (
   input  [7:0]   load_address,
   input  [127:0] load_data,
 
-  output [511:0] weights,
+  output [127:0] weights,
   output         swap,
   output         refuse,
 
@@ -232,15 +232,13 @@ module jtx_bank (
   wire         fill = (take_port0 | take_port1) & read_live & site_enable_accepted;
   wire [127:0] read_word = read_bank ? read_data1 : read_data0;
 
-  // four equal copies, one for each half of each part's Booth rows in the
-  // lane, so that no bit drives more than eight rows' selections
-  reg [511:0] channel;
+  reg [127:0] channel;
 
   always @(posedge channel_clk) begin
     if (fill) begin
-      channel <= {4{read_word}};
+      channel <= read_word;
     end else begin
-      channel <= 512'd0;
+      channel <= 128'd0;
     end
   end
 

@@ -20,7 +20,7 @@ module jtx_input #(
   output             slot,
   output             emit,
   output [6:0]       group,
-  output [128*((SITES+1)/2)-1:0] vector,
+  output [127:0]     vector,
   output [SITES-1:0] site_enable_accepted,
   output             vec_drop
 );
@@ -28,10 +28,6 @@ module jtx_input #(
   localparam [6:0] GROUPS = 7'd69;
   localparam [5:0] LAST_OFFSET = 6'd47;
   localparam [3:0] SPACING = 4'd9;
-
-  // the vector is held once for each pair of lanes, since each lane's Booth
-  // encoding takes from every odd bit twice
-  localparam COPIES = (SITES + 1) / 2;
 
   // input register
   wire input_clk;
@@ -44,25 +40,20 @@ module jtx_input #(
   );
 
   reg         valid_in;
-  reg         valid_in_copy;
-  reg [128*COPIES-1:0] data_in;
+  reg [127:0] data_in;
   reg         sym_in;
   reg         slot_in;
 
-  // the valid bit is held twice: the copy gives arrive, which enables every
-  // angle accumulator of the phasor generator, and valid_in the rest
   always @(posedge clk) begin
     if (rst) begin
       valid_in <= 1'b0;
-      valid_in_copy <= 1'b0;
     end else begin
       valid_in <= lyr_valid;
-      valid_in_copy <= lyr_valid;
     end
   end
 
   always @(posedge input_clk) begin
-    data_in <= {COPIES{lyr_data}};
+    data_in <= lyr_data;
     sym_in <= lyr_sym_start;
     slot_in <= lyr_slot_start;
   end
@@ -122,7 +113,7 @@ module jtx_input #(
     end
   end
 
-  assign arrive = valid_in_copy;
+  assign arrive = valid_in;
   assign first = valid_in & restart;
   assign sym = first;
   assign slot = valid_in & slot_in;

@@ -4,7 +4,7 @@ module jtx_lane (
   input          scan_en,
   input          accept,
   input  [127:0] vector,
-  input  [511:0] weights,
+  input  [127:0] weights,
   output [31:0]  sum0,
   output [31:0]  sum1
 );
@@ -33,17 +33,13 @@ module jtx_lane (
     end
   endfunction
 
-  // radix-4 digit as {negative, two, one, negative, two, one}: the digit is
-  // held twice, the low three bits for positions 0 to 8 of the row (and the
-  // row's +1), the high three for positions 9 to 16
-  function [5:0] booth_digit;
+  // radix-4 digit as {negative, two, one}
+  function [2:0] booth_digit;
     input [2:0] bits;
-    reg         one;
-    reg         two;
     begin
-      one = bits[1] ^ bits[0];
-      two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-      booth_digit = {bits[2], two, one, bits[2], two, one};
+      booth_digit[0] = bits[1] ^ bits[0];
+      booth_digit[1] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+      booth_digit[2] = bits[2];
     end
   endfunction
 
@@ -51,17 +47,12 @@ module jtx_lane (
   // inverted for the folded sign extension. the +1 of a negative digit is
   // added in a row of its own.
   function [16:0] booth_row;
-    input [5:0]  digit;
+    input [2:0]  digit;
     input [15:0] multiplicand;
-    reg   [16:0] single;
-    reg   [16:0] double;
     reg   [16:0] picked;
     begin
-      single = {multiplicand[15], multiplicand};
-      double = {multiplicand, 1'b0};
-      picked[8:0] = ({9{digit[0]}} & single[8:0]) | ({9{digit[1]}} & double[8:0]);
-      picked[16:9] = ({8{digit[3]}} & single[16:9]) | ({8{digit[4]}} & double[16:9]);
-      booth_row = {~(picked[16] ^ digit[5]), picked[15:9] ^ {7{digit[5]}}, picked[8:0] ^ {9{digit[2]}}};
+      picked = ({17{digit[0]}} & {multiplicand[15], multiplicand}) | ({17{digit[1]}} & {multiplicand, 1'b0});
+      booth_row = {~(picked[16] ^ digit[2]), picked[15:0] ^ {16{digit[2]}}};
     end
   endfunction
 
@@ -142,43 +133,29 @@ module jtx_lane (
     .gclk        (hold1_clk)
   );
 
-  // vector copy: the Booth digits of every layer sample, 96 bits a layer (the
-  // I sample's eight digits, then the Q sample's, six bits a digit),
-  // registered once for each part, so that no select drives more than half a
-  // row of one product
-  wire [383:0] vector_digits;
-
-  genvar layer;
-  genvar part;
-  genvar row;
-  genvar k;
-  generate
-    for (layer = 0; layer < 4; layer = layer + 1) begin : g_encode
-      wire [16:0] bits_i = {vector[32*layer +: 16], 1'b0};
-      wire [16:0] bits_q = {vector[32*layer+16 +: 16], 1'b0};
-
-      for (row = 0; row < 8; row = row + 1) begin : g_row
-        assign vector_digits[96*layer+6*row +: 6] = booth_digit(bits_i[2*row +: 3]);
-        assign vector_digits[96*layer+48+6*row +: 6] = booth_digit(bits_q[2*row +: 3]);
-      end
-    end
-  endgenerate
-
-  reg [383:0] vector_copy0;
-  reg [383:0] vector_copy1;
+  // vector copy
+  reg [127:0] vector_copy;
 
   always @(posedge copy_clk) begin
-    vector_copy0 <= vector_digits;
-    vector_copy1 <= vector_digits;
+    vector_copy <= vector;
   end
 
   // stage 1: Booth selection and each layer's two products, 18 rows to 2
   // part 0 is the I sum (wI*xI - wQ*xQ), part 1 the Q sum (wI*xQ + wQ*xI)
   wire [WIDTH-1:0] stage1_rows [0:15];
 
-  // Weight copy 2p+h serves rows 4h to 4h+3 of part p.
+  genvar layer;
+  genvar part;
+  genvar row;
+  genvar k;
   generate
     for (layer = 0; layer < 4; layer = layer + 1) begin : g_layer
+      wire [15:0]      sample_i = vector_copy[32*layer +: 16];
+      wire [15:0]      sample_q = vector_copy[32*layer+16 +: 16];
+      wire [15:0]      weight_i = weights[32*layer +: 16];
+      wire [15:0]      weight_q = weights[32*layer+16 +: 16];
+      wire [16:0]      bits_i = {sample_i, 1'b0};
+      wire [16:0]      bits_q = {sample_q, 1'b0};
       wire [15:0]      increments_i0;
       wire [15:0]      increments_i1;
       wire [15:0]      increments_q0;
@@ -187,25 +164,19 @@ module jtx_lane (
 
       // rows of the two products alternate, so that each adder meets aligned rows
       for (row = 0; row < 8; row = row + 1) begin : g_row
-        wire [5:0]  digit_i0 = vector_copy0[96*layer+6*row +: 6];
-        wire [5:0]  digit_q0 = vector_copy0[96*layer+48+6*row +: 6];
-        wire [5:0]  digit_i1 = vector_copy1[96*layer+6*row +: 6];
-        wire [5:0]  digit_q1 = vector_copy1[96*layer+48+6*row +: 6];
-        wire [5:0]  digit_q0_negated = {~digit_q0[5], digit_q0[4:3], ~digit_q0[2], digit_q0[1:0]};
-        wire [15:0] weight_i0 = weights[128*(row/4)+32*layer +: 16];
-        wire [15:0] weight_q0 = weights[128*(row/4)+32*layer+16 +: 16];
-        wire [15:0] weight_i1 = weights[128*(2+row/4)+32*layer +: 16];
-        wire [15:0] weight_q1 = weights[128*(2+row/4)+32*layer+16 +: 16];
+        wire [2:0] digit_i = booth_digit(bits_i[2*row +: 3]);
+        wire [2:0] digit_q = booth_digit(bits_q[2*row +: 3]);
+        wire [2:0] digit_q_negated = {~digit_q[2], digit_q[1:0]};
 
-        assign rows[2*row] = {18'd0, booth_row(digit_i0, weight_i0)} << (2 * row);
-        assign rows[2*row+1] = {18'd0, booth_row(digit_q0_negated, weight_q0)} << (2 * row);
-        assign rows[18+2*row] = {18'd0, booth_row(digit_q1, weight_i1)} << (2 * row);
-        assign rows[18+2*row+1] = {18'd0, booth_row(digit_i1, weight_q1)} << (2 * row);
+        assign rows[2*row] = {18'd0, booth_row(digit_i, weight_i)} << (2 * row);
+        assign rows[2*row+1] = {18'd0, booth_row(digit_q_negated, weight_q)} << (2 * row);
+        assign rows[18+2*row] = {18'd0, booth_row(digit_q, weight_i)} << (2 * row);
+        assign rows[18+2*row+1] = {18'd0, booth_row(digit_i, weight_q)} << (2 * row);
 
-        assign increments_i0[2*row +: 2] = {1'b0, digit_i0[2]};
-        assign increments_i1[2*row +: 2] = {1'b0, digit_q0_negated[2]};
-        assign increments_q0[2*row +: 2] = {1'b0, digit_q1[2]};
-        assign increments_q1[2*row +: 2] = {1'b0, digit_i1[2]};
+        assign increments_i0[2*row +: 2] = {1'b0, digit_i[2]};
+        assign increments_i1[2*row +: 2] = {1'b0, digit_q_negated[2]};
+        assign increments_q0[2*row +: 2] = {1'b0, digit_q[2]};
+        assign increments_q1[2*row +: 2] = {1'b0, digit_i[2]};
       end
 
       assign rows[16] = {SIGN_CONSTANT[WIDTH-1:16], increments_i0};

@@ -36,7 +36,6 @@ module jtx_loop #(
   );
 
   reg             valid_in;
-  reg             valid_in_copy;
   reg [SITES-1:0] site_in;
   reg             out_of_range_in;
   reg [15:0]      phase_err_in;
@@ -55,15 +54,11 @@ module jtx_loop #(
     end
   endgenerate
 
-  // the valid bit is held twice, sites 0 and 1 taking valid_in and the others
-  // the copy, since synthesis folds it into every bit of each site's deltas
   always @(posedge clk) begin
     if (rst) begin
       valid_in <= 1'b0;
-      valid_in_copy <= 1'b0;
     end else begin
       valid_in <= plt_valid;
-      valid_in_copy <= plt_valid;
     end
   end
 
@@ -104,7 +99,7 @@ module jtx_loop #(
   // per-site state
   generate
     for (s = 0; s < SITES; s = s + 1) begin : site
-      assign hit[s] = (s < 2 ? valid_in : valid_in_copy) & site_in[s];
+      assign hit[s] = valid_in & site_in[s];
 
       wire active_clk;
       wire next_clk;

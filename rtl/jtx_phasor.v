@@ -92,16 +92,11 @@ module jtx_phasor #(
   reg                 stage1_valid;
   reg [SITE_BITS-1:0] stage1_site;
   reg [2:0]           stage1_octant;
-  reg [13:0]          stage1_residual_sine_low;
-  reg [13:0]          stage1_residual_sine_high;
-  reg [13:0]          stage1_residual_cosine_low;
-  reg [13:0]          stage1_residual_cosine_high;
+  reg [13:0]          stage1_residual;
   reg [16:0]          stage1_sine;
   reg [15:0]          stage1_cosine;
-  reg [11:0]          stage1_sine_gain0;
-  reg [11:0]          stage1_sine_gain1;
-  reg [10:0]          stage1_cosine_gain0;
-  reg [10:0]          stage1_cosine_gain1;
+  reg [11:0]          stage1_sine_gain;
+  reg [10:0]          stage1_cosine_gain;
 
   always @(posedge clk) begin
     if (rst)
@@ -110,54 +105,24 @@ module jtx_phasor #(
       stage1_valid <= pick_busy;
   end
 
-  // the residual from the interval centre is a[13:0] - 8192, a signed 14-bit value,
-  // held once for each of the four part products below.
+  // the residual from the interval centre is a[13:0] - 8192, a signed 14-bit value.
   // every C has bit 16 set and every GC bit 11, so those bits are not registered.
   always @(posedge clk) begin
     stage1_site <= pick_site;
     stage1_octant <= octant;
-    stage1_residual_sine_low <= {~folded[13], folded[12:0]};
-    stage1_residual_sine_high <= {~folded[13], folded[12:0]};
-    stage1_residual_cosine_low <= {~folded[13], folded[12:0]};
-    stage1_residual_cosine_high <= {~folded[13], folded[12:0]};
+    stage1_residual <= {~folded[13], folded[12:0]};
     stage1_sine <= table_sine;
     stage1_cosine <= table_cosine[15:0];
-    stage1_sine_gain0 <= table_sine_gain;
-    stage1_sine_gain1 <= table_sine_gain;
-    stage1_cosine_gain0 <= table_cosine_gain[10:0];
-    stage1_cosine_gain1 <= table_cosine_gain[10:0];
+    stage1_sine_gain <= table_sine_gain;
+    stage1_cosine_gain <= table_cosine_gain[10:0];
   end
 
   // stage 2: first-order terms, floor(d * G / 2^16)
-  // Each product is the exact sum of four part products, with
-  // d = d[13:7] * 128 + d[6:0] (high part signed) and G = G[12:6] * 64 + G[5:0].
-  // The residual is held four times (the copy named _low for the products of
-  // G[5:0], _high for those of G[12:6]) and each gain twice (copy 0 for the
-  // products of d[6:0], copy 1 for those of d[13:7]), so that every register
-  // bit takes part in one part product of six or seven bits.
-  wire [13:0] residual_sine_low = stage1_residual_sine_low;
-  wire [13:0] residual_sine_high = stage1_residual_sine_high;
-  wire [13:0] residual_cosine_low = stage1_residual_cosine_low;
-  wire [13:0] residual_cosine_high = stage1_residual_cosine_high;
-  wire [12:0] cosine_gain0 = {2'b01, stage1_cosine_gain0};
-  wire [12:0] cosine_gain1 = {2'b01, stage1_cosine_gain1};
-  wire [12:0] sine_gain0 = {1'b0, stage1_sine_gain0};
-  wire [12:0] sine_gain1 = {1'b0, stage1_sine_gain1};
-
-  wire signed [14:0] sine_ll = $signed({1'b0, residual_sine_low[6:0]}) * $signed({1'b0, cosine_gain0[5:0]});
-  wire signed [13:0] sine_hl = $signed(residual_sine_low[13:7]) * $signed({1'b0, cosine_gain1[5:0]});
-  wire signed [15:0] sine_lh = $signed({1'b0, residual_sine_high[6:0]}) * $signed({1'b0, cosine_gain0[12:6]});
-  wire signed [14:0] sine_hh = $signed(residual_sine_high[13:7]) * $signed({1'b0, cosine_gain1[12:6]});
-  wire signed [14:0] cosine_ll = $signed({1'b0, residual_cosine_low[6:0]}) * $signed({1'b0, sine_gain0[5:0]});
-  wire signed [13:0] cosine_hl = $signed(residual_cosine_low[13:7]) * $signed({1'b0, sine_gain1[5:0]});
-  wire signed [15:0] cosine_lh = $signed({1'b0, residual_cosine_high[6:0]}) * $signed({1'b0, sine_gain0[12:6]});
-  wire signed [14:0] cosine_hh = $signed(residual_cosine_high[13:7]) * $signed({1'b0, sine_gain1[12:6]});
-
-  // |d * G| stays below 2^25, so the sum modulo 2^26 is exact
-  wire [25:0] sine_term = {sine_hh[12:0], 13'd0} + {{5{sine_hl[13]}}, sine_hl, 7'd0}
-                        + {{4{sine_lh[15]}}, sine_lh, 6'd0} + {{11{sine_ll[14]}}, sine_ll};
-  wire [25:0] cosine_term = {cosine_hh[12:0], 13'd0} + {{5{cosine_hl[13]}}, cosine_hl, 7'd0}
-                          + {{4{cosine_lh[15]}}, cosine_lh, 6'd0} + {{11{cosine_ll[14]}}, cosine_ll};
+  wire signed [13:0] residual = stage1_residual;
+  wire signed [12:0] cosine_gain = {2'b01, stage1_cosine_gain};
+  wire signed [12:0] sine_gain = {1'b0, stage1_sine_gain};
+  wire signed [25:0] sine_term = residual * cosine_gain;
+  wire signed [25:0] cosine_term = residual * sine_gain;
 
   reg                 stage2_valid;
   reg [SITE_BITS-1:0] stage2_site;

@@ -3,7 +3,6 @@ module jtx_rotator #(
 ) (
   input                  clk,
   input                  rst,
-  input                  scan_en,
   input                  accept,
   input                  emit,
   input                  sym,
@@ -46,33 +45,24 @@ module jtx_rotator #(
     end
   endfunction
 
-  // radix-4 digit as {negative, two, one, negative, two, one}: the digit is
-  // held twice, the low three bits for positions 0 to 8 of the row (and the
-  // row's +1), the high three for positions 9 to 16
-  function [5:0] booth_digit;
+  // radix-4 digit as {negative, two, one}
+  function [2:0] booth_digit;
     input [2:0] bits;
-    reg         one;
-    reg         two;
     begin
-      one = bits[1] ^ bits[0];
-      two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-      booth_digit = {bits[2], two, one, bits[2], two, one};
+      booth_digit[0] = bits[1] ^ bits[0];
+      booth_digit[1] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+      booth_digit[2] = bits[2];
     end
   endfunction
 
   // selected multiple, inverted for a negative digit, sign bit inverted
   function [16:0] booth_row;
-    input [5:0]  digit;
+    input [2:0]  digit;
     input [15:0] multiplicand;
-    reg   [16:0] single;
-    reg   [16:0] double;
     reg   [16:0] picked;
     begin
-      single = {multiplicand[15], multiplicand};
-      double = {multiplicand, 1'b0};
-      picked[8:0] = ({9{digit[0]}} & single[8:0]) | ({9{digit[1]}} & double[8:0]);
-      picked[16:9] = ({8{digit[3]}} & single[16:9]) | ({8{digit[4]}} & double[16:9]);
-      booth_row = {~(picked[16] ^ digit[5]), picked[15:9] ^ {7{digit[5]}}, picked[8:0] ^ {9{digit[2]}}};
+      picked = ({17{digit[0]}} & {multiplicand[15], multiplicand}) | ({17{digit[1]}} & {multiplicand, 1'b0});
+      booth_row = {~(picked[16] ^ digit[2]), picked[15:0] ^ {16{digit[2]}}};
     end
   endfunction
 
@@ -120,15 +110,11 @@ module jtx_rotator #(
 
   // the flags move on at cycle 7, because the next vector may be accepted
   // while this one's port sums are still being taken
-  reg         load_busy;
-  reg [3:0]   load_index;
-  reg         load_emit;
-  reg         load_sym;
-  reg         load_slot;
-  reg [LAST:0] load_pick0;
-  reg [LAST:0] load_pick1;
-  reg [LAST:0] load_pick2;
-  reg [LAST:0] load_pick3;
+  reg       load_busy;
+  reg [3:0] load_index;
+  reg       load_emit;
+  reg       load_sym;
+  reg       load_slot;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -146,22 +132,6 @@ module jtx_rotator #(
     end else if (load_busy) begin
       load_busy <= load_index != LAST;
       load_index <= load_index + 4'd1;
-    end
-  end
-
-  // the port sum's index, one-hot, in four equal copies, copy q selecting
-  // bits 8q to 8q+7 of the sum; past the last it is all zero
-  always @(posedge clk) begin
-    if (rst || cycle[7]) begin
-      load_pick0 <= {{LAST{1'b0}}, ~rst};
-      load_pick1 <= {{LAST{1'b0}}, ~rst};
-      load_pick2 <= {{LAST{1'b0}}, ~rst};
-      load_pick3 <= {{LAST{1'b0}}, ~rst};
-    end else begin
-      load_pick0 <= {load_pick0[LAST-1:0], 1'b0};
-      load_pick1 <= {load_pick1[LAST-1:0], 1'b0};
-      load_pick2 <= {load_pick2[LAST-1:0], 1'b0};
-      load_pick3 <= {load_pick3[LAST-1:0], 1'b0};
     end
   end
 
@@ -190,66 +160,24 @@ module jtx_rotator #(
     end
   endgenerate
 
-  // input register, site s port p in cycle 9+2s+p, on a clock gate that
-  // load_busy opens. The port sum is held four times, one copy for each half
-  // of each product tree's Booth rows, and the phasor as its Booth digits,
-  // once for each tree, so that no bit drives more than one tree's
-  // selections of eight rows (sums) or of one row each (digits).
-  wire input_clk;
-
-  jtx_clock_gate u_gate_input (
-    .clk         (clk),
-    .enable      (load_busy | rst),
-    .test_enable (scan_en),
-    .gclk        (input_clk)
-  );
-
-  reg  [31:0] picked_sum;
-  wire [31:0] picked_phasor = phasors[32*load_index[3:1] +: 32];
-  wire [16:0] picked_bits_cosine = {picked_phasor[15:0], 1'b0};
-  wire [16:0] picked_bits_sine = {picked_phasor[31:16], 1'b0};
-  wire [95:0] picked_digits;
-  integer     pick;
-
-  // a one-hot select, each quarter of the sum by its own copy of the index
-  always @(*) begin
-    picked_sum = 32'd0;
-    for (pick = 0; pick <= LAST; pick = pick + 1) begin
-      picked_sum[7:0] = picked_sum[7:0] | ({8{load_pick0[pick]}} & port_sums[32*pick +: 8]);
-      picked_sum[15:8] = picked_sum[15:8] | ({8{load_pick1[pick]}} & port_sums[32*pick+8 +: 8]);
-      picked_sum[23:16] = picked_sum[23:16] | ({8{load_pick2[pick]}} & port_sums[32*pick+16 +: 8]);
-      picked_sum[31:24] = picked_sum[31:24] | ({8{load_pick3[pick]}} & port_sums[32*pick+24 +: 8]);
-    end
-  end
-
-  // the digits of the cosine, then those of the sine, three bits a digit
-  genvar position;
-  generate
-    for (position = 0; position < 8; position = position + 1) begin : g_encode
-      assign picked_digits[6*position +: 6] = booth_digit(picked_bits_cosine[2*position +: 3]);
-      assign picked_digits[48+6*position +: 6] = booth_digit(picked_bits_sine[2*position +: 3]);
-    end
-  endgenerate
-
-  reg [31:0] in_sum_ri0;
-  reg [31:0] in_sum_ri1;
-  reg [31:0] in_sum_rq0;
-  reg [31:0] in_sum_rq1;
-  reg [95:0] in_phasor0;
-  reg [95:0] in_phasor1;
+  // input register, site s port p in cycle 9+2s+p
+  // the port sum is held twice, one copy for each product tree, to keep the
+  // fanout of every bit at 16
+  reg [31:0] in_sum_ri;
+  reg [31:0] in_sum_rq;
+  reg [31:0] in_phasor;
   reg        in_valid;
   reg [2:0]  in_site;
   reg        in_port;
   reg        in_sym;
   reg        in_slot;
 
-  always @(posedge input_clk) begin
-    in_sum_ri0 <= picked_sum;
-    in_sum_ri1 <= picked_sum;
-    in_sum_rq0 <= picked_sum;
-    in_sum_rq1 <= picked_sum;
-    in_phasor0 <= picked_digits;
-    in_phasor1 <= picked_digits;
+  always @(posedge clk) begin
+    if (load_busy) begin
+      in_sum_ri <= port_sums[32*load_index +: 32];
+      in_sum_rq <= port_sums[32*load_index +: 32];
+      in_phasor <= phasors[32*load_index[3:1] +: 32];
+    end
   end
 
   always @(posedge clk) begin
@@ -268,8 +196,10 @@ module jtx_rotator #(
 
   // product trees, 18 rows to 2
   // part 0 is RI = PI*c - PQ*s, part 1 is RQ = PI*s + PQ*c
-  // Part p takes the digits of in_phasor<p>, and the rows of half h the sum
-  // of in_sum_ri<h> (part 0) or in_sum_rq<h> (part 1).
+  wire [15:0]      cosine = in_phasor[15:0];
+  wire [15:0]      sine = in_phasor[31:16];
+  wire [16:0]      bits_cosine = {cosine, 1'b0};
+  wire [16:0]      bits_sine = {sine, 1'b0};
   wire [15:0]      increments_i0;
   wire [15:0]      increments_i1;
   wire [15:0]      increments_q0;
@@ -281,23 +211,19 @@ module jtx_rotator #(
   genvar k;
   generate
     for (row = 0; row < 8; row = row + 1) begin : g_row
-      wire [5:0]  digit_cosine0 = in_phasor0[6*row +: 6];
-      wire [5:0]  digit_sine0 = in_phasor0[48+6*row +: 6];
-      wire [5:0]  digit_cosine1 = in_phasor1[6*row +: 6];
-      wire [5:0]  digit_sine1 = in_phasor1[48+6*row +: 6];
-      wire [5:0]  digit_sine0_negated = {~digit_sine0[5], digit_sine0[4:3], ~digit_sine0[2], digit_sine0[1:0]};
-      wire [31:0] sum_ri = (row < 4) ? in_sum_ri0 : in_sum_ri1;
-      wire [31:0] sum_rq = (row < 4) ? in_sum_rq0 : in_sum_rq1;
+      wire [2:0] digit_cosine = booth_digit(bits_cosine[2*row +: 3]);
+      wire [2:0] digit_sine = booth_digit(bits_sine[2*row +: 3]);
+      wire [2:0] digit_sine_negated = {~digit_sine[2], digit_sine[1:0]};
 
-      assign rows[2*row] = {16'd0, booth_row(digit_cosine0, sum_ri[15:0])} << (2 * row);
-      assign rows[2*row+1] = {16'd0, booth_row(digit_sine0_negated, sum_ri[31:16])} << (2 * row);
-      assign rows[18+2*row] = {16'd0, booth_row(digit_sine1, sum_rq[15:0])} << (2 * row);
-      assign rows[18+2*row+1] = {16'd0, booth_row(digit_cosine1, sum_rq[31:16])} << (2 * row);
+      assign rows[2*row] = {16'd0, booth_row(digit_cosine, in_sum_ri[15:0])} << (2 * row);
+      assign rows[2*row+1] = {16'd0, booth_row(digit_sine_negated, in_sum_ri[31:16])} << (2 * row);
+      assign rows[18+2*row] = {16'd0, booth_row(digit_sine, in_sum_rq[15:0])} << (2 * row);
+      assign rows[18+2*row+1] = {16'd0, booth_row(digit_cosine, in_sum_rq[31:16])} << (2 * row);
 
-      assign increments_i0[2*row +: 2] = {1'b0, digit_cosine0[2]};
-      assign increments_i1[2*row +: 2] = {1'b0, digit_sine0_negated[2]};
-      assign increments_q0[2*row +: 2] = {1'b0, digit_sine1[2]};
-      assign increments_q1[2*row +: 2] = {1'b0, digit_cosine1[2]};
+      assign increments_i0[2*row +: 2] = {1'b0, digit_cosine[2]};
+      assign increments_i1[2*row +: 2] = {1'b0, digit_sine_negated[2]};
+      assign increments_q0[2*row +: 2] = {1'b0, digit_sine[2]};
+      assign increments_q1[2*row +: 2] = {1'b0, digit_cosine[2]};
     end
   endgenerate
 

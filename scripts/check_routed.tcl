@@ -66,38 +66,13 @@ if {"slvt" in $checks} {
   }
 }
 
-# Loads are counted through buffers and inverters, because only a clone of
-# the register meets the limit, not a buffer tree. Clock pins are not counted,
-# and the next flop's scan input is.
-proc leaf_loads {net} {
-  set count 0
-  if {$net eq "NULL"} { return 0 }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} { incr count }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
-    set inst [$iterm getInst]
-    if {[is_buffer $inst]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal]} { incr count [leaf_loads [$output getNet]] }
-      }
-    } else {
-      incr count
-    }
-  }
-  return $count
-}
-
 if {"fanout" in $checks} {
   check fanout {
     set limit 24
     set rows {}
     foreach inst [$block getInsts] {
-      if {![is_flop $inst]} continue
+      if {![is_datapath_register $inst]} continue
       set name [$inst getName]
-      if {[regexp {^(u_regs|u_apb)\.} $name]} continue
-      if {[regexp {(^|\.)(u_core_reset|u_apb_reset|u_core_status|u_\w+_sync)\.} $name]} continue
       set net [pin_net $inst QN]
       set direct 0
       if {$net ne "NULL"} {
@@ -105,7 +80,7 @@ if {"fanout" in $checks} {
           if {[$iterm isInputSignal]} { incr direct }
         }
       }
-      lappend rows [list [leaf_loads $net] $direct [string map {\\ {}} $name]]
+      lappend rows [list [fanout_loads $net] $direct [string map {\\ {}} $name]]
     }
     if {[llength $rows] == 0} { error "no datapath registers found" }
     set rows [lsort -integer -decreasing -index 0 $rows]

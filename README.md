@@ -96,16 +96,12 @@ Open or partial, although sign-off passes:
 
 Departures from the plan:
 
-- Four sites give 68,106 cells, against the planned 52,000. The requirements
-  fix eight SRAMs, so `SITES` stays 4, though three sites came nearer the cell
-  count at the trial (`runs/01-trial-sites.rst`). The register copies that
-  hold the fanout limit added 4,547 registers.
-- The register copies are written in the RTL, not made by the router from
-  placed timing as the requirements have them. With the router's register
-  copying on and the copies taken out, the router made none and 843
-  registers stayed over 24 loads (`runs/07-register-copies.rst`).
-- The chain count is 34, not the 23 fixed at the trial, because the copies
-  raised the register count.
+- Four sites give 60,881 cells after synthesis, against the planned 52,000.
+  The requirements fix eight SRAMs, so `SITES` stays 4, though three sites
+  came nearer the cell count at the trial (`runs/01-trial-sites.rst`).
+- The chain count is 34, not the 23 fixed at the trial. Release 1.0 wrote the
+  register copies into the RTL, which raised the register count, and the
+  count stays at 34 so that the block's ports do not change.
 - The grid has no M8 mesh over the logic. The M9 straps reach the rails by
   via stacks, and M8 runs only over the SRAM row.
 

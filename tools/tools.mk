@@ -32,14 +32,19 @@ endef
 # folder, $(2) netlist without scan_out, $(3) synthesis folder (for its stages).
 # Where the reference holds an x that the RTL leaves open (the findings print
 # it), the netlist may give any value there.
+# Register copies made in layout are proved in two jobs: the RTL against the
+# netlist with the copies taken out (single), then the layout netlist as the
+# golden against single, with each copy paired to its source as a hint. The
+# second job holds for power-up states in which each copy starts as its source.
+EQUIV_FILES += $(TOOLS_DIR)/eqcheck_copies.yaml.in scripts/single_netlist.py
 define run-equivalence
-	rm -rf $(1) && mkdir -p $(1)/in
+	rm -rf $(1) && mkdir -p $(1)/in $(1)/copies/in
 	$(SYNTH_EXE) ref --top jtx -G SITES=$(SITES) -G CHAINS=$(CHAINS) \
 	  $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 	  --remove-port scan_out \
 	  --findings $(1)/in/ref.found -o $(1)/in/ref.v $(abspath $(RTL_FILES)) > $(1)/ref.log 2>&1 \
 	  || { tail -30 $(1)/ref.log; exit 1; }
-	cp $(2) $(1)/in/net.v
+	python3 scripts/single_netlist.py $(2) $(1)/in/net.v $(1)/copies/pairs.txt
 	cp -r $(3)/stages $(1)/in/stages
 	golden_x=free; \
 	if grep -E '^(x|undriven|full_case|parallel_case) ' $(1)/in/ref.found; then golden_x=dont_care; fi; \
@@ -47,6 +52,15 @@ define run-equivalence
 	  -e "s|@GOLDEN_X@|$$golden_x|" -e 's|@THREADS@|$(THREADS)|' \
 	  $(TOOLS_DIR)/eqcheck.yaml.in > $(1)/job.yaml
 	cd $$(readlink -f $(1)) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  tail -20 eqcheck.log; test $$status -eq 0
+	cp $(2) $(1)/copies/in/net.v
+	cp $(1)/in/net.v $(1)/copies/in/single.v
+	cp $(1)/in/ref.v.boxes $(1)/copies/in/
+	awk '{ printf "word c%d = A:@q:%s\nword o%d = B:@q:%s\nmap c%d = o%d\n", NR, $$1, NR, $$2, NR, NR }' \
+	  $(1)/copies/pairs.txt > $(1)/copies/in/copies.lec
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' \
+	  $(TOOLS_DIR)/eqcheck_copies.yaml.in > $(1)/copies/job.yaml
+	cd $$(readlink -f $(1))/copies && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  tail -20 eqcheck.log; test $$status -eq 0
 endef
 

@@ -271,3 +271,59 @@ brought up these cases.
        121 never drawn, mostly over the SRAM row, are listed and remain
        unchecked.
      - ``scripts/drc_windows.py`` on the draws, ``runs/08-drc-coverage.rst``.
+
+Release 1.1
+===========
+
+An integrator's reading of release 1.0 brought up these cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The requirements have the copies of datapath registers come from
+       placed timing. Release 1.0 wrote them into the RTL, and only the
+       router's own copying had been tried in their place (C2).
+     - medium
+     - A stage of the flow between the first placement and the scan stitch
+       copies every datapath register over 20 loads and shares its loads out
+       by place. The RTL copies are gone, and the placed and routed netlists
+       are proved equal to the RTL in two jobs, for power-up states in which
+       each copy starts as its source. Copies in synthesis from the placement
+       were tried too and refused the registers behind clock gates.
+     - ``runs/11-copies-from-placement.rst``; ``make check-fanout-placed``,
+       ``make check-routed``, ``make equiv-place`` in CI and ``make
+       equiv-final`` in ``make signoff``; ``make register-copies-selftest``.
+   * - D2
+     - Sign-off's DRC checks a fifth of the die's windows at each run, and
+       121 windows of the 1.0 layout were never drawn.
+     - medium
+     - None in the layout. Further draws on the layout of release 1.1, one
+       seed each, found no marker beyond the stock rules. The windows that
+       no draw reached are listed with the draws made.
+     - ``make drc-coverage``, ``runs/08-drc-coverage.rst``.
+   * - D3
+     - The Liberty views had not been compared with flat timing of the routed
+       block, and were written from an SDC read as before the clock tree.
+     - medium
+     - The views are written with the tree marked as built (they came out
+       unchanged). In ``func`` every data group agrees with flat timing
+       within 3.7 ps at SS and FF but ``scan_in`` (12.7 ps, the port wire
+       behind the pin) and the resets (up to 87.9 ps, a bound that ignores
+       clock latency). ``shift`` is not compared where flat timing stops at
+       clock gates held open. Both stay listed in the integration notes.
+     - ``make views-compare`` and ``make views-compare-selftest``,
+       ``runs/10-view-comparison.rst`` (runs views1 and views2).
+   * - D4
+     - The README named a tag for release 1.0, and a fresh clone of the
+       repository holds no tag.
+     - low
+     - Releases are named by commit in the README's release table, with the
+       run of record and the release run of each.
+     - The README's release table.

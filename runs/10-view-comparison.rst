@@ -183,3 +183,71 @@ are the latest sinks at SS, where the late insertion delay agrees within
 minimum period of the views, the output slews and the pin capacitances were
 not compared. The flat figures use the flow's SPEF, not sign-off's
 extraction, and the comparison uses the timer of sign-off outside sign-off.
+
+Layout of release 1.1
+---------------------
+
+The layout with the register copies from placement (run full9,
+``11-copies-from-placement.rst``) was compared the same way, with
+``make views-compare THREADS=4`` after ``make views`` on commit b2df6ba (run
+views2). Shift is as above: the same groups are not compared, and the resets
+differ by 786.5 ps at SS and 404.2 ps at FF for the same cause.
+
+.. list-table:: worst difference in ``func``, view less flat (ps), run views2
+   :header-rows: 1
+
+   * - group
+     - SS
+     - FF
+   * - layer input
+     - -1.3 setup, +1.0 hold
+     - -0.9, +0.9
+   * - weight load
+     - -2.9, +2.4
+     - -2.7, +2.4
+   * - pilot errors
+     - +0.2, -0.3
+     - -0.1, -0.2
+   * - samples
+     - +0.8 max, -0.6 min
+     - +0.4, -0.3
+   * - pass-through in
+     - -3.1, +2.6
+     - -2.5, +2.3
+   * - pass-through out
+     - +0.8, -0.7
+     - +0.5, -0.3
+   * - apb in
+     - +1.8, -3.1
+     - +1.8, -3.1
+   * - apb out
+     - +3.7, +2.7
+     - +3.5, +2.5
+   * - scan in
+     - **-12.7**, **+10.2**
+     - -8.1, +6.9
+   * - scan out
+     - +3.0, +2.3
+     - +3.2, +2.4
+   * - resets (setup)
+     - **+87.9**
+     - **+48.0**
+   * - clocks, early and late insertion
+     - +2.3, +2.5
+     - +2.6, +2.4
+
+Every data group but scan in agrees within 3.7 ps. ``scan_in[28]`` differs
+by 12.7 ps in setup and 10.2 ps in hold at SS, for the cause given above: the
+port's wire to the chain's input buffer lies behind the pin, where the view
+holds only a lumped capacitance. The writer cannot model it. A layout that
+puts each scan input buffer at its pin would remove most of the wire, and was
+not tried, so the difference stays listed. The resets differ for the cause
+given above, now most at ``rst_apb_n`` (87.9 ps, against 54.5 ps at
+``rst_core_n`` in views1); the synchronizer latencies behind the change were
+not read.
+
+::
+
+    FAIL slow func scan in: worst -12.7 ps at scan_in[28] (setup slack), by figure setup slack -12.7, hold slack +10.2, 34 ports
+    FAIL slow func resets: worst +87.9 ps at rst_apb_n (setup slack), by figure setup slack +87.9, 2 ports, 2 figures untimed on both sides
+    views compare: FAIL, 17 lines over 10.0 ps or not compared

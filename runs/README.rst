@@ -92,6 +92,36 @@ do not have. Area is the standard-cell area without fill.
      - 0
      - 12,247
      - ``09-run-of-record.rst``
+   * - register copies in synthesis from the placement, copies out of the RTL
+     - db94f11 with the RTL of f82d5ec's parent, scratch synthesis script
+     - global placement
+     - -6.4
+     - -10.4
+     - -8.1
+     -
+     -
+     -
+     - ``11-copies-from-placement.rst``
+   * - copy stage at placement, copies out of the RTL
+     - eb3e856
+     - routed, own checks
+     - +22.1
+     - 0
+     -
+     - 1
+     - 0
+     -
+     - ``11-copies-from-placement.rst``
+   * - copy stage, whole sign-off (full9)
+     - b2df6ba
+     - sign-off, PASS
+     - +31.3
+     - 0
+     - +10.2
+     - 1
+     - 0
+     - 11,056
+     - ``11-copies-from-placement.rst``
    * - router's register copies, copies out of the RTL
      - da0d246
      - routed, own checks
@@ -118,19 +148,24 @@ The steps between 2d77d02 and f82d5ec, each taken to a routed layout, are in
 whose SDC gained a switch for the views alone, and came out identical (DEF,
 GDS, netlist and SPEF).
 
-The run with the router's register copies gives the flow's routed slack; it
-did not reach sign-off. Further DRC draws on the layout of f82d5ec, with their
+The runs with the router's register copies and with the copy stage give the
+flow's routed slack; the copy stage's layout then reached sign-off as full9.
+Overflow there is the last global-routing pass's, which detailed routing
+cleared. Further DRC draws on the layout of f82d5ec, with their
 window coverage, are in ``08-drc-coverage.rst``.
 
 ``signoff.csv`` is written by sign-off itself (``signoff run
-signoff/jtx.toml --record``) and holds the figures of the run of record,
-full8, which equal those of full6 and full7. The short summaries of whole runs
+signoff/jtx.toml --record``) and holds the figures of full9, the first whole
+run on the layout with the register copies from placement. Those of full8
+(release 1.0) are in its history. The short summaries of whole runs
 are in ``excerpts/``.
 
 RTL freeze
 ==========
 
-The RTL is frozen at commit f82d5ec, the last change to ``rtl/``. From there,
-an RTL change needs a reason from a report, a review finding or a failing
-test, named in its commit.
+The RTL was frozen at commit f82d5ec. From there, an RTL change needs a
+reason from a report, a review finding or a failing test, named in its
+commit. The one change since, eb3e856, takes the register copies out of the
+RTL for review case D1, in the same commit that brings in the copy stage of
+the flow.
 

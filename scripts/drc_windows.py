@@ -7,6 +7,7 @@ folder.
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -61,11 +62,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("runs", nargs="+", help="sign-off run folders")
-    parser.add_argument("--columns", type=int, default=26)
-    parser.add_argument("--rows", type=int, default=17)
+    parser.add_argument("--columns", type=int, help="default: one a 10 um of the die's width")
+    parser.add_argument("--rows", type=int, help="default: one a 10 um of the die's height")
     args = parser.parse_args()
 
     width, height = die_size(args.def_file)
+    args.columns = args.columns or math.ceil(width / 10)
+    args.rows = args.rows or math.ceil(height / 10)
     pitch_x = width / args.columns
     pitch_y = height / args.rows
     checked = {}

@@ -54,7 +54,7 @@ UNIT_RULES = [
 PHYSICAL_RULES = [
     (r"FILLER_\d+_\d+", r"(FILLER|DECAP)", "fill and decap"),
     (r"(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_\w+", r"TAPCELL", "tap cells"),
-    (r"clkbuf_\w+|sram_clock_buffer_\d+", r"BUF", "clock tree"),
+    (r"clkbuf_\w+|sram_clock_buffer_\d+", r"(BUF|INV|CKINVDC)", "clock tree"),
     (r"(hold|rebuffer|input|output|load_slew)\d+", r"(BUF|INV|CKINVDC)", "repair buffers"),
     (r"_\d+__\d+", r"TIE(HI|LO)", "ties"),
 ]

@@ -11,14 +11,15 @@ top as GDS, LEF, Liberty, netlist, SPEF and SDC.
 
 ![floorplan](doc/images/floorplan.png)
 
-The picture shows the placed cells of the routed block of commit f82d5ec,
-coloured by unit: the row of eight SRAMs along the south edge, two for each
-site, the four site lanes above them from west to east, each site's bank
-logic beside its SRAM pair, and the shared units (rotation loop, phasor
-generator, rotator) along the north edge in the west half. The pass-through
-registers of the uplink bus run between the east SRAM pairs. It is drawn from
-the routed DEF by `scripts/floorplan_picture.py` (`make picture`). The routed
-metals are drawn in `doc/images/layout.png` by `scripts/layout_picture.py`.
+The picture shows the placed cells of the routed block of release 1.1
+(commit b2df6ba), coloured by unit: the row of eight SRAMs along the south
+edge, two for each site, the four site lanes above them from west to east,
+each site's bank logic beside its SRAM pair, the rotation loop and the phasor
+generator between the lanes of sites 0 to 2, and the rotator along the north
+edge above site 2. The pass-through registers of the uplink bus run between
+the east SRAM pairs. It is drawn from the routed DEF by
+`scripts/floorplan_picture.py` (`make picture`). The routed metals are drawn
+in `doc/images/layout.png` by `scripts/layout_picture.py`.
 
 ## Targets and results
 

@@ -241,8 +241,8 @@ brought up these cases.
      - low
      - None. With the copies taken out of the RTL and the router's register
        copying switched on, the router made no copy, so 843 registers stayed
-       over 24 loads. The copies stay in the RTL, and the specification
-       (Fanout) and the README's departures say why.
+       over 24 loads. The copies stayed in the RTL for release 1.0. Release
+       1.1 makes them in the flow instead (D1).
      - ``runs/07-register-copies.rst``; ``make check-fanout-placed`` and
        ``make check-routed`` on every layout.
    * - C3

@@ -2,15 +2,15 @@
 Merapi-JTX integration notes
 =============================
 
-``jtx`` is a hardened block of 252.296 by 168.206 um. The SoC top carries
+``jtx`` is a hardened block of 243.765 by 162.518 um. The SoC top carries
 four instances, one per 100 MHz carrier. Ports and registers are specified in
 the Merapi-JTX interface document, and the function in the Merapi-JTX
 joint-transmission expander specification. Figures in this document come
-from the run of record full8, ``make signoff`` on a fresh clone of commit
-e59ab5d (release 1.0), whose layout is that of the RTL of commit f82d5ec, or
-from the file that is named with them. full8 ended SIGNOFF PASS with nothing
-pending. What sign-off leaves unchecked is listed in the Merapi-JTX README,
-Status.
+from run full9, the whole sign-off run on the layout of release 1.1 (commit
+78ef64f), in which a stage of the placement makes the register copies, or
+from the file that is named with them. full9 ended SIGNOFF PASS with nothing
+pending. The notes for release 1.0 are in the history of this file. What
+sign-off leaves unchecked is listed in the Merapi-JTX README, Status.
 
 Views
 =====
@@ -32,11 +32,12 @@ matches nothing.
      - the routed layout, merged with the standard-cell layouts
      - The eight ``fakeram_256x128`` SRAMs are empty cells, since the SRAM of
        the kit has no layout, and the top merges the layout of the real SRAM.
-       Sign-off DRC has covered 321 of its 442 windows of about 10 um
-       over twenty-three draws (seeds 1 to 23), its LVS traced the
-       metal to the cell pins without extracting devices, and the kit has no
-       antenna rules. Chip DRC
-       and LVS are therefore the first complete checks of this layout.
+       Sign-off DRC checks 85 of its 425 windows of about 10 um at each
+       run. The draws of further seeds and the windows that none reached are
+       in the run record DRC coverage by further draws. Sign-off LVS traced
+       the metal to the cell pins without extracting devices, and the kit has
+       no antenna rules. Chip DRC and LVS are therefore the first complete
+       checks of this layout.
    * - ``jtx.lef``
      - an abstract of the routed database, with the occupied layers bloated
        to the outline
@@ -75,14 +76,15 @@ Views against flat timing
 -------------------------
 
 The slow and fast views were held against flat timing of the routed netlist
-and its SPEF in run views1 (``make views-compare``, described in the run
-record Views against flat timing). Each port was timed once through a top
-that holds only the view and once flat, with the same clocks, budgets,
-drivers, loads and 5% derates. A top that uses a view cannot name the
-register clock pin that the budgets count from, so the budgets were stated
-against the clock at the block's pin, with the pin's clock arrival added to
-each number. The arrival added is the late one for a maximum delay and the
-early one for a minimum delay, and it is subtracted for an output.
+and its SPEF in run views2 (``make views-compare``, described in the run
+record Views against flat timing, section Layout of release 1.1). Each port
+was timed once through a top that holds only the view and once flat, with the
+same clocks, budgets, drivers, loads and 5% derates. A top that uses a view
+cannot name the register clock pin that the budgets count from, so the
+budgets were stated against the clock at the block's pin, with the pin's
+clock arrival added to each number. The arrival added is the late one for a
+maximum delay and the early one for a minimum delay, and it is subtracted for
+an output.
 
 .. list-table::
    :header-rows: 1
@@ -91,11 +93,11 @@ early one for a minimum delay, and it is subtracted for an output.
      - arrival at SS, early and late
      - arrival at FF, early and late
    * - ``clk_core``
-     - 270.5, 320.0 ps
-     - 153.5, 180.0 ps
+     - 286.9, 336.3 ps
+     - 164.1, 190.7 ps
    * - ``clk_apb``
-     - 71.7, 86.2 ps
-     - 36.1, 42.9 ps
+     - 103.9, 121.1 ps
+     - 53.9, 62.5 ps
 
 In ``func`` the views agree with flat timing as follows. The figure is the
 largest difference, view less flat, over the setup and hold slack of the
@@ -108,35 +110,33 @@ delay of the clocks.
    * - ports
      - SS
      - FF
-   * - ``lyr_*``
-     - -5.3 ps
-     - -4.3 ps
-   * - ``wgt_*``, ``plt_*``, ``ul_in_*``, APB in
-     - within 1.9 ps
-     - within 1.9 ps
+   * - ``lyr_*``, ``wgt_*``, ``plt_*``, ``ul_in_*``, APB in
+     - within 3.1 ps
+     - within 3.1 ps
    * - ``smp_*``, ``ul_out_*``, APB out, ``scan_out``
-     - within 2.5 ps
-     - within 2.2 ps
+     - within 3.7 ps
+     - within 3.5 ps
    * - ``scan_in``
-     - -10.2 ps
-     - -6.5 ps
+     - -12.7 ps
+     - -8.1 ps
    * - ``rst_core_n``, ``rst_apb_n``
-     - +54.5 ps
-     - +27.3 ps
+     - +87.9 ps
+     - +48.0 ps
    * - ``clk_core``, ``clk_apb`` insertion delay
-     - within 1.3 ps
-     - within 1.4 ps
+     - within 2.5 ps
+     - within 2.6 ps
 
 The clock-to-output of ``jtx_fast.lib`` is that of FF (``smp_valid``
-266.9 ps, against 266.4 ps flat and 514.4 ps in ``jtx_slow.lib``).
+295.5 ps, against 295.3 ps flat and 564.4 ps in ``jtx_slow.lib``).
 
-The view's setup checks at ``scan_in`` are up to 10.2 ps tighter than the
-block, because the view shows a long port net as a lumped pin capacitance.
-The reset checks are up to 54.5 ps looser, because the view counts the reset
-from the clock pin and the reset bound of the block ignores clock latency.
+The view's setup checks at ``scan_in`` are up to 12.7 ps tighter than the
+block and its hold checks up to 10.2 ps looser, because the view shows the
+port net behind the pin as a lumped pin capacitance. The reset checks are up
+to 87.9 ps looser, because the view counts the reset from the clock pin and
+the reset bound of the block ignores clock latency.
 The top therefore keeps treating both resets as asynchronous. The timer
 applies no derate to the insertion delay of a view, so a top that balances
-its tree to these delays adds its own (5% is about 16 ps at SS).
+its tree to these delays adds its own (5% is about 17 ps at SS).
 
 The views model ``func`` alone and do not serve ``shift``. There the top
 times the block from its netlist and SPEF with ``jtx_shift.sdc``. Note that
@@ -176,8 +176,8 @@ Each counts from the mean clock arrival at the registers of the block, and all
 minimum delays are 0 against the same reference. An input budget is the latest
 time after the clock edge at which the top delivers the input to the pin. An
 output budget is the time that the top keeps for itself, from the pin to its
-register, before the next edge. The port register skew was 14.4 ps in full8,
-within the 30 ps that sign-off allows.
+register, before the next edge. The port register skew was 10.6 ps in full9,
+within the 30 ps of the specification and the 50 ps that sign-off allows.
 
 .. list-table::
    :header-rows: 1
@@ -274,9 +274,10 @@ the synchronizers in ``func`` and through their bypass to the registers in
 ``shift``. The top treats both resets as asynchronous.
 
 The block meets hold at its inputs with a minimum delay of 0 and little to
-spare. In full8 the worst margins were ``scan_in[8]`` into its chain (5.8 ps
-at FF) and ``lyr_data`` into the input register (8.1 ps), so no input may
-change before the mean clock arrival at the block's registers.
+spare. In full9 the worst margins at FF were ``ul_in_data[248]`` into the
+south pass-through register (10.2 ps), ``apb_paddr[9]`` into the bridge
+(11.9 ps) and ``scan_in[3]`` into its chain (17.7 ps), so no input may change
+before the mean clock arrival at the block's registers.
 
 Clocks
 ======
@@ -288,17 +289,17 @@ Clocks
      - ``func``
      - ``shift``
      - uncertainty (setup, hold)
-     - mean arrival at SS, TT, FF (full8)
+     - mean arrival at SS, TT, FF (full9)
    * - ``clk_core``
      - 1.0 ns
      - 10 ns
      - 30 ps, 10 ps
-     - 299.0, 216.9, 170.4 ps
+     - 314.5, 228.7, 179.6 ps
    * - ``clk_apb``
      - 10 ns
      - 10 ns
      - 30 ps, 10 ps
-     - 81.8, 55.4, 40.9 ps
+     - 113.0, 78.3, 58.8 ps
 
 ``clk_core`` and ``clk_apb`` are asynchronous to each other. Inside the block
 each crossing passes through a two-stage synchronizer or is held stable by the
@@ -321,29 +322,30 @@ transition at the pin. The table gives the rising edge at a transition of
      - ``clk_apb`` earliest
      - ``clk_apb`` latest
    * - ``jtx_slow.lib`` (SS, 0.63 V, 100 C)
-     - 268.5 ps
-     - 323.2 ps
-     - 46.2 ps
-     - 65.3 ps
+     - 284.2 ps
+     - 340.3 ps
+     - 83.7 ps
+     - 93.7 ps
    * - ``jtx_typical.lib`` (TT, 0.70 V, 25 C)
-     - 194.9 ps
-     - 233.3 ps
-     - 34.9 ps
-     - 46.9 ps
+     - 206.8 ps
+     - 249.1 ps
+     - 62.9 ps
+     - 69.6 ps
    * - ``jtx_fast.lib`` (FF, 0.77 V, 0 C)
-     - 151.8 ps
-     - 182.3 ps
-     - 27.7 ps
-     - 36.3 ps
+     - 161.5 ps
+     - 195.9 ps
+     - 50.1 ps
+     - 55.1 ps
 
-These are the views that ``make views`` wrote from the layout of commit
-f82d5ec. The timing arcs of the views already contain the clock tree of the
-block, so the top must not add these delays to them. They serve the clock tree
-of the top, which should reach the clock pin of the block earlier than the
-neighbouring registers by about this insertion delay. Without that, the
-inputs fail hold, because the hold checks of the views at the ``clk_core``
-inputs are large. For ``lyr_data`` they are up to 256 ps at SS
-(``jtx_slow.lib``) and 140 ps at FF (``jtx_fast.lib``), at zero transitions.
+These are the views that ``make views`` wrote from the layout of full9 with
+its clock tree built. The timing arcs of the views already contain the clock
+tree of the block, so the top must not add these delays to them. They serve
+the clock tree of the top, which should reach the clock pin of the block
+earlier than the neighbouring registers by about this insertion delay.
+Without that, the inputs fail hold, because the hold checks of the views at
+the ``clk_core`` inputs are large. For ``lyr_data`` they are up to 199 ps at
+SS (``jtx_slow.lib``) and 130 ps at FF (``jtx_fast.lib``), at zero
+transitions.
 
 Resets
 ======
@@ -398,27 +400,29 @@ Supply
      - value
      - source
    * - supply pins
-     - 35 VDD and 35 VSS straps on M9, vertical, 1.2 um wide, from about
-       y = 1.1 um to 166.9 um
+     - 33 VDD and 34 VSS straps on M9, vertical, 1.2 um wide, from about
+       y = 1.1 um to 161.2 um
      - ``jtx.lef``
    * - strap positions
-     - pairs at a pitch of 7.2 um, VSS centred at 2.339 + 7.2k um and VDD at
-       4.539 + 7.2k um (k = 0 to 34)
+     - at a pitch of 7.2 um, VSS centred at 2.339 + 7.2k um (k = 0 to 33)
+       and VDD at 4.539 + 7.2k um (k = 0 to 32), so the VSS strap at the
+       east edge has no VDD partner
      - ``jtx.lef``
    * - feed points
-     - every strap at y = 20, 60, 100 and 140 um, 140 points a net
+     - every strap at y = 20, 60, 100 and 140 um, 132 points for VDD and 136
+       for VSS
      - ``signoff/feed.toml``
    * - static drop limit
      - 3% a rail (21 mV of 0.7 V), of which 1.5% (10.5 mV) is the block's and
        1.5% the SoC's up to the feed points
      - ``signoff/jtx.limits.toml``
    * - static drop of the block
-     - 0.99% (6.96 mV) at TT with the power of the workload, fed at ideal
-       sources on the feed points
-     - full8
+     - 0.92% (6.45 mV) on VDD and 0.84% (5.87 mV) on VSS, at TT with the
+       power of the workload, fed at ideal sources on the feed points
+     - full9
    * - current
-     - about 71 mA per instance at TT (50.0 mW at 0.7 V)
-     - full8
+     - about 70 mA per instance at TT (49.2 mW at 0.7 V)
+     - full9
 
 The SoC must feed each strap at all four points, because sign-off of the
 block takes these points as its only sources. The grid of the SoC must keep
@@ -449,17 +453,17 @@ Power
      - four instances
      - run
    * - power at the workload, TT
-     - 50.0 mW
-     - 200 mW
-     - full8
+     - 49.2 mW
+     - 197 mW
+     - full9
    * - of which the eight SRAMs
      - 34.6 mW
      - 138 mW
-     - full8
+     - full9
    * - leakage
-     - 1.06 mW
-     - 4.24 mW
-     - full8
+     - 1.09 mW
+     - 4.36 mW
+     - full9
 
 The workload is the sustained run of the testbench, with 2,000 subcarriers at
 one every 10 cycles on all four sites, weight loads and pilot errors, and the
@@ -468,7 +472,7 @@ from a simulation without cell delays, so glitch power is left out.
 
 The SRAM is ``fakeram_256x128`` of the kit, whose only timing view is typical
 and whose power is not that of a real SRAM. Its arcs get twice the derate of
-the logic at each corner, and full8 counts each SRAM at the power of its
+the logic at each corner, and full9 counts each SRAM at the power of its
 Liberty view at the workload (2.8 mW) plus the 1.5 mW that the limits give it.
 Timing through the SRAMs, the power and the static drop are therefore
 estimates, and they must be checked again with the views of the real SRAM.
@@ -476,10 +480,11 @@ estimates, and they must be checked again with the views of the real SRAM.
 Scan
 ====
 
-The block has 34 scan chains with 12,355 flops, stitched by placement. Chain 0
+The block has 34 scan chains with 9,544 flops, stitched by placement. Chain 0
 holds the ``clk_apb`` flops, and the others are on ``clk_core``. The lengths
-come from the project's check of the routed layout (``make check-routed``),
-and the scan shift simulation passes through every chain.
+come from the chain report of the placement (``scan_chains.rpt``). The
+project's check of the routed layout (``make check-routed``) finds every scan
+flop stitched, and the scan shift simulation passes through every chain.
 
 .. list-table::
    :header-rows: 1
@@ -490,18 +495,18 @@ and the scan shift simulation passes through every chain.
    * - 0
      - ``clk_apb``
      - 47
-   * - 1
+   * - 1, 5, 10, 15, 19, 24, 29
      - ``clk_core``
-     - 372
-   * - 2 to 33
+     - 287 each
+   * - 2 to 4, 6 to 9, 11 to 14, 16 to 18, 20 to 23, 25 to 28, 30 to 33
      - ``clk_core``
-     - 373 each
+     - 288 each
 
 ``scan_in[k]`` feeds the first flop of chain ``k`` and ``scan_out[k]`` comes
 from its last. In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks
 run at 100 MHz. The clock gates are then open through their test enable, and
 the reset synchronizers are bypassed, so the tester must hold both resets
 high. With ``test_mode`` at 1 and ``scan_en`` at 0 the block captures as in
-function, with each reset acting directly. Shift met setup by 5.65 ns at SS
-(full8). The chains are described by the netlist alone, and the hand-off holds
+function, with each reset acting directly. Shift met setup by 5.64 ns at SS
+(full9). The chains are described by the netlist alone, and the hand-off holds
 no test patterns.

@@ -122,6 +122,16 @@ do not have. Area is the standard-cell area without fill.
      - 0
      - 11,056
      - ``11-copies-from-placement.rst``
+   * - run of record of release 1.1, fresh clone (full10)
+     - 78ef64f
+     - sign-off, PASS
+     - +31.3
+     - 0
+     - +10.2
+     - 1
+     - 0
+     - 11,056
+     - ``12-run-of-record-1.1.rst``
    * - router's register copies, copies out of the RTL
      - da0d246
      - routed, own checks
@@ -156,8 +166,8 @@ window coverage, are in ``08-drc-coverage.rst``.
 
 ``signoff.csv`` is written by sign-off itself (``signoff run
 signoff/jtx.toml --record``) and holds the figures of full9, the first whole
-run on the layout with the register copies from placement. Those of full8
-(release 1.0) are in its history. The short summaries of whole runs
+run on the layout with the register copies from placement, which full10 and
+release2 matched. Those of full8 (release 1.0) are in its history. The short summaries of whole runs
 are in ``excerpts/``.
 
 RTL freeze

@@ -23,77 +23,88 @@ in `doc/images/layout.png` by `scripts/layout_picture.py`.
 
 ## Targets and results
 
-Figures come from the run of record, full8: `make signoff SIGNOFF_FLAGS=--record`
-on a fresh clone of commit e59ab5d with an empty build folder, so that the
+Figures come from the run of record of release 1.1, full10: `make signoff` on
+a fresh clone of commit 78ef64f with an empty build folder, so that the
 layout, the whole sign-off run and the project's own checks were all rebuilt
-from committed files (`runs/09-run-of-record.rst`). The RTL is that of commit
-f82d5ec, where it was frozen. "checks" are the own checks inside that run
-(`make check-routed check-fanout-placed scan-shift check-routed-faults
-reset-check check-floorplan feed-check`), "bench" the testbench runs inside
-sign-off.
+from committed files (`runs/12-run-of-record-1.1.rst`). "checks" are the own
+checks inside that run (`make check-routed check-fanout-placed scan-shift
+check-routed-faults reset-check check-floorplan equiv-final feed-check`),
+"bench" the testbench runs inside sign-off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| verdict of the whole sign-off | SIGNOFF PASS | SIGNOFF PASS, nothing pending | full8 |
-| functional clock, setup slack at SS | 1.0 GHz, slack >= 0 | +32.5 ps | full8 |
-| hold slack at FF | >= 0 | +5.8 ps | full8 |
-| scan shift clock, setup slack at SS | 100 MHz, slack >= 0 | +5.65 ns | full8 |
+| verdict of the whole sign-off | SIGNOFF PASS | SIGNOFF PASS, nothing pending | full10 |
+| functional clock, setup slack at SS | 1.0 GHz, slack >= 0 | +31.3 ps | full10 |
+| hold slack at FF | >= 0 | +10.2 ps | full10 |
+| scan shift clock, setup slack at SS | 100 MHz, slack >= 0 | +5.64 ns | full10 |
 | latency, `lyr_valid` to last `smp_valid` | at most 24 cycles | 20 cycles | bench |
 | subcarrier rate | one every 10 cycles | 10 cycles | bench |
-| die area (goal) | at most 42,500 um2 | 42,438 um2 (252.3 x 168.2 um) | full8 |
-| static IR drop, block's share | at most 1.5% (10.5 mV) | 0.99% (6.96 mV) | full8 |
-| clock pin slew at TT | at most 60 ps | 27.1 ps | full8 |
-| port register skew | at most 30 ps | 14.4 ps | full8 |
-| clock skew, latency | none given | 28.0 ps, 299 ps | full8 |
-| cells after synthesis | at most 104,000 (about 52,000 planned) | 68,106 | full8 |
-| SLVT share | at most 32% | 3.2% | checks |
-| datapath register fanout after placement | at most 24 loads | 23 | checks |
-| lane and rotator worst stages | within 200 ps | 853.5 to 889.8 ps, 36.2 apart | checks |
-| scan chains | at most 400 flops, one clock | 34 chains, 47 to 373 flops | checks |
+| die area (goal) | at most 42,500 um2 | 39,616 um2 (243.8 x 162.5 um) | full10 |
+| static IR drop, block's share | at most 1.5% (10.5 mV) | 0.92% (6.45 mV) | full10 |
+| clock pin slew at TT | at most 60 ps | 31.2 ps | full10 |
+| port register skew | at most 30 ps | 10.6 ps | full10 |
+| clock skew, latency | none given | 21.5 ps, 315 ps | full10 |
+| cells after synthesis | at most 104,000 (about 52,000 planned) | 60,881 | full10 |
+| SLVT share | at most 32% | 7.8% | checks |
+| datapath register fanout after placement | at most 24 loads, copies from placement | 21, from the copy stage | checks |
+| lane and rotator worst stages | within 200 ps | 865.3 to 905.2 ps, 39.9 apart | checks |
+| scan chains | at most 400 flops, one clock | 34 chains, 47 to 288 flops | checks |
 | scan shift through every chain | passes | passes | checks |
-| routing layers | signals M2-M7, clocks M4-M7, supplies M8-M9 | as limited | checks, full8 |
-| outline, utilization at floorplan | 1.5:1, 52% | 1.500, 52% (57.4% routed) | checks, full8 |
-| DRC beyond a stock block, router violations | 0 | 0, 0 (89 of 442 windows a run) | full8 |
-| line and branch coverage | at least 90% | 100%, 99.0% | full8 |
-| mutants caught | all | 100% | full8 |
-| power (workload, TT), leakage | none given | 50.0 mW, 1.06 mW | full8 |
+| routed netlist equal to the RTL | proved | proved, copies starting as their sources | checks |
+| routing layers | signals M2-M7, clocks M4-M7, supplies M8-M9 | as limited | checks, full10 |
+| outline, utilization at floorplan | 1.5:1, 52% | 1.500, 52% (58.5% routed) | checks, full10 |
+| DRC beyond a stock block, router violations | 0 | 0, 0 (85 of 425 windows a run) | full10 |
+| line and branch coverage | at least 90% | 100%, 99.0% | full10 |
+| mutants caught | all | 100% | full10 |
+| power (workload, TT), leakage | none given | 49.2 mW, 1.09 mW | full10 |
 
 ## Status
 
-The block is signed off: full8 ended SIGNOFF PASS with `signoff/pending`
+The block is signed off: full10 ended SIGNOFF PASS with `signoff/pending`
 empty, the release run on the same commit (`--release`) ended SIGNOFF PASS,
-and every own check passed. RTL freeze is declared at commit f82d5ec. From
-there, an RTL change needs a reason from a report, a review finding or a
-failing test.
+and every own check passed. The RTL was frozen at commit f82d5ec and changed
+once since, at eb3e856, where the register copies left the RTL for the copy
+stage of the flow (review case D1). An RTL change needs a reason from a
+report, a review finding or a failing test.
 
 Closed: the RTL at full size with its testbench, mutants and coverage; the
 routed layout and the hand-off package (`make handoff`, read back in a fresh
-timing session); every sign-off check and every own check; the findings of
-the reviews, listed in `doc/design_review.rst`.
+timing session); every sign-off check and every own check; the register
+copies from the placement (`runs/11-copies-from-placement.rst`); the findings
+of the reviews, listed in `doc/design_review.rst`.
 
 Open or partial, although sign-off passes:
 
-- Sign-off's DRC draws 89 of the 442 windows at each run. Twenty-three draws
-  (seeds 1 to 23) together checked 321 windows with no marker beyond the
-  stock rules. The 121 windows never drawn, 103 of them over the SRAM row,
-  are listed in `runs/08-drc-coverage.rst` and have not been checked by the
-  deck; the count still rose by about three windows a draw when the draws
-  were stopped.
-- Sign-off compares the netlists with `scan_en` at 0 and leaves `scan_out`
-  out. The scan shift simulation covers the chains. Sign-off's own RTL check
-  rests 20 of 38,561 compare points (the phasor terms) on random cycles; the
-  project's equivalence check in CI proves the placed netlist equal to the RTL.
+- Sign-off's DRC draws 85 of the 425 windows of the die at each run. On the
+  layout of release 1.1, eleven further draws together checked 270 windows
+  with no marker beyond the stock rules (`runs/08-drc-coverage.rst`); the
+  windows never drawn, most of them over the SRAM row, have not been checked
+  by the deck.
+- The placed and routed netlists are proved equal to the RTL for power-up
+  states in which each register copy starts as its source. A copy of a
+  register without a reset may power up otherwise, and then differs from its
+  source until the register is first loaded, where the RTL's value is unknown
+  too. Sign-off compares the netlists with `scan_en` at 0 and leaves
+  `scan_out` out; the scan shift simulation covers the chains. Sign-off's own
+  RTL check rests 20 of 31,370 compare points (the phasor terms) on random
+  cycles.
 - SRAM timing and power are estimates: the SRAM has a typical-only timing
   view, and sign-off counts each SRAM at its Liberty power plus 1.5 mW.
+- The Liberty views agree with flat timing of the routed block within 3.7 ps
+  in `func`, but for `scan_in` (12.7 ps at SS, the port wire behind the pin,
+  which the view holds as a lumped capacitance) and the resets (up to
+  87.9 ps looser, since their bound ignores clock latency). In `shift` the
+  views were not compared where flat timing stops at clock gates held open
+  (run views2, `runs/10-view-comparison.rst`).
 - The hand-off SDCs name register clock pins as the budgets' reference, so
   they serve a top that times the block from its netlist and SPEF; a top that
   uses the Liberty views sets its own port constraints. The pins are chosen
   with the slow and fast corners loaded together, where sign-off chooses them
   a corner at a time; read against the SDC of the design, slack moved by up
-  to 4.6 ps (hold in `shift`, `runs/09-run-of-record.rst`). The read-back of
-  `make handoff` judges reading, linking and constraint coverage at the slow
-  corner only, and its slack (+23.9 ps setup in `func`) uses the flow's SPEF,
-  not sign-off's extraction.
+  to 4.6 ps in release 1.0 (hold in `shift`, `runs/09-run-of-record.rst`). The
+  read-back of `make handoff` judges reading, linking and constraint coverage
+  at the slow corner only, and its slack uses the flow's SPEF, not sign-off's
+  extraction.
 
 Departures from the plan:
 
@@ -106,16 +117,22 @@ Departures from the plan:
 - The grid has no M8 mesh over the logic. The M9 straps reach the rails by
   via stacks, and M8 runs only over the SRAM row.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit e59ab5d (tag `v1.0`). Its `make signoff` from a fresh
-clone is the run of record full8, and `signoff run signoff/jtx.toml
---release` on the same clone gave SIGNOFF PASS with nothing pending (run
-release1, `runs/excerpts/signoff-release1.txt`). The hand-off package is
-built by `make handoff` from that layout: GDS, LEF, Liberty at SS, TT and FF,
-the flat netlist, SPEF, and an SDC for `func` and `shift`, with a MANIFEST of
-checksums. `doc/integration.rst` describes each view and what it leaves to
-the SoC top.
+A release is named by its commit. Its run of record is `make signoff` on a
+fresh clone of that commit with an empty build folder, and its release run is
+`signoff run signoff/jtx.toml --release` on the same clone. The hand-off
+package is built by `make handoff` from that layout: GDS, LEF, Liberty at SS,
+TT and FF, the flat netlist, SPEF, and an SDC for `func` and `shift`, with a
+MANIFEST of checksums. `doc/integration.rst` describes each view and what it
+leaves to the SoC top.
+
+| release | commit | run of record | release run | what changed |
+|---|---|---|---|---|
+| 1.0 | e59ab5d | full8, SIGNOFF PASS (`runs/09-run-of-record.rst`) | release1, SIGNOFF PASS, nothing pending | first release |
+| 1.1 | 78ef64f | full10, SIGNOFF PASS (`runs/12-run-of-record-1.1.rst`) | release2, SIGNOFF PASS, nothing pending | register copies from the placement, not the RTL (7,826 registers and 1,736 copies, was 12,373); die 39,616 um2 (was 42,438); views written with the tree built and compared with flat timing; DRC windows drawn on the new layout |
+
+Release 1.0 stays buildable from its commit.
 
 ## Documents
 

@@ -59,7 +59,8 @@ early: place
 	$(SIGNOFF) --early $(FLOW_BUILD)/jtx_place.def -j 4 --out $(CI_BUILD)/early
 
 ci: tool-names tool-names-selftest model-test vectors-check phasor-table-check sim reset-check function \
-    place place-check place-check-selftest equiv-place early check-floorplan check-floorplan-selftest
+    place place-check place-check-selftest register-copies-selftest equiv-place early check-floorplan \
+    check-floorplan-selftest
 
 # the whole layout, the sign-off run, and the project's own checks of what
 # sign-off does not measure; every part runs, and any failure fails the target

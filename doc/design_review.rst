@@ -304,9 +304,10 @@ An integrator's reading of release 1.0 brought up these cases.
      - Sign-off's DRC checks a fifth of the die's windows at each run, and
        121 windows of the 1.0 layout were never drawn.
      - medium
-     - None in the layout. Further draws on the layout of release 1.1, one
-       seed each, found no marker beyond the stock rules. The windows that
-       no draw reached are listed with the draws made.
+     - None in the layout. Draws of 45 further seeds on the layout of
+       release 1.1 found no marker beyond the stock rules and checked 347 of
+       its 425 windows. The 78 never drawn, 72 of them over the SRAM row, are
+       listed and remain unchecked.
      - ``make drc-coverage``, ``runs/08-drc-coverage.rst``.
    * - D3
      - The Liberty views had not been compared with flat timing of the routed

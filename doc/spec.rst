@@ -507,4 +507,5 @@ and no datapath register drives more than 21 loads placed or routed. Copies
 of registers without a reset may power up unlike their sources. The RTL leaves
 those registers unknown until their first load, and the equivalence check of
 the placed netlist holds for power-up states in which each copy starts as its
-source (see the README's status).
+source. The bench passes on the routed netlist from random start states too,
+in which copies start unlike their sources (see the README's status).

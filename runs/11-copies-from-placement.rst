@@ -145,6 +145,11 @@ Figures
      - 23
      - 34, 47 to 288 flops
      - not stitched
+   * - power at the workload (TT), from sign-off
+     - 50.0 mW (full8)
+     - not run
+     - 49.2 mW (full9)
+     - not run
 
 The placed setup WNS of the stage's two runs differs by 32 ps, with the copies
 of registers between 21 and 24 loads the only change, so placement noise is

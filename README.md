@@ -76,15 +76,18 @@ of the reviews, listed in `doc/design_review.rst`.
 Open or partial, although sign-off passes:
 
 - Sign-off's DRC draws 85 of the 425 windows of the die at each run. On the
-  layout of release 1.1, eleven further draws together checked 270 windows
-  with no marker beyond the stock rules (`runs/08-drc-coverage.rst`); the
-  windows never drawn, most of them over the SRAM row, have not been checked
-  by the deck.
+  layout of release 1.1, draws of 45 further seeds together checked 347
+  windows with no marker beyond the stock rules (`runs/08-drc-coverage.rst`).
+  The 78 windows never drawn, 72 of them over the SRAM row, are listed there
+  and have not been checked by the deck; the last draws added up to four
+  windows each, three of them none.
 - The placed and routed netlists are proved equal to the RTL for power-up
   states in which each register copy starts as its source. A copy of a
   register without a reset may power up otherwise, and then differs from its
   source until the register is first loaded, where the RTL's value is unknown
-  too. Sign-off compares the netlists with `scan_en` at 0 and leaves
+  too. Sign-off's gate-level runs of the bench on the routed netlist start
+  from three random states, in which copies start unlike their sources, and
+  pass (full10). Sign-off compares the netlists with `scan_en` at 0 and leaves
   `scan_out` out; the scan shift simulation covers the chains. Sign-off's own
   RTL check rests 20 of 31,370 compare points (the phasor terms) on random
   cycles.
@@ -156,14 +159,15 @@ the committed ones, checks the generated phasor table, runs every bench run and
 the four-state reset check in the simulator, checks that no file outside
 `tools/` names one of its programs, runs sign-off's lock, design,
 bench, mutant and coverage checks, synthesizes and places the block, checks the
-placed design's constraints, macros and supplies, proves the placed netlist
-equal to the RTL, runs sign-off's early checks on the placed DEF, and checks the
-floorplan (and that this check fails on a broken DEF). On a clean checkout of
-commit 285e562, with an empty `HOME`, `.ci/run` passed in 6.1 minutes on eight
-threads.
+placed design's constraints, macros and supplies, checks that the register copy
+stage fails on a register that it leaves over the limit, proves the placed
+netlist equal to the RTL, runs sign-off's early checks on the placed DEF, and
+checks the floorplan (and that this check fails on a broken DEF). On a clean
+checkout of commit 2a2da51, with an empty `HOME`, `.ci/run` passed in 6.1
+minutes on eight threads, before the copy stage's self-test joined it.
 
 Other targets: `make sim` (bench runs), `make place`, `make final` (routed
-layout and GDS), `make views` (LEF and Liberty), `make signoff` (the layout,
+layout and GDS), `make equiv-final` (the routed netlist against the RTL), `make views` (LEF and Liberty), `make signoff` (the layout,
 the whole sign-off run and the own checks), `make handoff` (the hand-off
 package and its read-back), `make views-compare` (the Liberty views against
 flat timing of the routed block), `make picture` and `make pin-table` (the README's

@@ -163,8 +163,8 @@ placed design's constraints, macros and supplies, checks that the register copy
 stage fails on a register that it leaves over the limit, proves the placed
 netlist equal to the RTL, runs sign-off's early checks on the placed DEF, and
 checks the floorplan (and that this check fails on a broken DEF). On a clean
-checkout of commit 2a2da51, with an empty `HOME`, `.ci/run` passed in 6.1
-minutes on eight threads, before the copy stage's self-test joined it.
+checkout of commit 95e9861, with an empty `HOME`, `.ci/run` passed in 4.8
+minutes on eight threads.
 
 Other targets: `make sim` (bench runs), `make place`, `make final` (routed
 layout and GDS), `make equiv-final` (the routed netlist against the RTL), `make views` (LEF and Liberty), `make signoff` (the layout,

@@ -16,7 +16,12 @@ read_liberty $lib_dir/fakeram_256x128.lib
 # scan twin, and SLVT because it comes only from timing repair in layout.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
 
-read_rtl -top jtx -parameter SITES=$::env(SITES) -parameter CHAINS=$::env(CHAINS) {*}$::env(RTL_FILES)
+# the speed grade's defines, none for jtx
+set defines {}
+if {[info exists ::env(JTX_DEFINES)]} {
+  foreach name $::env(JTX_DEFINES) { lappend defines -define $name }
+}
+read_rtl -top jtx -parameter SITES=$::env(SITES) -parameter CHAINS=$::env(CHAINS) {*}$defines {*}$::env(RTL_FILES)
 
 # registers stay as written, for the sign-off check that pairs them by name
 set_register_policy keep

@@ -17,7 +17,7 @@ define run-synthesis
 	mkdir -p $(1)
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_OUT=$(1) SITES=$(SITES) CHAINS=$(CHAINS) \
 	RTL_FILES="$(abspath $(RTL_FILES))" SDC_FILE=$(abspath $(SDC_FILE)) \
-	JTX_SDC_MODE=flow THREADS=$(THREADS) \
+	JTX_SDC_MODE=flow JTX_DEFINES="$(JTX_DEFINES)" THREADS=$(THREADS) \
 	$(SYNTH_EXE) --run-record $(1)/run.json $(TOOLS_DIR)/synth.tcl > $(1)/synth.log 2>&1 \
 	  || { tail -30 $(1)/synth.log; exit 1; }
 endef
@@ -39,7 +39,7 @@ endef
 EQUIV_FILES += $(TOOLS_DIR)/eqcheck_copies.yaml.in scripts/single_netlist.py
 define run-equivalence
 	rm -rf $(1) && mkdir -p $(1)/in $(1)/copies/in
-	$(SYNTH_EXE) ref --top jtx -G SITES=$(SITES) -G CHAINS=$(CHAINS) \
+	$(SYNTH_EXE) ref --top jtx -G SITES=$(SITES) -G CHAINS=$(CHAINS) $(foreach name,$(JTX_DEFINES),-D $(name)) \
 	  $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 	  --remove-port scan_out \
 	  --findings $(1)/in/ref.found -o $(1)/in/ref.v $(abspath $(RTL_FILES)) > $(1)/ref.log 2>&1 \
@@ -75,8 +75,8 @@ define run-bench
 	{ ls $(abspath rtl)/*.v; echo $(abspath tb/jtx_tb.sv); ls $(abspath tb/models)/*.v; } > $(1)/files.f
 	@passed=0; failed=0; seed=1; \
 	for name in $(2); do \
-	  $(SIM_EXE) sim -f $(1)/files.f --top jtx_tb --seed $$seed --threads 2 \
-	    +test=$$name +period_ns=1 > $(1)/$$name.log 2>&1; status=$$?; \
+	  $(SIM_EXE) sim -f $(1)/files.f --top jtx_tb --seed $$seed --threads 2 $(foreach name,$(JTX_DEFINES),-D $(name)) \
+	    +test=$$name +period_ns=$(PERIOD_NS) > $(1)/$$name.log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(1)/$$name.log)" = "BENCH PASS" ]; then \
 	    passed=$$((passed + 1)); echo "PASS $$name $$(grep '^FIGURE' $(1)/$$name.log | cut -d' ' -f2- | paste -sd' ')"; \
 	  else \
@@ -91,7 +91,7 @@ endef
 define run-reset-check
 	mkdir -p $(1)
 	{ ls $(abspath rtl)/*.v; echo $(abspath $(2)); ls $(abspath tb/models)/*.v; } > $(1)/reset.f
-	$(SIM_EXE) sim -f $(1)/reset.f --top reset_x_tb --seed 1 > $(1)/reset.log 2>&1; status=$$?; \
+	$(SIM_EXE) sim -f $(1)/reset.f --top reset_x_tb --seed 1 $(foreach name,$(JTX_DEFINES),-D $(name)) > $(1)/reset.log 2>&1; status=$$?; \
 	  tail -n 2 $(1)/reset.log; test $$status -eq 0 && grep -q '^RESET CHECK PASS' $(1)/reset.log
 endef
 
@@ -122,7 +122,7 @@ endef
 define run-unit-timing
 	mkdir -p $(3)
 	UNIT=$(1) SDC_FILE=$(abspath $(2)) RTL_FILES="$(abspath $(RTL_FILES)) $(abspath tb/models)/ICGx1_ASAP7_75t_L.v" \
-	  SITES=$(SITES) PLATFORM_DIR=$(PLATFORM_DIR) UNIT_OUT=$(3) THREADS=$(THREADS) \
+	  SITES=$(SITES) JTX_DEFINES="$(JTX_DEFINES)" PLATFORM_DIR=$(PLATFORM_DIR) UNIT_OUT=$(3) THREADS=$(THREADS) \
 	  $(SYNTH_EXE) $(TOOLS_DIR)/unit_timing.tcl > $(3)/timing.log 2>&1 || { tail -30 $(3)/timing.log; exit 1; }
 	grep -E 'slack|Startpoint|Endpoint|[Aa]rea' $(3)/timing.log | head -12
 	grep -q 'slack' $(3)/timing.log

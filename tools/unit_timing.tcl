@@ -1,5 +1,5 @@
 # One unit of the RTL synthesized alone and timed at the slow corner:
-# UNIT, SDC_FILE, RTL_FILES, SITES, PLATFORM_DIR, UNIT_OUT, THREADS.
+# UNIT, SDC_FILE, RTL_FILES, SITES, JTX_DEFINES, PLATFORM_DIR, UNIT_OUT, THREADS.
 set out $::env(UNIT_OUT)
 file mkdir $out
 
@@ -13,7 +13,11 @@ foreach flavour {LVT RVT SLVT} {
 }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
 
-read_rtl -top $::env(UNIT) -parameter SITES=$::env(SITES) {*}$::env(RTL_FILES)
+set defines {}
+if {[info exists ::env(JTX_DEFINES)]} {
+  foreach name $::env(JTX_DEFINES) { lappend defines -define $name }
+}
+read_rtl -top $::env(UNIT) -parameter SITES=$::env(SITES) {*}$defines {*}$::env(RTL_FILES)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -27,3 +31,4 @@ write_netlist -flat $out/$::env(UNIT).v
 
 report_design_area
 report_checks -path_count 3
+report_checks -group_path_count 20 -format end

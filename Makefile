@@ -7,12 +7,12 @@ include flow/flow.mk
 include flow/handoff.mk
 
 RUNS := workload banks loop drops extremes core_reset apb_reset apb_core_reset
-SIM_BUILD := build/sim
-CI_BUILD := build/ci
-SIGNOFF := signoff run signoff/jtx.toml
+SIM_BUILD := build/sim/$(GRADE)
+CI_BUILD := build/ci/$(GRADE)
+SIGNOFF := signoff run signoff/$(GRADE).toml
 
-.PHONY: help vectors vectors-check model-test phasor-table-check phasor-timing sim reset-check
-.PHONY: function early place-check place-check-selftest ci signoff
+.PHONY: help vectors vectors-check model-test phasor-table-check phasor-timing unit-timing sim reset-check
+.PHONY: function early place-check place-check-selftest ci signoff signoff-grade
 
 help:
 	@echo "make ci         the checks of continuous integration"
@@ -47,9 +47,13 @@ sim:
 reset-check:
 	$(call run-reset-check,$(SIM_BUILD),tests/reset_x_tb.sv)
 
-# the phasor generator synthesized and timed alone
+# one unit synthesized and timed alone at the grade's period (UNIT=jtx_lane)
+UNIT ?= jtx_phasor
+unit-timing:
+	$(call run-unit-timing,$(UNIT),constraints/jtx_unit.sdc,build/units/$(GRADE)/$(UNIT))
+
 phasor-timing:
-	$(call run-unit-timing,jtx_phasor,constraints/jtx_phasor.sdc,build/units/phasor)
+	$(MAKE) --no-print-directory unit-timing UNIT=jtx_phasor
 
 # sign-off of the function and of the placed design's constraints
 function:
@@ -58,21 +62,62 @@ function:
 early: place
 	$(SIGNOFF) --early $(FLOW_BUILD)/jtx_place.def -j 4 --out $(CI_BUILD)/early
 
-ci: tool-names tool-names-selftest model-test vectors-check phasor-table-check sim reset-check function \
-    place place-check place-check-selftest register-copies-selftest equiv-place early check-floorplan \
-    check-floorplan-selftest
+# Both grades run every check of their own; the drop-in check of jtx_1g2
+# reads jtx's placed design, so jtx goes first.
+CI_GRADE := sim reset-check function place place-check place-check-selftest register-copies-selftest \
+  equiv-place early check-floorplan check-floorplan-selftest
+ci: tool-names tool-names-selftest model-test vectors-check phasor-table-check
+	$(MAKE) --no-print-directory GRADE=jtx $(CI_GRADE)
+	$(MAKE) --no-print-directory GRADE=jtx_1g2 $(CI_GRADE) check-dropin check-dropin-selftest DROPIN_REFERENCE=$(DROPIN_PLACED)
 
 # the whole layout, the sign-off run, and the project's own checks of what
-# sign-off does not measure; every part runs, and any failure fails the target
+# sign-off does not measure, for each grade in turn (one whole sign-off at a
+# time); every part runs, and any failure fails the target
 # (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)
 SIGNOFF_FLAGS ?=
-signoff: final
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory GRADE=jtx signoff-grade || status=1; \
+	$(MAKE) --no-print-directory GRADE=jtx_1g2 signoff-grade || status=1; \
+	exit $$status
+
+# one grade: jtx_1g2 also checks its outline and pins against the 1.0 GHz
+# block's LEF, which its own make views writes
+SIGNOFF_GRADE_CHECKS_jtx :=
+SIGNOFF_GRADE_CHECKS_jtx_1g2 := check-dropin
+signoff-grade: final
 	@status=0; \
 	$(MAKE) --no-print-directory feed-check || status=1; \
 	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-routed check-fanout-placed scan-shift check-routed-faults \
-	  reset-check check-floorplan equiv-final || status=1; \
+	  reset-check check-floorplan equiv-final $(SIGNOFF_GRADE_CHECKS_$(GRADE)) || status=1; \
 	exit $$status
+
+# drop-in: the grade's routed (else placed) outline and pins against the
+# 1.0 GHz block's LEF (DROPIN_REFERENCE; CI gives jtx's placed DEF)
+DROPIN_LEF := build/flow/sites$(SITES)/views/jtx.lef
+DROPIN_PLACED := build/flow/sites$(SITES)/jtx_place.def
+DROPIN_REFERENCE ?= $(DROPIN_LEF)
+DROPIN_LAYOUT = $(if $(wildcard $(FINAL_DEF)),$(FINAL_DEF),$(PLACED_DEF))
+.PHONY: check-dropin check-dropin-selftest
+ifneq ($(GRADE),jtx)
+$(DROPIN_LEF):
+	$(MAKE) --no-print-directory GRADE=jtx views
+endif
+
+check-dropin: $(DROPIN_REFERENCE)
+	@python3 scripts/check_dropin.py $(DROPIN_LAYOUT) $(DROPIN_REFERENCE)
+
+# The check must fail on a copy whose lyr_valid pin moved by one track.
+check-dropin-selftest: $(DROPIN_REFERENCE)
+	@mkdir -p $(CHECKS_BUILD)
+	@python3 tests/move_pin.py $(DROPIN_LAYOUT) $(CHECKS_BUILD)/dropin_broken.def lyr_valid 144
+	@! cmp -s $(DROPIN_LAYOUT) $(CHECKS_BUILD)/dropin_broken.def
+	@if python3 scripts/check_dropin.py $(CHECKS_BUILD)/dropin_broken.def $(DROPIN_REFERENCE) > $(CHECKS_BUILD)/dropin_broken.log; then \
+	  echo "FAIL check-dropin-selftest: a layout with a moved pin passed"; exit 1; \
+	else \
+	  grep '^FAIL' $(CHECKS_BUILD)/dropin_broken.log; echo "PASS check-dropin-selftest: the check fails on a moved pin"; \
+	fi
 
 # supply feed points on the routed layout's M9 straps, as the integration
 # notes place them; sign-off reads the committed file
@@ -88,7 +133,7 @@ feed-check: $(FINAL_DEF)
 
 # routed design: SLVT share, datapath fanout, stage balance, routing layers
 # and scan chains, the fanout again after placement, and the scan shift
-CHECKS_BUILD := build/checks
+CHECKS_BUILD := build/checks/$(GRADE)
 FINAL_DEF ?= $(FLOW_BUILD)/final/jtx.def
 FINAL_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 PLACED_DEF ?= $(FLOW_BUILD)/jtx_place.def
@@ -123,7 +168,7 @@ scan-shift: $(FINAL_DEF)
 # each script builds a bad input and passes only when its check fails on it
 check-routed-faults: $(FINAL_DEF) $(PLACED_DEF)
 	@passed=0; failed=0; for script in tests/faults/*.sh; do \
-	  if bash $$script; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  if FLOW_BUILD=$(FLOW_BUILD) bash $$script; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # placed design: constraints in each mode, endpoints, macros and supplies,
@@ -150,13 +195,15 @@ place-check-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
 	  status=$$?; grep -m 3 '^FAIL' $(FLOW_BUILD)/selftest/place_check.log; \
 	  test $$status -ne 0 && grep -q '^FAIL constraint' $(FLOW_BUILD)/selftest/place_check.log
 
-# floorplan picture for the README
+# floorplan picture for the README, one a grade
+PICTURE_jtx := doc/images/floorplan.png
+PICTURE_jtx_1g2 := doc/images/floorplan_jtx_1g2.png
 # It reads the routed DEF as it stands and never rebuilds the layout. Qt is
 # told to draw offscreen, since klayout needs a display for text otherwise.
 .PHONY: picture
 picture:
 	QT_QPA_PLATFORM=offscreen klayout -z -r scripts/floorplan_picture.py -rd def_file=$(FINAL_DEF) \
-	  -rd lef_dir=$(PLATFORM_DIR)/lef -rd image=doc/images/floorplan.png
+	  -rd lef_dir=$(PLATFORM_DIR)/lef -rd image=$(PICTURE_$(GRADE))
 
 # pin table of the integration notes
 # It reads the routed DEF as it stands and never rebuilds the layout.

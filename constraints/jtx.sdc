@@ -11,10 +11,20 @@ if {$mode ni {func shift flow}} {
 }
 
 # clk_core
+# The speed grade sets the functional period in ps (JTX_CORE_PERIOD): 1000
+# for jtx, 833 for jtx_1g2. Scan shift runs at 100 MHz in every grade.
+if {[info exists ::env(JTX_CORE_PERIOD)]} {
+  set functional_period $::env(JTX_CORE_PERIOD)
+} else {
+  set functional_period 1000
+}
+if {![string is integer -strict $functional_period] || $functional_period <= 0} {
+  error "jtx.sdc: JTX_CORE_PERIOD must be a period in whole ps, not $functional_period"
+}
 if {$mode eq "shift"} {
   set core_period 10000
 } else {
-  set core_period 1000
+  set core_period $functional_period
 }
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
@@ -97,7 +107,7 @@ set_output_delay {*}$apb_edge -min 0 $apb_out
 # scan chains
 # The shift budget is 2 ns of the 10 ns shift clock. At the functional period
 # the chains get the same share of their clock's period, 200 ps on clk_core
-# and 2 ns on clk_apb.
+# and 2 ns on clk_apb, taken to the picosecond below (166 ps at 833 ps).
 # Chain 0 holds the clk_apb flops, since the stitch takes the domains in the
 # order of their clock names; the other chains are on clk_core.
 set chain_count [llength [get_ports {scan_in[*]}]]
@@ -114,7 +124,7 @@ set apb_scan_out [get_ports {scan_out[0]}]
 if {$mode eq "shift"} {
   set scan_budget 2000
 } else {
-  set scan_budget [expr {0.2 * $core_period}]
+  set scan_budget [expr {$core_period / 5}]
 }
 set_input_delay {*}$core_edge -max $scan_budget $core_scan_in
 set_input_delay {*}$core_edge -min 0 $core_scan_in

@@ -328,3 +328,78 @@ An integrator's reading of release 1.0 brought up these cases.
      - Releases are named by commit in the README's release table, with the
        run of record and the release run of each.
      - The README's release table.
+
+Speed grade 1.2 GHz
+===================
+
+The plan for the speed grade ``jtx_1g2`` (section Speed grade 1.2 GHz of the
+specification) was read against the requirements, the released
+specification and the grade's limits, with the grade running at 833 ps
+through traffic, a slot swap, a refused swap, a dropped slot start, a core
+reset and scan shift. E6 came up at the first placed trial.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The SDC sets the scan ports' functional budget at 20% of the period,
+       166.6 ps at 833 ps, and a limit of 167 ps would fail 66 scan ports by
+       0.4 ps.
+     - low
+     - The grade's limits ask for 166 ps, and the SDC takes 20% of the
+       period to the picosecond below (``$core_period / 5`` in whole ps).
+     - The grade's whole sign-off run (check ``sdc``).
+   * - E2
+     - The added stages may not fit the 34 chains of at most 400 flops: a
+       cut of the lane's stage 1 after its fourth level holds about 1,000
+       flops a lane.
+     - medium
+     - Cuts where the rows are few, with the bits that the sign constant
+       fixes left out: 1,261 registers in all, 9,073 after synthesis.
+     - The chain check of the grade's layout: 34 chains of 47 to 338 flops
+       in the trial (``runs/13-trial-1g2.rst``).
+   * - E3
+     - The phasor generator's stages had 49 to 110 ps of routed slack at
+       1.0 GHz and miss 833 ps.
+     - medium
+     - Its terms are taken in two stages (the products with the gain's low
+       and high bits, then their sum); the phasor reaches the rotator in
+       cycle ``7+s``, inside its use window.
+     - The placed trial (phasor stages +14.3 ps or better placed, +22.8 ps
+       routed) and the bench's ``loop`` and ``extremes`` runs at the grade's
+       setting.
+   * - E4
+     - The locked goal allows 42,500 um2, so only the project's checks hold
+       the grade to the 1.0 GHz outline and pins.
+     - medium
+     - The grade's flow takes jtx's die and core, and ``make check-dropin``
+       compares its outline and every pin's direction, layer and shape with
+       the 1.0 GHz block's LEF (jtx's placed DEF in CI); it fails on a copy
+       with one pin moved by a track.
+     - ``make check-dropin GRADE=jtx_1g2``: 1,018 of 1,018 pins equal to
+       release 1.1's LEF in the trial.
+   * - E5
+     - Added stages that moved the swap would move the load rules that the
+       bench checks.
+     - medium
+     - The SRAM reads stay at cycles 2 to 4 and the swap decision at cycle
+       1; the stages come after the reads.
+     - The bench's ``banks`` run at the grade's setting.
+   * - E6
+     - The plan has one more lane stage and one more rotator stage, the last
+       sample in cycle 22. The locked bench reads the expected outputs cycle
+       by cycle from the same case files for both grades, so every run
+       failed with the sample one cycle late (trial 2).
+     - high
+     - The grade keeps the 1.0 GHz schedule at the ports (last sample in
+       cycle 20): the lane moves work between its stages, the rotator's
+       output register takes the rounding, and the added stages are inside
+       the lanes' and the phasor generator's slack cycles.
+     - Every bench run at the grade's setting (``make sim GRADE=jtx_1g2``,
+       sign-off's bench of ``signoff/jtx_1g2.toml``): latency 20 cycles.

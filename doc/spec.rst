@@ -509,3 +509,125 @@ those registers unknown until their first load, and the equivalence check of
 the placed netlist holds for power-up states in which each copy starts as its
 source. The bench passes on the routed netlist from random start states too,
 in which copies start unlike their sources (see the README's status).
+
+Speed grade 1.2 GHz
+===================
+
+The block has a second configuration, the speed grade ``jtx_1g2``: the same
+``jtx`` at four sites, with the same ports, functions, modes and bench, at
+``clk_core`` 833 ps (1.2 GHz) in ``func``. The grade's design file sets the
+define ``JTX_1G2``, which turns on the changed stages below, and the period.
+Without the define (the 1.0 GHz configuration ``jtx``) the RTL gives the
+netlist of release 1.1 bit for bit. Every other section of this document holds
+for both grades; where a figure differs, this section gives the grade's.
+
+Stage budget
+------------
+
+A stage at the slow corner has about 640 ps for logic and wire at 833 ps:
+833 less 30 of uncertainty, about 38 of derate, 75 of clock-to-output, 25 of
+setup and 25 of skew. The first placed trial of the 1.0 GHz RTL at 833 ps put
+three stages over the budget: the phasor generator's first-order terms
+(-74.6 ps), the lane's stage 1 (-67.4 ps) and the rotator's product tree
+(-49.6 ps). Every other register group was at -4.5 ps (the event counters of
+the register unit) or better, and the lane vector copy, the rotator input
+selection, the output stage, the bank read path, the angle accumulator and
+the port paths were at +62 ps or more (``runs/13-trial-1g2.rst``).
+
+Schedule
+--------
+
+Both grades keep the same schedule at the ports: the last sample of a
+subcarrier is in cycle ``12+2*SITES`` (20), as the Schedule section gives it.
+The bench's case files give the expected outputs cycle by cycle, and the bench
+reads the same case files for both grades, so a grade with a later sample
+would fail every bench run. The grade therefore moves work between the stages
+it has, and adds a stage only where a short stage follows to absorb it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - ``jtx`` (1.0 GHz)
+     - ``jtx_1g2`` (1.2 GHz)
+   * - 2
+     - lane: vector copy
+     - lane: the radix-4 digits of the vector's samples (its vector copy)
+   * - 5
+     - lane: Booth selection and six reduction levels of each layer's two
+       products (18 rows to 2)
+     - lane: selection by the held digits and five reduction levels (18 rows
+       to 3)
+   * - 6
+     - lane: the remaining eight rows to 2 (four levels)
+     - lane: the remaining twelve rows to 2 (five levels)
+   * - 7, 8
+     - lane: carry-propagate sum; rounded in the hold register
+     - the same
+   * - 3+s to 6+s
+     - phasor generator: table, first-order terms, correction, sign; phasor
+       of site ``s`` in its rotator register in cycle ``6+s``
+     - phasor generator: table, the two partial products of each term, their
+       sum, correction, sign; phasor in its register in cycle ``7+s``
+   * - 9+2s+p
+     - rotator input (site ``s``, port ``p``)
+     - the same
+   * - 10+2s+p
+     - rotator: Booth selection and the product tree (18 rows to 2)
+     - rotator: Booth selection and four levels (18 rows to 4)
+   * - 11+2s+p
+     - rotator: carry-propagate add
+     - rotator: the last two levels (4 rows to 2)
+   * - 12+2s+p
+     - rotator: rounding and saturation
+     - rotator: carry-propagate add
+   * - 13+2s+p
+     - sample on ``smp_*``
+     - sample on ``smp_*``, rounded and saturated into the output register
+
+The rotator's phasor register of site ``s`` is written in cycle ``7+s`` in the
+grade and first read in cycle ``8+2s``, when the input register takes site
+``s`` port 0, so the extra phasor stage is within the window; the next
+subcarrier's phasor comes ten cycles later. The SRAM reads stay at cycles 2 to
+4 and the swap decision at cycle 1, so the bank rules and load windows of the
+Weight banks section are those of ``jtx`` in both grades.
+
+Cuts and registers
+------------------
+
+The vector reaches each lane two cycles before its weights, so the grade's
+vector copy holds the samples' Booth digits ({negative, two, one} for each of
+the eight digits of a sample, 192 bits in place of 128), and stage 1 starts
+from the selection. Each cut is placed where the rows are few. Bits that the sign constant holds
+at a fixed value whatever the inputs are not registered, as in stage 1 of
+``jtx``: the lane's third row of stage 1 keeps bits 31:10, the rotator's four
+rows keep 31, 22, 32 and 22 bits. The phasor generator's terms are each taken
+as the products of ``d`` with the gain's low seven and high six bits, kept to
+21 and 19 bits, and summed modulo 2^26 in the next stage, which equals the
+one-stage product.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers added in ``jtx_1g2``
+   * - lanes: third row of stage 1, 22 bits for each layer and part, and the
+       digits in the vector copy (64)
+     - 240 a lane, 960 in all
+   * - rotator: four rows of the split stage (214) and their tags (7), less
+       the rounding register (32) and its tags (7)
+     - 182
+   * - phasor generator: partial products (80) and the carried table values,
+       octant, site and valid (39)
+     - 119
+   * - sum of the above
+     - 1,261
+   * - synthesis of the grade
+     - 9,073 registers against 7,826 for ``jtx`` (1,247 more; the synthesis
+       report was read, the 14 between the two counts were not traced)
+
+The 33 ``clk_core`` chains held 9,497 flops in release 1.1, which leaves about
+3,700 places of the 400 a chain. The grade's layout of the trial holds 11,183
+scan flops with its register copies, 1,639 more than release 1.1's 9,544, in
+the same 34 chains (47 to 338 flops), so the scan ports and the port list are
+unchanged.

@@ -18,9 +18,17 @@ export JTX_SDC = $(PROJECT_DIR)/constraints/jtx.sdc
 export JTX_SDC_MODE = flow
 
 # floorplan
+# jtx sizes its core at 52% utilization. The speed grade jtx_1g2 takes the
+# die and core that this gave jtx (release 1.1), so that it drops into the
+# same slot with every pin in the same place.
+ifeq ($(JTX_GRADE),jtx_1g2)
+export DIE_AREA = 0 0 243.765 162.518
+export CORE_AREA = 1.620 1.080 242.136 161.190
+else
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN = 1.08 1.08 1.62 1.62
+endif
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl

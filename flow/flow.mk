@@ -10,8 +10,31 @@ CHAINS_4 = 34
 CHAINS_5 = 41
 CHAINS ?= $(CHAINS_$(SITES))
 
+# Speed grades: jtx is the block at 1.0 GHz, jtx_1g2 the same block at
+# 1.2 GHz (833 ps) with the added pipeline stages that its define turns on.
+# Each grade has its own build folder, sign-off configuration and layout;
+# jtx keeps the folder of the releases before the grades.
+GRADE ?= jtx
+GRADES := jtx jtx_1g2
+PERIOD_PS_jtx := 1000
+PERIOD_PS_jtx_1g2 := 833
+DEFINES_jtx :=
+DEFINES_jtx_1g2 := JTX_1G2
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is $(GRADE), not one of $(GRADES))
+endif
+export JTX_GRADE := $(GRADE)
+export JTX_CORE_PERIOD := $(PERIOD_PS_$(GRADE))
+JTX_DEFINES := $(DEFINES_$(GRADE))
+# the bench's +period_ns
+PERIOD_NS := $(shell echo $(JTX_CORE_PERIOD) | awk '{ print $$1 / 1000 }')
+
 FLOW_DIR := flow
+ifeq ($(GRADE),jtx)
 FLOW_BUILD := build/flow/sites$(SITES)
+else
+FLOW_BUILD := build/flow/$(GRADE)
+endif
 SYNTH_DIR := $(FLOW_BUILD)/synth
 ORFS_HOME := $(FLOW_BUILD)/orfs
 FLOW_RESULTS := $(ORFS_HOME)/results/asap7/jtx/base
@@ -38,7 +61,7 @@ define content-hash
 	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
-FLOW_SETTINGS = SITES=$(SITES) CHAINS=$(CHAINS) DONT_USE=$(DONT_USE)
+FLOW_SETTINGS = SITES=$(SITES) CHAINS=$(CHAINS) DONT_USE=$(DONT_USE) GRADE=$(GRADE) PERIOD=$(JTX_CORE_PERIOD) DEFINES=$(JTX_DEFINES)
 
 
 .PHONY: register-copies-selftest
@@ -87,6 +110,21 @@ $(FLOW_BUILD)/place_timing.rpt: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_DIR)/rep
 	sed -n '/^timing of/,$$p' $@.log > $@
 
 place: $(FLOW_BUILD)/jtx_place.def $(FLOW_BUILD)/place_timing.rpt
+
+# worst slack of each register group of the placed design (STAGE_SLACK_LIMIT
+# in ps, default 0), for the stage list of a trial
+# (STAGE_SLACK_DB=3_5_place_dp.odb reads the placement after repair, before
+# the tree, once make cts has made it)
+STAGE_SLACK_LIMIT ?= 0
+STAGE_SLACK_DB ?= 3_3_place_gp.odb
+.PHONY: stage-slack
+stage-slack: $(FLOW_RESULTS)/$(STAGE_SLACK_DB) $(FLOW_DIR)/stage_slack.tcl
+	STAGE_SLACK_LIMIT=$(STAGE_SLACK_LIMIT) $(FLOW_MAKE) run RUN_SCRIPT=$(abspath $(FLOW_DIR)/stage_slack.tcl) \
+	  RUN_LOG_NAME_STEM=3_stage_slack STAGE_DB=$(STAGE_SLACK_DB) STAGE_SDC=2_floorplan.sdc \
+	  > $(FLOW_BUILD)/stage_slack.log 2>&1 || { tail -20 $(FLOW_BUILD)/stage_slack.log; exit 1; }
+	sed -n '/^stage slack at/,/^stage slack end/p' $(FLOW_BUILD)/stage_slack.log > $(FLOW_BUILD)/stage_slack.rpt
+	@cat $(FLOW_BUILD)/stage_slack.rpt
+	@grep -q '^stage slack end' $(FLOW_BUILD)/stage_slack.rpt
 
 # The copy stage must fail when it leaves a register over the limit alone.
 COPY_SELFTEST := $(FLOW_BUILD)/copies_selftest

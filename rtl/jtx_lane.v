@@ -134,15 +134,41 @@ module jtx_lane (
   );
 
   // vector copy
+`ifdef JTX_1G2
+  // The 1.2 GHz grade holds each sample's eight radix-4 digits, which the
+  // vector gives two cycles before the weights arrive: digit r of sample n
+  // (layer n/2, I for even n, Q for odd) in bits 24n+3r+2 to 24n+3r.
+  reg  [191:0] vector_copy;
+  wire [191:0] vector_digits;
+
+  genvar digit;
+  generate
+    for (digit = 0; digit < 64; digit = digit + 1) begin : g_digit
+      wire [16:0] bits = {vector[16*(digit/8) +: 16], 1'b0};
+      assign vector_digits[3*digit +: 3] = booth_digit(bits[2*(digit%8) +: 3]);
+    end
+  endgenerate
+
+  always @(posedge copy_clk) begin
+    vector_copy <= vector_digits;
+  end
+`else
   reg [127:0] vector_copy;
 
   always @(posedge copy_clk) begin
     vector_copy <= vector;
   end
+`endif
 
   // stage 1: Booth selection and each layer's two products, 18 rows to 2
+  // (to 3 in the 1.2 GHz grade, JTX_1G2, whose stage 1 ends a level earlier)
   // part 0 is the I sum (wI*xI - wQ*xQ), part 1 the Q sum (wI*xQ + wQ*xI)
-  wire [WIDTH-1:0] stage1_rows [0:15];
+`ifdef JTX_1G2
+  localparam STAGE1_ROWS = 3;
+`else
+  localparam STAGE1_ROWS = 2;
+`endif
+  wire [WIDTH-1:0] stage1_rows [0:8*STAGE1_ROWS-1];
 
   genvar layer;
   genvar part;
@@ -150,12 +176,16 @@ module jtx_lane (
   genvar k;
   generate
     for (layer = 0; layer < 4; layer = layer + 1) begin : g_layer
+`ifndef JTX_1G2
       wire [15:0]      sample_i = vector_copy[32*layer +: 16];
       wire [15:0]      sample_q = vector_copy[32*layer+16 +: 16];
+`endif
       wire [15:0]      weight_i = weights[32*layer +: 16];
       wire [15:0]      weight_q = weights[32*layer+16 +: 16];
+`ifndef JTX_1G2
       wire [16:0]      bits_i = {sample_i, 1'b0};
       wire [16:0]      bits_q = {sample_q, 1'b0};
+`endif
       wire [15:0]      increments_i0;
       wire [15:0]      increments_i1;
       wire [15:0]      increments_q0;
@@ -164,8 +194,13 @@ module jtx_lane (
 
       // rows of the two products alternate, so that each adder meets aligned rows
       for (row = 0; row < 8; row = row + 1) begin : g_row
+`ifdef JTX_1G2
+        wire [2:0] digit_i = vector_copy[48*layer+3*row +: 3];
+        wire [2:0] digit_q = vector_copy[48*layer+24+3*row +: 3];
+`else
         wire [2:0] digit_i = booth_digit(bits_i[2*row +: 3]);
         wire [2:0] digit_q = booth_digit(bits_q[2*row +: 3]);
+`endif
         wire [2:0] digit_q_negated = {~digit_q[2], digit_q[1:0]};
 
         assign rows[2*row] = {18'd0, booth_row(digit_i, weight_i)} << (2 * row);
@@ -192,7 +227,11 @@ module jtx_lane (
         wire [WIDTH-1:0] level5 [0:2];
         wire [WIDTH-1:0] level6 [0:1];
         reg  [31:0]      stage1_sum;
+`ifdef JTX_1G2
+        reg  [31:1]      stage1_carry;
+`else
         reg  [32:2]      stage1_carry;
+`endif
 
         for (k = 0; k < 6; k = k + 1) begin : g_level1
           assign level1[2*k] = csa_sum(rows[18*part+3*k], rows[18*part+3*k+1], rows[18*part+3*k+2]);
@@ -220,6 +259,23 @@ module jtx_lane (
         assign level5[1] = csa_carry(level4[0], level4[1], level4[2]);
         assign level5[2] = level4[3];
 
+`ifdef JTX_1G2
+        // The 1.2 GHz grade registers the three rows of the fifth level.
+        // Whatever the inputs, the sign constant leaves bits 34:32 of the
+        // first at one, and bits 34:32 and 0 of the second and 34:32 and 9:0
+        // of the third at zero, so those bits are not registered.
+        reg [31:10] stage1_third;
+
+        always @(posedge stage1_clk) begin
+          stage1_sum <= level5[0][31:0];
+          stage1_carry <= level5[1][31:1];
+          stage1_third <= level5[2][31:10];
+        end
+
+        assign stage1_rows[12*part+3*layer] = {3'b111, stage1_sum};
+        assign stage1_rows[12*part+3*layer+1] = {3'b000, stage1_carry, 1'b0};
+        assign stage1_rows[12*part+3*layer+2] = {3'b000, stage1_third, 10'd0};
+`else
         assign level6[0] = csa_sum(level5[0], level5[1], level5[2]);
         assign level6[1] = csa_carry(level5[0], level5[1], level5[2]);
 
@@ -232,11 +288,13 @@ module jtx_lane (
         // and carry bits 34:33 and 1:0 at zero, so they are not registered
         assign stage1_rows[8*part+2*layer] = {3'b111, stage1_sum};
         assign stage1_rows[8*part+2*layer+1] = {2'b00, stage1_carry, 2'b00};
+`endif
       end
     end
   endgenerate
 
-  // stages 2 to 4: the remaining eight rows to 2, add, rs15
+  // stages 2 to 4: the remaining eight rows to 2 (twelve in the 1.2 GHz
+  // grade), add, rs15
   wire [15:0] rounded [0:1];
 
   generate
@@ -249,12 +307,30 @@ module jtx_lane (
       reg  [WIDTH-1:2] stage2_carry;
       reg  [WIDTH-1:0] stage3_total;
 
+`ifdef JTX_1G2
+      // twelve rows: 12 to 8, 8 to 6, then the eight-row tree's last three
+      // levels
+      wire [WIDTH-1:0] level0 [0:7];
+
+      for (k = 0; k < 4; k = k + 1) begin : g_level0
+        assign level0[2*k] = csa_sum(stage1_rows[12*part+3*k], stage1_rows[12*part+3*k+1], stage1_rows[12*part+3*k+2]);
+        assign level0[2*k+1] = csa_carry(stage1_rows[12*part+3*k], stage1_rows[12*part+3*k+1], stage1_rows[12*part+3*k+2]);
+      end
+
+      for (k = 0; k < 2; k = k + 1) begin : g_level1
+        assign level1[2*k] = csa_sum(level0[3*k], level0[3*k+1], level0[3*k+2]);
+        assign level1[2*k+1] = csa_carry(level0[3*k], level0[3*k+1], level0[3*k+2]);
+      end
+      assign level1[4] = level0[6];
+      assign level1[5] = level0[7];
+`else
       for (k = 0; k < 2; k = k + 1) begin : g_level1
         assign level1[2*k] = csa_sum(stage1_rows[8*part+3*k], stage1_rows[8*part+3*k+1], stage1_rows[8*part+3*k+2]);
         assign level1[2*k+1] = csa_carry(stage1_rows[8*part+3*k], stage1_rows[8*part+3*k+1], stage1_rows[8*part+3*k+2]);
       end
       assign level1[4] = stage1_rows[8*part+6];
       assign level1[5] = stage1_rows[8*part+7];
+`endif
 
       for (k = 0; k < 2; k = k + 1) begin : g_level2
         assign level2[2*k] = csa_sum(level1[3*k], level1[3*k+1], level1[3*k+2]);

@@ -51,7 +51,8 @@ module jtx_phasor #(
     end
   endgenerate
 
-  // site sequence, site s in cycle 2+s
+  // site sequence, site s in cycle 2+s; four stages follow (five in the
+  // 1.2 GHz grade)
   reg                 pick_busy;
   reg [SITE_BITS-1:0] pick_site;
 
@@ -121,8 +122,6 @@ module jtx_phasor #(
   wire signed [13:0] residual = stage1_residual;
   wire signed [12:0] cosine_gain = {2'b01, stage1_cosine_gain};
   wire signed [12:0] sine_gain = {1'b0, stage1_sine_gain};
-  wire signed [25:0] sine_term = residual * cosine_gain;
-  wire signed [25:0] cosine_term = residual * sine_gain;
 
   reg                 stage2_valid;
   reg [SITE_BITS-1:0] stage2_site;
@@ -131,6 +130,67 @@ module jtx_phasor #(
   reg [15:0]          stage2_cosine;
   reg [9:0]           stage2_sine_term;
   reg [9:0]           stage2_cosine_term;
+
+`ifdef JTX_1G2
+  // The 1.2 GHz grade takes each product in two stages: the products of d
+  // with the gain's low seven bits and with its high six bits, then their
+  // sum, modulo 2^26 as the one-stage product. The high product is needed
+  // only to bit 18, since it is shifted by seven.
+  wire signed [21:0] sine_low = residual * $signed({1'b0, cosine_gain[6:0]});
+  wire signed [20:0] sine_high = residual * $signed({1'b0, cosine_gain[12:7]});
+  wire signed [21:0] cosine_low = residual * $signed({1'b0, sine_gain[6:0]});
+  wire signed [20:0] cosine_high = residual * $signed({1'b0, sine_gain[12:7]});
+
+  reg                 product_valid;
+  reg [SITE_BITS-1:0] product_site;
+  reg [2:0]           product_octant;
+  reg [16:0]          product_sine;
+  reg [15:0]          product_cosine;
+  reg [20:0]          product_sine_low;
+  reg [18:0]          product_sine_high;
+  reg [20:0]          product_cosine_low;
+  reg [18:0]          product_cosine_high;
+
+  always @(posedge clk) begin
+    if (rst)
+      product_valid <= 1'b0;
+    else
+      product_valid <= stage1_valid;
+  end
+
+  // |d| <= 8192 and the low gain is below 128, so the low product fits 21 bits
+  always @(posedge clk) begin
+    product_site <= stage1_site;
+    product_octant <= stage1_octant;
+    product_sine <= stage1_sine;
+    product_cosine <= stage1_cosine;
+    product_sine_low <= sine_low[20:0];
+    product_sine_high <= sine_high[18:0];
+    product_cosine_low <= cosine_low[20:0];
+    product_cosine_high <= cosine_high[18:0];
+  end
+
+  wire [25:0] sine_term = {product_sine_high, 7'd0} + {{5{product_sine_low[20]}}, product_sine_low};
+  wire [25:0] cosine_term = {product_cosine_high, 7'd0} + {{5{product_cosine_low[20]}}, product_cosine_low};
+
+  always @(posedge clk) begin
+    if (rst)
+      stage2_valid <= 1'b0;
+    else
+      stage2_valid <= product_valid;
+  end
+
+  always @(posedge clk) begin
+    stage2_site <= product_site;
+    stage2_octant <= product_octant;
+    stage2_sine <= product_sine;
+    stage2_cosine <= product_cosine;
+    stage2_sine_term <= sine_term[25:16];
+    stage2_cosine_term <= cosine_term[25:16];
+  end
+`else
+  wire signed [25:0] sine_term = residual * cosine_gain;
+  wire signed [25:0] cosine_term = residual * sine_gain;
 
   always @(posedge clk) begin
     if (rst)
@@ -147,6 +207,7 @@ module jtx_phasor #(
     stage2_sine_term <= sine_term[25:16];
     stage2_cosine_term <= cosine_term[25:16];
   end
+`endif
 
   // stage 3: correction, rs2 and the octant swap
   // cf reaches 131073 at the start of octant 0, so both sums are 19 bits signed

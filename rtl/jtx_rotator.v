@@ -245,7 +245,9 @@ module jtx_rotator #(
       reg  [31:0]      tree_sum;
       reg  [32:2]      tree_carry;
       reg  [WIDTH-1:0] total;
+`ifndef JTX_1G2
       reg  [15:0]      round_value;
+`endif
 
       for (k = 0; k < 6; k = k + 1) begin : g_level1
         assign level1[2*k] = csa_sum(rows[18*part+3*k], rows[18*part+3*k+1], rows[18*part+3*k+2]);
@@ -269,15 +271,55 @@ module jtx_rotator #(
         assign level4[2*k+1] = csa_carry(level3[3*k], level3[3*k+1], level3[3*k+2]);
       end
 
+`ifdef JTX_1G2
+      // The 1.2 GHz grade registers the four rows of the fourth level, and
+      // takes the last two levels in a stage of their own. Whatever the
+      // inputs, the sign constant leaves bits 32:31 of the first row, 32:26
+      // and 3:0 of the second, 32 and 9:0 of the fourth at zero, and bit 32
+      // of the third at one, so those bits are not registered.
+      wire [WIDTH-1:0] split [0:3];
+      reg  [30:0]      split_first;
+      reg  [25:4]      split_second;
+      reg  [31:0]      split_third;
+      reg  [31:10]     split_fourth;
+
+      always @(posedge clk) begin
+        split_first <= level4[0][30:0];
+        split_second <= level4[1][25:4];
+        split_third <= level4[2][31:0];
+        split_fourth <= level4[3][31:10];
+      end
+
+      assign split[0] = {2'b00, split_first};
+      assign split[1] = {7'd0, split_second, 4'd0};
+      assign split[2] = {1'b1, split_third};
+      assign split[3] = {1'b0, split_fourth, 10'd0};
+
+      assign level5[0] = csa_sum(split[0], split[1], split[2]);
+      assign level5[1] = csa_carry(split[0], split[1], split[2]);
+      assign level5[2] = split[3];
+`else
       assign level5[0] = csa_sum(level4[0], level4[1], level4[2]);
       assign level5[1] = csa_carry(level4[0], level4[1], level4[2]);
       assign level5[2] = level4[3];
+`endif
 
       assign level6[0] = csa_sum(level5[0], level5[1], level5[2]);
       assign level6[1] = csa_carry(level5[0], level5[1], level5[2]);
 
       // whatever the inputs, the sign constant leaves sum bit 32 at one and
       // carry bits 1:0 at zero, so they are not registered
+`ifdef JTX_1G2
+      // The 1.2 GHz grade rounds into the output register, so that the
+      // split stage adds no cycle.
+      always @(posedge clk) begin
+        tree_sum <= level6[0][31:0];
+        tree_carry <= level6[1][32:2];
+        total <= {1'b1, tree_sum} + {tree_carry, 2'b00};
+      end
+
+      assign rounded[part] = round_saturate(total);
+`else
       always @(posedge clk) begin
         tree_sum <= level6[0][31:0];
         tree_carry <= level6[1][32:2];
@@ -286,9 +328,63 @@ module jtx_rotator #(
       end
 
       assign rounded[part] = round_value;
+`endif
     end
   endgenerate
 
+`ifdef JTX_1G2
+  // tags of the four stages of the 1.2 GHz grade: input to split, tree, add,
+  // and the output register, which rounds
+  reg       split_valid;
+  reg       tree_valid;
+  reg       add_valid;
+  reg [2:0] split_site;
+  reg [2:0] tree_site;
+  reg [2:0] add_site;
+  reg       split_port;
+  reg       tree_port;
+  reg       add_port;
+  reg       split_sym;
+  reg       tree_sym;
+  reg       add_sym;
+  reg       split_slot;
+  reg       tree_slot;
+  reg       add_slot;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      split_valid <= 1'b0;
+      tree_valid <= 1'b0;
+      add_valid <= 1'b0;
+    end else begin
+      split_valid <= in_valid;
+      tree_valid <= split_valid;
+      add_valid <= tree_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    split_site <= in_site;
+    tree_site <= split_site;
+    add_site <= tree_site;
+    split_port <= in_port;
+    tree_port <= split_port;
+    add_port <= tree_port;
+    split_sym <= in_sym;
+    tree_sym <= split_sym;
+    add_sym <= tree_sym;
+    split_slot <= in_slot;
+    tree_slot <= split_slot;
+    add_slot <= tree_slot;
+  end
+
+  // the output register takes the add stage's tags
+  wire       round_valid = add_valid;
+  wire [2:0] round_site = add_site;
+  wire       round_port = add_port;
+  wire       round_sym = add_sym;
+  wire       round_slot = add_slot;
+`else
   // tags of the three stages
   reg       tree_valid;
   reg       add_valid;
@@ -332,6 +428,8 @@ module jtx_rotator #(
     add_slot <= tree_slot;
     round_slot <= add_slot;
   end
+
+`endif
 
   // output registers, zero between samples
   always @(posedge clk) begin

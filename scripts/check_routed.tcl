@@ -114,14 +114,16 @@ proc stage_of {name} {
     }
   } elseif {[regexp {^u_rotator\.(.*)$} $name -> rest]} {
     foreach {pattern stage} {
-      {^in_(sum_ri|sum_rq|phasor)\d*\[} input {^g_site\[\d+\]\.phasor\[} phasor {\.tree_(sum|carry)\[} tree
+      {^in_(sum_ri|sum_rq|phasor)\d*\[} input {^g_site\[\d+\]\.phasor\[} phasor
+      {\.split_(first|second|third|fourth)\[} split {\.tree_(sum|carry)\[} tree
       {\.total\[} add {\.round_value\[} round {^smp_data\[} output
     } {
       if {[regexp $pattern $rest]} { return [list u_rotator $stage] }
     }
   } elseif {[regexp {^u_phasor\.(.*)$} $name -> rest]} {
     foreach {pattern stage} {
-      {^g_site\[\d+\]\.(angle|snapshot)\[} angle {^stage1_} table {^stage2_} terms {^stage3_} correct
+      {^g_site\[\d+\]\.(angle|snapshot)\[} angle {^stage1_} table {^product_} product {^stage2_} terms
+      {^stage3_} correct
     } {
       if {[regexp $pattern $rest]} { return [list u_phasor $stage] }
     }
@@ -159,7 +161,7 @@ if {"balance" in $checks} {
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
 
-    set bounded {stage1 stage2 stage3 hold tree add round}
+    set bounded {stage1 stage2 stage3 hold split tree add round}
     set worst {}
     set core_clock [get_clocks clk_core]
     foreach path_end [find_timing_paths -path_delay max -from $core_clock -to $core_clock \
@@ -189,16 +191,24 @@ if {"balance" in $checks} {
     set high ""
     set missing {}
     set unit_worst {}
+    # Each stage that has registers in the layout must have a timed path;
+    # the speed grades differ in their stages (split and product only in
+    # jtx_1g2, round only in jtx).
     set units {}
+    set present {}
     foreach inst [$block getInsts] {
       set group [stage_of [string map {\\ {}} [$inst getName]]]
-      if {$group ne ""} { dict set units [lindex $group 0] 1 }
+      if {$group ne ""} {
+        dict set units [lindex $group 0] 1
+        dict set present $group 1
+      }
     }
     foreach unit [lsort -dictionary [dict keys $units]] {
-      set stages [dict get {lane {copy stage1 stage2 stage3 hold} u_rotator {input phasor tree add round output}
-        u_phasor {angle table terms correct}} [expr {[string match site* $unit] ? "lane" : $unit}]]
+      set stages [dict get {lane {copy stage1 stage2 stage3 hold} u_rotator {input phasor split tree add round output}
+        u_phasor {angle table product terms correct}} [expr {[string match site* $unit] ? "lane" : $unit}]]
       foreach stage $stages {
         set group [list $unit $stage]
+        if {![dict exists $present $group]} continue
         if {![dict exists $worst $group]} {
           if {$stage in $bounded} { lappend missing "$unit $stage" }
           continue

@@ -3,7 +3,7 @@
 set -eo pipefail
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
 cd "$root"
-flow_build=build/flow/sites${SITES:-4}
+flow_build=${FLOW_BUILD:-build/flow/sites${SITES:-4}}
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 
 # the layout's views, which the make variables of the same names can replace
@@ -11,7 +11,7 @@ final_def=${FINAL_DEF:-$flow_build/final/jtx.def}
 final_spef=${FINAL_SPEF:-$flow_build/orfs/results/asap7/jtx/base/6_final.spef}
 final_netlist=${SCAN_NETLIST:-$flow_build/final/jtx.v}
 placed_def=${PLACED_DEF:-$flow_build/jtx_place.def}
-work=build/checks/faults/$fault
+work=build/checks/${JTX_GRADE:-jtx}/faults/$fault
 rm -rf "$work"
 mkdir -p "$work"
 

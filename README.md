@@ -120,6 +120,39 @@ Departures from the plan:
 - The grid has no M8 mesh over the logic. The M9 straps reach the rails by
   via stacks, and M8 runs only over the SRAM row.
 
+## Speed grade 1.2 GHz (`jtx_1g2`)
+
+The project has a second configuration, the speed grade `jtx_1g2`: the same
+block at `clk_core` 833 ps (1.2 GHz), with the same ports, functions, modes
+and bench, in the 1.0 GHz block's outline and pin places
+(`signoff/jtx_1g2.toml`, `designs/jtx_1g2.json`, limits
+`signoff/jtx_1g2.limits.toml`). Its define `JTX_1G2` turns on the changed
+stages (specification, section Speed grade 1.2 GHz); without it the RTL
+gives release 1.1's netlist byte for byte, so `jtx` keeps release 1.1's
+layout. Every make target takes `GRADE=jtx` (the default) or
+`GRADE=jtx_1g2`, with a build folder of its own.
+
+Status of the grade:
+
+- Closed: the placed trial (`runs/13-trial-1g2.rst`). The grade keeps the
+  1.0 GHz schedule at the ports (last sample in cycle 20), since the locked
+  bench reads the same cycle-by-cycle case files for both grades (review
+  case E6); it moves work between the lane's stages, takes the Booth digits
+  into the lanes' vector copies, adds a split stage to the rotator with the
+  rounding in its output register, and takes the phasor generator's terms in
+  two stages. Every bench run passes at 833 ps with latency 20; the trial's
+  routed layout has 34 chains of 47 to 338 flops, equal outline and pins to
+  release 1.1's LEF, and passed sign-off's slack and electrical checks in a
+  partial run (g-t2).
+- Missed: the aim of placed setup within 5% of the period (-42 ps) before
+  the clock tree. The adopted trial placed at -73.3 ps before repair and
+  -55.3 ps after the placement's repair (3 endpoints of the lane's stage 2,
+  a chain of five FAx1 full adders); the tree's repair took it to +14.9 ps.
+  Barring the full adder met the aim (-3.7 ps) but gave 80,675 cells and a
+  placed core of 64.4%, over the floorplan check's 62%, and was not adopted.
+- Open: the grade's whole sign-off, DRC draws, hand-off package and
+  integration notes, and release 1.2.
+
 ## Releases
 
 A release is named by its commit. Its run of record is `make signoff` on a
@@ -146,7 +179,7 @@ Release 1.0 stays buildable from its commit.
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `doc/verification.rst` | reference model, bench cases and runs |
 | `doc/integration.rst` | hand-off views, pins, budgets, clocks, resets, supply, scan and power for the SoC top |
-| `runs/` | the runs table and a record of each run that decided something |
+| `runs/` | the runs table and a record of each run that decided something (`13-trial-1g2.rst`: the 1.2 GHz grade's placed trials) |
 
 ## Building and testing
 
@@ -155,14 +188,16 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests, regenerates the bench cases and compares them with
-the committed ones, checks the generated phasor table, runs every bench run and
-the four-state reset check in the simulator, checks that no file outside
-`tools/` names one of its programs, runs sign-off's lock, design,
-bench, mutant and coverage checks, synthesizes and places the block, checks the
-placed design's constraints, macros and supplies, checks that the register copy
-stage fails on a register that it leaves over the limit, proves the placed
-netlist equal to the RTL, runs sign-off's early checks on the placed DEF, and
-checks the floorplan (and that this check fails on a broken DEF). On a clean
+the committed ones, checks the generated phasor table and checks that no file
+outside `tools/` names one of its programs. Then, for each grade (`jtx`, then
+`jtx_1g2`), it runs every bench run and the four-state reset check in the
+simulator, runs sign-off's lock, design, bench, mutant and coverage checks,
+synthesizes and places the block, checks the placed design's constraints,
+macros and supplies, checks that the register copy stage fails on a register
+that it leaves over the limit, proves the placed netlist equal to the RTL,
+runs sign-off's early checks on the placed DEF, and checks the floorplan (and
+that this check fails on a broken DEF); for `jtx_1g2` it also compares the
+placed outline and pins with those of `jtx` (and sees that comparison fail on a moved pin). On a clean
 checkout of commit 95e9861, with an empty `HOME`, `.ci/run` passed in 4.8
 minutes on eight threads.
 

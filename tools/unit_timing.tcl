@@ -11,13 +11,24 @@ foreach flavour {LVT RVT SLVT} {
     }
   }
 }
+read_liberty $lib_dir/fakeram_256x128.lib
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7* *_ASAP7_75t_SL}
 
 set defines {}
 if {[info exists ::env(JTX_DEFINES)]} {
   foreach name $::env(JTX_DEFINES) { lappend defines -define $name }
 }
-read_rtl -top $::env(UNIT) -parameter SITES=$::env(SITES) {*}$defines {*}$::env(RTL_FILES)
+# SITES only for a unit that declares it
+set parameters {}
+foreach file $::env(RTL_FILES) {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {[regexp "module\\s+$::env(UNIT)\\s*#\\s*\\(\[^;\]*parameter\\s+SITES" $text]} {
+    set parameters [list -parameter SITES=$::env(SITES)]
+  }
+}
+read_rtl -top $::env(UNIT) {*}$parameters {*}$defines {*}$::env(RTL_FILES)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity

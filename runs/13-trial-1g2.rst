@@ -17,6 +17,47 @@ line), with the constraints read again against the built tree. The
 threads were pinned at 8. The bench runs are ``make sim GRADE=jtx_1g2`` (the
 locked bench with the grade's define at ``+period_ns=0.833``).
 
+Units alone
+-----------
+
+Each unit was synthesized and timed alone at 833 ps at the slow corner
+(``make unit-timing UNIT=... GRADE=jtx JTX_CORE_PERIOD=833`` for the 1.0 GHz
+RTL, ``GRADE=jtx_1g2`` for the grade's), with ``constraints/jtx_unit.sdc``:
+100 ps of input delay behind a BUFx4 and 60 ps of output delay on every port.
+These are synthesis estimates without placement, and paths from a port carry
+that generic budget, so they rank stages rather than predict the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - 1.0 GHz RTL (ps), worst endpoint
+     - grade's RTL (ps), worst endpoint
+   * - ``jtx_lane``
+     - -97.9, stage 1 from the weights port
+     - -73.6, stage 1 from the weights port
+   * - ``jtx_rotator``
+     - -44.7, product tree from ``in_phasor``
+     - -15.3, split stage from ``in_phasor``
+   * - ``jtx_phasor``
+     - -24.1, terms from the table's gain
+     - -34.7, low partial product from the table's gain
+   * - ``jtx_loop``
+     - -37.4, slope update from the ``refuse`` port
+     - the same (unchanged RTL)
+   * - ``jtx_regs``
+     - -62.2, read data from the ``request_address`` port
+     - the same (unchanged RTL)
+   * - ``jtx_input``
+     - +45.7
+     - the same
+   * - ``jtx_bank``
+     - +240.4, channel register
+     - the same
+   * - ``jtx_wload``
+     - +468.9
+     - the same
+
 Trial 1: the 1.0 GHz RTL at 833 ps
 ----------------------------------
 

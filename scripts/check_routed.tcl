@@ -103,7 +103,9 @@ if {"fanout" in $checks} {
 
 # Only the adder stages of the lanes and the rotator are bounded. The
 # transport stages (vector copy, rotator input, phasor and output registers)
-# and the phasor generator's stages are listed beside them.
+# and the phasor generator's stages are listed beside them. Where the layout
+# has no rounding register (jtx_1g2), the rounding lies in the stage into the
+# output register, which is then bounded too.
 proc stage_of {name} {
   if {[regexp {^site\[(\d+)\]\.u_lane\.(.*)$} $name -> site rest]} {
     foreach {pattern stage} {
@@ -203,20 +205,24 @@ if {"balance" in $checks} {
         dict set present $group 1
       }
     }
+    set rounding_in_output [expr {[dict exists $units u_rotator] && ![dict exists $present {u_rotator round}]}]
     foreach unit [lsort -dictionary [dict keys $units]] {
+      set unit_bounded $bounded
+      if {$unit eq "u_rotator" && $rounding_in_output} { lappend unit_bounded output }
       set stages [dict get {lane {copy stage1 stage2 stage3 hold} u_rotator {input phasor split tree add round output}
         u_phasor {angle table product terms correct}} [expr {[string match site* $unit] ? "lane" : $unit}]]
       foreach stage $stages {
         set group [list $unit $stage]
         if {![dict exists $present $group]} continue
         if {![dict exists $worst $group]} {
-          if {$stage in $bounded} { lappend missing "$unit $stage" }
+          if {$stage in $unit_bounded} { lappend missing "$unit $stage" }
           continue
         }
         lassign [dict get $worst $group] slack delay launch capture
-        set note [expr {$stage in $bounded ? "" : " (not bounded)"}]
+        set note [expr {$stage in $unit_bounded ? "" : " (not bounded)"}]
+        if {$stage eq "output" && $stage in $unit_bounded} { set note " (with the rounding)" }
         puts [format "INFO balance: %-18s %-7s %9.1f %9.1f  %s -> %s%s" $unit $stage $delay $slack $launch $capture $note]
-        if {$stage ni $bounded} continue
+        if {$stage ni $unit_bounded} continue
         if {![dict exists $unit_worst $unit] || $delay > [lindex [dict get $unit_worst $unit] 0]} {
           dict set unit_worst $unit [list $delay "$unit $stage"]
         }

@@ -1,5 +1,6 @@
 #!/bin/bash
-# 100 fF more on the output of a rotator register that starts the rounding stage
+# 100 fF more on the output of a rotator register that starts the rounding
+# stage (in jtx_1g2 the rounding lies in the stage into the output register)
 fault=balance
 source "$(dirname "$0")/lib.bash"
 need $final_def $final_netlist $final_spef
@@ -22,4 +23,4 @@ awk -v name="$spef_name" -v extra=0.1 '
 differs $final_spef $work/6_final.spef
 
 run_check $final_def balance SPEF_FILE=$work/6_final.spef && status=0 || status=$?
-expect_failure $status '^FAIL balance: worst adder stage .* to [0-9.]+ ps \(u_rotator round\)'
+expect_failure $status '^FAIL balance: worst adder stage .* to [0-9.]+ ps \(u_rotator (round|output)\)'

@@ -354,7 +354,8 @@ reset and scan shift. E6 came up at the first placed trial.
      - low
      - The grade's limits ask for 166 ps, and the SDC takes 20% of the
        period to the picosecond below (``$core_period / 5`` in whole ps).
-     - The grade's whole sign-off run (check ``sdc``).
+     - The grade's whole sign-off run g-full1: ``sdc`` 21 of 21 items
+       passed (``runs/14-signoff-1g2.rst``).
    * - E2
      - The added stages may not fit the 34 chains of at most 400 flops: a
        cut of the lane's stage 1 after its fourth level holds about 1,000
@@ -363,7 +364,9 @@ reset and scan shift. E6 came up at the first placed trial.
      - Cuts where the rows are few, with the bits that the sign constant
        fixes left out: 1,261 registers in all, 9,073 after synthesis.
      - The chain check of the grade's layout: 34 chains of 47 to 338 flops
-       in the trial (``runs/13-trial-1g2.rst``).
+       in the trial (``runs/13-trial-1g2.rst``) and on the layout of
+       g-full1, with the scan shift through every chain
+       (``runs/14-signoff-1g2.rst``).
    * - E3
      - The phasor generator's stages had 49 to 110 ps of routed slack at
        1.0 GHz and miss 833 ps.
@@ -372,8 +375,9 @@ reset and scan shift. E6 came up at the first placed trial.
        and high bits, then their sum); the phasor reaches the rotator in
        cycle ``7+s``, inside its use window.
      - The placed trial (phasor stages +14.3 ps or better placed, +22.8 ps
-       routed) and the bench's ``loop`` and ``extremes`` runs at the grade's
-       setting.
+       routed), the bench's ``loop`` and ``extremes`` runs at the grade's
+       setting, and g-full1 (setup +11.0 ps at SS, the worst path from the
+       weights port).
    * - E4
      - The locked goal allows 42,500 um2, so only the project's checks hold
        the grade to the 1.0 GHz outline and pins.
@@ -382,15 +386,17 @@ reset and scan shift. E6 came up at the first placed trial.
        compares its outline and every pin's direction, layer and shape with
        the 1.0 GHz block's LEF (jtx's placed DEF in CI); it fails on a copy
        with one pin moved by a track.
-     - ``make check-dropin GRADE=jtx_1g2``: 1,018 of 1,018 pins equal to
-       release 1.1's LEF in the trial.
+     - ``make check-dropin GRADE=jtx_1g2``: 1,018 of 1,018 pins and the
+       outline equal to release 1.1's LEF on the routed layout of g-full1
+       (``runs/14-signoff-1g2.rst``).
    * - E5
      - Added stages that moved the swap would move the load rules that the
        bench checks.
      - medium
      - The SRAM reads stay at cycles 2 to 4 and the swap decision at cycle
        1; the stages come after the reads.
-     - The bench's ``banks`` run at the grade's setting.
+     - The bench's ``banks`` run at the grade's setting, in ``make sim
+       GRADE=jtx_1g2`` and in g-full1's bench and gate-level runs.
    * - E6
      - The plan has one more lane stage and one more rotator stage, the last
        sample in cycle 22. The locked bench reads the expected outputs cycle

@@ -12,6 +12,71 @@ from the file that is named with them. full9 ended SIGNOFF PASS with nothing
 pending. The notes for release 1.0 are in the history of this file. What
 sign-off leaves unchecked is listed in the Merapi-JTX README, Status.
 
+Speed grades
+============
+
+The block comes in two speed grades, the configurations ``jtx`` (1.0 GHz,
+the block of the requirements) and ``jtx_1g2`` (1.2 GHz). Both have the
+module name ``jtx``, the same ports, pins, outline, functions, modes,
+registers and scan chains, and the same schedule at the ports, so the top
+takes either into the same place without a change to its floorplan, routing
+or logic. Only the clock period of ``clk_core`` and the timing views differ.
+``jtx`` figures come from full10 (the run of record of release 1.1, whose
+layout the later commits rebuild byte for byte); ``jtx_1g2`` figures from
+g-full1, the grade's whole sign-off run (Merapi-JTX run record Layout and
+sign-off of the speed grade jtx_1g2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``jtx``
+     - ``jtx_1g2``
+   * - ``clk_core`` period; setup slack at SS, hold slack at FF
+     - 1000 ps; +31.3 ps, +10.2 ps
+     - 833 ps; +11.0 ps, +8.3 ps
+   * - latency, ``lyr_valid`` to the last ``smp_valid``; subcarrier spacing
+     - 20 cycles (20.0 ns); 10 cycles
+     - 20 cycles (16.7 ns); 10 cycles
+   * - power at the workload (TT), leakage
+     - 49.2 mW, 1.09 mW
+     - 57.4 mW, 1.08 mW
+   * - static IR drop, block's share, at the feed points of section Supply
+     - 0.92% (6.45 mV)
+     - 1.10% (7.72 mV)
+   * - outline and pins
+     - 243.765 x 162.518 um, 1,018 pins (section Pins)
+     - the same outline, and each of the 1,018 pins with the same
+       direction, layer and shapes (``make check-dropin GRADE=jtx_1g2``)
+   * - drop-in for the other grade
+     - yes
+     - yes
+   * - clock latency, skew, port register skew at TT
+     - 315 ps, 21.5 ps, 10.6 ps
+     - 314 ps, 33.6 ps, 15.4 ps
+   * - hand-off folder (``make handoff GRADE=...``)
+     - ``build/flow/sites4/handoff/``
+     - ``build/flow/jtx_1g2/handoff/``
+
+The port budgets of section Port budgets hold for both grades in
+picoseconds, so at 833 ps the block keeps less of each cycle for itself
+(283 ps behind ``wgt_*``, the grade's worst setup path). Two numbers follow
+the period: the functional budget of the scan ports on ``clk_core``, 20% of
+the period to the picosecond below (200 ps, and 166 ps at 833 ps), and the
+bound of ``rst_core_n`` in ``func``, one period. The SRAM figures are
+estimates in both grades (section Supply and the README's status).
+
+For ``jtx_1g2`` the slow and fast views were held against flat timing of its
+routed block as for ``jtx`` (``make views-compare GRADE=jtx_1g2``, on the
+layout of g-full1). In ``func`` they agree within 4.8 ps at both corners
+(the next layer inputs), with three exceptions. ``lyr_data[75]`` (setup
+10.5 ps tighter at SS, 5.8 ps at FF) and ``scan_in`` (12.0 ps and 6.4 ps)
+have the longest port nets, 20 to 21 fF against a median of 6.6 fF, which
+the view holds as a lumped pin capacitance; the resets are up to 54.0 ps
+looser at SS, for the reason given
+below. As for ``jtx``, ``shift`` was not compared where flat timing stops at
+clock gates held open.
+
 Views
 =====
 

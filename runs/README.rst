@@ -132,6 +132,36 @@ do not have. Area is the standard-cell area without fill.
      - 0
      - 11,056
      - ``12-run-of-record-1.1.rst``
+   * - ``jtx_1g2`` trial 1, the 1.0 GHz RTL at 833 ps
+     - a62cee6's configuration, 1d65890's RTL
+     - global placement
+     - -74.6
+     - -5,193.6
+     -
+     -
+     -
+     -
+     - ``13-trial-1g2.rst``
+   * - ``jtx_1g2`` trial 4, the grade's cuts (adopted)
+     - a62cee6
+     - routed, partial sign-off (g-t2)
+     - +14.9 after the tree
+     -
+     -
+     - 1
+     -
+     -
+     - ``13-trial-1g2.rst``
+   * - ``jtx_1g2`` whole sign-off (g-full1), layout of trial 4
+     - 6d6ff18
+     - sign-off, PASS
+     - +11.0
+     - 0
+     - +8.3
+     - 1
+     - 0
+     - 11,716
+     - ``14-signoff-1g2.rst``
    * - router's register copies, copies out of the RTL
      - da0d246
      - routed, own checks
@@ -165,9 +195,10 @@ cleared. Further DRC draws on the layout of f82d5ec, with their
 window coverage, are in ``08-drc-coverage.rst``.
 
 ``signoff.csv`` is written by sign-off itself (``signoff run
-signoff/jtx.toml --record``) and holds the figures of full9, the first whole
-run on the layout with the register copies from placement, which full10 and
-release2 matched. Those of full8 (release 1.0) are in its history. The short summaries of whole runs
+signoff/jtx.toml --record``) and holds, under the name ``jtx``, the figures
+of full9, the first whole run on the layout with the register copies from
+placement, which full10 and release2 matched, and under ``jtx_1g2`` those of
+g-full1, the first whole run of the speed grade. Those of full8 (release 1.0) are in its history. The short summaries of whole runs
 are in ``excerpts/``.
 
 RTL freeze

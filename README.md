@@ -23,64 +23,81 @@ in `doc/images/layout.png` by `scripts/layout_picture.py`.
 
 ## Targets and results
 
-Figures come from the run of record of release 1.1, full10: `make signoff` on
-a fresh clone of commit 78ef64f with an empty build folder, so that the
-layout, the whole sign-off run and the project's own checks were all rebuilt
-from committed files (`runs/12-run-of-record-1.1.rst`). "checks" are the own
-checks inside that run (`make check-routed check-fanout-placed scan-shift
-check-routed-faults reset-check check-floorplan equiv-final feed-check`),
-"bench" the testbench runs inside sign-off.
+The block has two speed grades (configurations) with the same ports, pins,
+outline, functions, modes and bench: `jtx`, the 1.0 GHz block of the
+requirements, and `jtx_1g2`, the same block at 1.2 GHz (section Speed grade
+1.2 GHz below). Figures of `jtx` come from the run of record of release
+1.1, full10: `make signoff` on a fresh clone of commit 78ef64f with an empty
+build folder (`runs/12-run-of-record-1.1.rst`); the layout of `jtx` built
+from later commits is identical to it (`runs/14-signoff-1g2.rst`). Figures
+of `jtx_1g2` come from g-full1, the grade's whole sign-off run on the
+working checkout of commit 6d6ff18 (`runs/14-signoff-1g2.rst`). "checks" are
+the own checks on the same layout (`make check-routed check-fanout-placed
+scan-shift check-routed-faults reset-check check-floorplan equiv-final
+feed-check`, and `check-dropin` for `jtx_1g2`), "bench" the testbench runs
+inside sign-off. Limits are those of both grades unless a row says
+otherwise.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| verdict of the whole sign-off | SIGNOFF PASS | SIGNOFF PASS, nothing pending | full10 |
-| functional clock, setup slack at SS | 1.0 GHz, slack >= 0 | +31.3 ps | full10 |
-| hold slack at FF | >= 0 | +10.2 ps | full10 |
-| scan shift clock, setup slack at SS | 100 MHz, slack >= 0 | +5.64 ns | full10 |
-| latency, `lyr_valid` to last `smp_valid` | at most 24 cycles | 20 cycles | bench |
-| subcarrier rate | one every 10 cycles | 10 cycles | bench |
-| die area (goal) | at most 42,500 um2 | 39,616 um2 (243.8 x 162.5 um) | full10 |
-| static IR drop, block's share | at most 1.5% (10.5 mV) | 0.92% (6.45 mV) | full10 |
-| clock pin slew at TT | at most 60 ps | 31.2 ps | full10 |
-| port register skew | at most 30 ps | 10.6 ps | full10 |
-| clock skew, latency | none given | 21.5 ps, 315 ps | full10 |
-| cells after synthesis | at most 104,000 (about 52,000 planned) | 60,881 | full10 |
-| SLVT share | at most 32% | 7.8% | checks |
-| datapath register fanout after placement | at most 24 loads, copies from placement | 21, from the copy stage | checks |
-| lane and rotator worst stages | within 200 ps | 865.3 to 905.2 ps, 39.9 apart | checks |
-| scan chains | at most 400 flops, one clock | 34 chains, 47 to 288 flops | checks |
-| scan shift through every chain | passes | passes | checks |
-| routed netlist equal to the RTL | proved | proved, copies starting as their sources | checks |
-| routing layers | signals M2-M7, clocks M4-M7, supplies M8-M9 | as limited | checks, full10 |
-| outline, utilization at floorplan | 1.5:1, 52% | 1.500, 52% (58.5% routed) | checks, full10 |
-| DRC beyond a stock block, router violations | 0 | 0, 0 (85 of 425 windows a run) | full10 |
-| line and branch coverage | at least 90% | 100%, 99.0% | full10 |
-| mutants caught | all | 100% | full10 |
-| power (workload, TT), leakage | none given | 49.2 mW, 1.09 mW | full10 |
+| target | limit | `jtx` (1.0 GHz) | run | `jtx_1g2` (1.2 GHz) | run |
+|---|---|---|---|---|---|
+| verdict of the whole sign-off | SIGNOFF PASS | SIGNOFF PASS, nothing pending | full10 | SIGNOFF PASS, nothing pending | g-full1 |
+| functional clock, setup slack at SS | 1.0 GHz (`jtx`), 1.2 GHz (`jtx_1g2`), slack >= 0 | +31.3 ps | full10 | +11.0 ps | g-full1 |
+| hold slack at FF | >= 0 | +10.2 ps | full10 | +8.3 ps | g-full1 |
+| scan shift clock, setup slack at SS | 100 MHz, slack >= 0 | +5.64 ns | full10 | +5.67 ns | g-full1 |
+| latency, `lyr_valid` to last `smp_valid` | at most 24 cycles | 20 cycles | bench | 20 cycles | bench |
+| subcarrier rate | one every 10 cycles | 10 cycles | bench | 10 cycles | bench |
+| die area (goal) | at most 42,500 um2 | 39,616 um2 (243.8 x 162.5 um) | full10 | 39,616 um2, the same outline | g-full1 |
+| outline and pins of the 1.0 GHz block (drop-in) | `jtx_1g2` only | - | - | equal, 1,018 of 1,018 pins | checks |
+| static IR drop, block's share | at most 1.5% (10.5 mV) | 0.92% (6.45 mV) | full10 | 1.10% (7.72 mV) | g-full1 |
+| clock pin slew at TT | at most 60 ps | 31.2 ps | full10 | 34.0 ps | g-full1 |
+| port register skew | at most 30 ps | 10.6 ps | full10 | 15.4 ps | g-full1 |
+| clock skew, latency | none given | 21.5 ps, 315 ps | full10 | 33.6 ps, 314 ps | g-full1 |
+| cells after synthesis | at most 104,000 (about 52,000 planned) | 60,881 | full10 | 61,169 | g-full1 |
+| SLVT share | at most 32% | 7.8% | checks | 5.6% | checks |
+| datapath register fanout after placement | at most 24 loads, copies from placement | 21, from the copy stage | checks | 22 placed, 21 routed | checks |
+| lane and rotator worst stages | within 200 ps | 865.3 to 905.2 ps, 39.9 apart | checks | 717.7 to 722.9 ps, 5.1 apart | checks |
+| scan chains | at most 400 flops, one clock | 34 chains, 47 to 288 flops | checks | 34 chains, 47 to 338 flops | checks |
+| scan shift through every chain | passes | passes | checks | passes | checks |
+| routed netlist equal to the RTL | proved | proved, copies starting as their sources | checks | proved, the same way | checks |
+| routing layers | signals M2-M7, clocks M4-M7, supplies M8-M9 | as limited | checks, full10 | as limited | checks, g-full1 |
+| outline, utilization at floorplan | 1.5:1, 52% | 1.500, 52% (58.5% routed) | checks, full10 | 1.500, 52% (58.3% placed, 60.2% routed) | checks, g-full1 |
+| DRC beyond a stock block, router violations | 0 | 0, 0 (85 of 425 windows a run) | full10 | 0, 0 (85 of 425 windows a run) | g-full1 |
+| line and branch coverage | at least 90% | 100%, 99.0% | full10 | 100%, 99.0% | g-full1 |
+| mutants caught | all | 100% | full10 | 100% | g-full1 |
+| power (workload, TT), leakage | none given | 49.2 mW, 1.09 mW | full10 | 57.4 mW, 1.08 mW | g-full1 |
 
 ## Status
 
-The block is signed off: full10 ended SIGNOFF PASS with `signoff/pending`
-empty, the release run on the same commit (`--release`) ended SIGNOFF PASS,
-and every own check passed. The RTL was frozen at commit f82d5ec and changed
-once since, at eb3e856, where the register copies left the RTL for the copy
-stage of the flow (review case D1). An RTL change needs a reason from a
-report, a review finding or a failing test.
+Both grades are signed off. `jtx`: full10 ended SIGNOFF PASS with
+`signoff/pending` empty, the release run on the same commit (`--release`)
+ended SIGNOFF PASS, and every own check passed. `jtx_1g2`: g-full1 ended
+SIGNOFF PASS with nothing pending, and every own check passed on the same
+layout, the drop-in comparison with the 1.0 GHz block's LEF among them
+(`runs/14-signoff-1g2.rst`). The RTL was frozen at commit f82d5ec and
+changed twice since: at eb3e856, where the register copies left the RTL for
+the copy stage of the flow (review case D1), and at a62cee6, where the
+grade's stage cuts came in behind the define `JTX_1G2` for the stages that
+the placed trial found over 833 ps (`runs/13-trial-1g2.rst`), leaving the
+1.0 GHz netlist unchanged. An RTL change needs a reason from a report, a
+review finding or a failing test.
 
-Closed: the RTL at full size with its testbench, mutants and coverage; the
-routed layout and the hand-off package (`make handoff`, read back in a fresh
-timing session); every sign-off check and every own check; the register
-copies from the placement (`runs/11-copies-from-placement.rst`); the findings
-of the reviews, listed in `doc/design_review.rst`.
+Closed: the RTL at full size with its testbench, mutants and coverage, at
+both grades; the routed layouts and the hand-off packages (`make handoff`,
+read back in a fresh timing session); every sign-off check and every own
+check of both grades; the register copies from the placement
+(`runs/11-copies-from-placement.rst`); the findings of the reviews, listed
+in `doc/design_review.rst`.
 
 Open or partial, although sign-off passes:
 
 - Sign-off's DRC draws 85 of the 425 windows of the die at each run. On the
-  layout of release 1.1, draws of 45 further seeds together checked 347
+  layout of `jtx` (release 1.1), draws of 45 further seeds together checked 347
   windows with no marker beyond the stock rules (`runs/08-drc-coverage.rst`).
   The 78 windows never drawn, 72 of them over the SRAM row, are listed there
   and have not been checked by the deck; the last draws added up to four
-  windows each, three of them none.
+  windows each, three of them none. On the layout of `jtx_1g2`, only the
+  default draw of g-full1 (85 windows, no marker beyond the stock rules) is
+  done; the draws of 45 further seeds are running and not yet counted.
 - The placed and routed netlists are proved equal to the RTL for power-up
   states in which each register copy starts as its source. A copy of a
   register without a reset may power up otherwise, and then differs from its
@@ -98,7 +115,12 @@ Open or partial, although sign-off passes:
   which the view holds as a lumped capacitance) and the resets (up to
   87.9 ps looser, since their bound ignores clock latency). In `shift` the
   views were not compared where flat timing stops at clock gates held open
-  (run views2, `runs/10-view-comparison.rst`).
+  (run views2, `runs/10-view-comparison.rst`). The views of `jtx_1g2` agree
+  within 4.8 ps in `func`, but for `lyr_data[75]` (10.5 ps tighter at SS)
+  and `scan_in` (12.0 ps), the longest port nets, and the resets (54.0 ps
+  looser), with `shift` compared as far as for `jtx`
+  (`runs/14-signoff-1g2.rst`); `make views-compare` ends FAIL on these lines
+  in both grades.
 - The hand-off SDCs name register clock pins as the budgets' reference, so
   they serve a top that times the block from its netlist and SPEF; a top that
   uses the Liberty views sets its own port constraints. The pins are chosen
@@ -140,25 +162,31 @@ Status of the grade:
   case E6); it moves work between the lane's stages, takes the Booth digits
   into the lanes' vector copies, adds a split stage to the rotator with the
   rounding in its output register, and takes the phasor generator's terms in
-  two stages. Every bench run passes at 833 ps with latency 20; the trial's
-  routed layout has 34 chains of 47 to 338 flops, equal outline and pins to
-  release 1.1's LEF, and passed sign-off's slack and electrical checks in a
-  partial run (g-t2).
+  two stages. Every bench run passes at 833 ps with latency 20.
+- Closed: the grade's layout and sign-off (`runs/14-signoff-1g2.rst`). The
+  layout of trial 4 signs off at 833 ps in g-full1 (setup +11.0 ps at SS,
+  hold +8.3 ps at FF), in the 1.0 GHz block's outline with 1,018 of 1,018
+  pins equal to release 1.1's LEF, and passes every own check; its hand-off
+  package reads back. The grade's own checks found the routed check's stage
+  bound blind to the grade's rounding stage, which now counts.
 - Missed: the aim of placed setup within 5% of the period (-42 ps) before
   the clock tree. The adopted trial placed at -73.3 ps before repair and
   -55.3 ps after the placement's repair (3 endpoints of the lane's stage 2,
-  a chain of five FAx1 full adders); the tree's repair took it to +14.9 ps.
-  Barring the full adder met the aim (-3.7 ps) but gave 80,675 cells and a
-  placed core of 64.4%, over the floorplan check's 62%, and was not adopted.
-- Open: the grade's whole sign-off, DRC draws, hand-off package and
-  integration notes, and release 1.2.
+  a chain of five FAx1 full adders); the tree's repair took it to +14.9 ps,
+  and the routed block signs off. Barring the full adder met the aim
+  (-3.7 ps) but gave 80,675 cells and a placed core of 64.4%, over the
+  floorplan check's 62%, and was not adopted.
+- Open: the DRC draws of further seeds on the grade's layout, the run of
+  record and release run of release 1.2.
 
 ## Releases
 
 A release is named by its commit. Its run of record is `make signoff` on a
 fresh clone of that commit with an empty build folder, and its release run is
-`signoff run signoff/jtx.toml --release` on the same clone. The hand-off
-package is built by `make handoff` from that layout: GDS, LEF, Liberty at SS,
+`signoff run signoff/jtx.toml --release` on the same clone (from release
+1.2, also `signoff run signoff/jtx_1g2.toml --release`). The hand-off
+package is built by `make handoff` (and `make handoff GRADE=jtx_1g2`) from
+that layout: GDS, LEF, Liberty at SS,
 TT and FF, the flat netlist, SPEF, and an SDC for `func` and `shift`, with a
 MANIFEST of checksums. `doc/integration.rst` describes each view and what it
 leaves to the SoC top.
@@ -178,8 +206,8 @@ Release 1.0 stays buildable from its commit.
 | `doc/interface.rst` | ports, registers, outcomes where requests meet, resets |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `doc/verification.rst` | reference model, bench cases and runs |
-| `doc/integration.rst` | hand-off views, pins, budgets, clocks, resets, supply, scan and power for the SoC top |
-| `runs/` | the runs table and a record of each run that decided something (`13-trial-1g2.rst`: the 1.2 GHz grade's placed trials) |
+| `doc/integration.rst` | the speed grades side by side; hand-off views, pins, budgets, clocks, resets, supply, scan and power for the SoC top |
+| `runs/` | the runs table and a record of each run that decided something (`13-trial-1g2.rst`: the 1.2 GHz grade's placed trials; `14-signoff-1g2.rst`: its layout and sign-off) |
 
 ## Building and testing
 
@@ -198,8 +226,10 @@ that it leaves over the limit, proves the placed netlist equal to the RTL,
 runs sign-off's early checks on the placed DEF, and checks the floorplan (and
 that this check fails on a broken DEF); for `jtx_1g2` it also compares the
 placed outline and pins with those of `jtx` (and sees that comparison fail on a moved pin). On a clean
-checkout of commit 95e9861, with an empty `HOME`, `.ci/run` passed in 4.8
-minutes on eight threads.
+checkout of commit 6d6ff18, with an empty `HOME`, `.ci/run` passed in 15.5
+minutes on eight threads, both grades, while two layouts and a whole
+sign-off ran on the same machine (commit 95e9861, one grade on an idle
+machine: 4.8 minutes).
 
 Other targets: `make sim` (bench runs), `make place`, `make final` (routed
 layout and GDS), `make equiv-final` (the routed netlist against the RTL), `make views` (LEF and Liberty), `make signoff` (the layout,

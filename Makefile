@@ -214,5 +214,10 @@ pin-table:
 
 # DRC windows that sign-off's draws in build/signoff have checked, and those left
 .PHONY: drc-coverage
+# The runs of each grade: jtx_1g2's are named g-..., jtx's anything else.
+# Pass DRC_RUNS to count only the runs that have ended.
+DRC_RUN_GLOB_jtx := build/signoff/[!g]*/drc
+DRC_RUN_GLOB_jtx_1g2 := build/signoff/g-*/drc
+DRC_RUNS ?= $$(ls -d $(DRC_RUN_GLOB_$(GRADE)) | xargs -n 1 dirname | sort -V)
 drc-coverage:
-	python3 scripts/drc_windows.py $(FINAL_DEF) $$(ls -d build/signoff/*/drc | xargs -n 1 dirname | sort -V)
+	python3 scripts/drc_windows.py $(FINAL_DEF) $(DRC_RUNS)

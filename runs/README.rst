@@ -162,6 +162,26 @@ do not have. Area is the standard-cell area without fill.
      - 0
      - 11,716
      - ``14-signoff-1g2.rst``
+   * - run of record of release 1.2, fresh clone, ``jtx`` (full11)
+     - e1dbdaa
+     - sign-off, PASS
+     - +31.3
+     - 0
+     - +10.2
+     - 1
+     - 0
+     - 11,056
+     - ``15-run-of-record-1.2.rst``
+   * - run of record of release 1.2, fresh clone, ``jtx_1g2`` (g-full2)
+     - e1dbdaa
+     - sign-off, PASS
+     - +11.0
+     - 0
+     - +8.3
+     - 1
+     - 0
+     - 11,716
+     - ``15-run-of-record-1.2.rst``
    * - router's register copies, copies out of the RTL
      - da0d246
      - routed, own checks
@@ -198,7 +218,8 @@ window coverage, are in ``08-drc-coverage.rst``.
 signoff/jtx.toml --record``) and holds, under the name ``jtx``, the figures
 of full9, the first whole run on the layout with the register copies from
 placement, which full10 and release2 matched, and under ``jtx_1g2`` those of
-g-full1, the first whole run of the speed grade. Those of full8 (release 1.0) are in its history. The short summaries of whole runs
+g-full1, the first whole run of the speed grade, which g-full2 and
+g-release1 matched. Those of full8 (release 1.0) are in its history. The short summaries of whole runs
 are in ``excerpts/``.
 
 RTL freeze

@@ -26,12 +26,13 @@ in `doc/images/layout.png` by `scripts/layout_picture.py`.
 The block has two speed grades (configurations) with the same ports, pins,
 outline, functions, modes and bench: `jtx`, the 1.0 GHz block of the
 requirements, and `jtx_1g2`, the same block at 1.2 GHz (section Speed grade
-1.2 GHz below). Figures of `jtx` come from the run of record of release
-1.1, full10: `make signoff` on a fresh clone of commit 78ef64f with an empty
-build folder (`runs/12-run-of-record-1.1.rst`); the layout of `jtx` built
-from later commits is identical to it (`runs/14-signoff-1g2.rst`). Figures
-of `jtx_1g2` come from g-full1, the grade's whole sign-off run on the
-working checkout of commit 6d6ff18 (`runs/14-signoff-1g2.rst`). "checks" are
+1.2 GHz below). Figures come from the run of record of release 1.2:
+`make signoff` on a fresh clone of commit e1dbdaa with an empty build
+folder, which rebuilt both layouts and signed off `jtx` as full11 and
+`jtx_1g2` as g-full2, one after the other (`runs/15-run-of-record-1.2.rst`).
+Their figures equal those of full10 (release 1.1, whose layout `jtx` keeps
+byte for byte) and of g-full1 (the grade's first whole run,
+`runs/14-signoff-1g2.rst`). "checks" are
 the own checks on the same layout (`make check-routed check-fanout-placed
 scan-shift check-routed-faults reset-check check-floorplan equiv-final
 feed-check`, and `check-dropin` for `jtx_1g2`), "bench" the testbench runs
@@ -40,40 +41,41 @@ otherwise.
 
 | target | limit | `jtx` (1.0 GHz) | run | `jtx_1g2` (1.2 GHz) | run |
 |---|---|---|---|---|---|
-| verdict of the whole sign-off | SIGNOFF PASS | SIGNOFF PASS, nothing pending | full10 | SIGNOFF PASS, nothing pending | g-full1 |
-| functional clock, setup slack at SS | 1.0 GHz (`jtx`), 1.2 GHz (`jtx_1g2`), slack >= 0 | +31.3 ps | full10 | +11.0 ps | g-full1 |
-| hold slack at FF | >= 0 | +10.2 ps | full10 | +8.3 ps | g-full1 |
-| scan shift clock, setup slack at SS | 100 MHz, slack >= 0 | +5.64 ns | full10 | +5.67 ns | g-full1 |
+| verdict of the whole sign-off | SIGNOFF PASS | SIGNOFF PASS, nothing pending | full11 | SIGNOFF PASS, nothing pending | g-full2 |
+| functional clock, setup slack at SS | 1.0 GHz (`jtx`), 1.2 GHz (`jtx_1g2`), slack >= 0 | +31.3 ps | full11 | +11.0 ps | g-full2 |
+| hold slack at FF | >= 0 | +10.2 ps | full11 | +8.3 ps | g-full2 |
+| scan shift clock, setup slack at SS | 100 MHz, slack >= 0 | +5.64 ns | full11 | +5.67 ns | g-full2 |
 | latency, `lyr_valid` to last `smp_valid` | at most 24 cycles | 20 cycles | bench | 20 cycles | bench |
 | subcarrier rate | one every 10 cycles | 10 cycles | bench | 10 cycles | bench |
-| die area (goal) | at most 42,500 um2 | 39,616 um2 (243.8 x 162.5 um) | full10 | 39,616 um2, the same outline | g-full1 |
+| die area (goal) | at most 42,500 um2 | 39,616 um2 (243.8 x 162.5 um) | full11 | 39,616 um2, the same outline | g-full2 |
 | outline and pins of the 1.0 GHz block (drop-in) | `jtx_1g2` only | - | - | equal, 1,018 of 1,018 pins | checks |
-| static IR drop, block's share | at most 1.5% (10.5 mV) | 0.92% (6.45 mV) | full10 | 1.10% (7.72 mV) | g-full1 |
-| clock pin slew at TT | at most 60 ps | 31.2 ps | full10 | 34.0 ps | g-full1 |
-| port register skew | at most 30 ps | 10.6 ps | full10 | 15.4 ps | g-full1 |
-| clock skew, latency | none given | 21.5 ps, 315 ps | full10 | 33.6 ps, 314 ps | g-full1 |
-| cells after synthesis | at most 104,000 (about 52,000 planned) | 60,881 | full10 | 61,169 | g-full1 |
+| static IR drop, block's share | at most 1.5% (10.5 mV) | 0.92% (6.45 mV) | full11 | 1.10% (7.72 mV) | g-full2 |
+| clock pin slew at TT | at most 60 ps | 31.2 ps | full11 | 34.0 ps | g-full2 |
+| port register skew | at most 30 ps | 10.6 ps | full11 | 15.4 ps | g-full2 |
+| clock skew, latency | none given | 21.5 ps, 315 ps | full11 | 33.6 ps, 314 ps | g-full2 |
+| cells after synthesis | at most 104,000 (about 52,000 planned) | 60,881 | full11 | 61,169 | g-full2 |
 | SLVT share | at most 32% | 7.8% | checks | 5.6% | checks |
 | datapath register fanout after placement | at most 24 loads, copies from placement | 21, from the copy stage | checks | 22 placed, 21 routed | checks |
 | lane and rotator worst stages | within 200 ps | 865.3 to 905.2 ps, 39.9 apart | checks | 717.7 to 722.9 ps, 5.1 apart | checks |
 | scan chains | at most 400 flops, one clock | 34 chains, 47 to 288 flops | checks | 34 chains, 47 to 338 flops | checks |
 | scan shift through every chain | passes | passes | checks | passes | checks |
 | routed netlist equal to the RTL | proved | proved, copies starting as their sources | checks | proved, the same way | checks |
-| routing layers | signals M2-M7, clocks M4-M7, supplies M8-M9 | as limited | checks, full10 | as limited | checks, g-full1 |
-| outline, utilization at floorplan | 1.5:1, 52% | 1.500, 52% (58.5% routed) | checks, full10 | 1.500, 52% (58.3% placed, 60.2% routed) | checks, g-full1 |
-| DRC beyond a stock block, router violations | 0 | 0, 0 (85 of 425 windows a run) | full10 | 0, 0 (85 of 425 windows a run) | g-full1 |
-| line and branch coverage | at least 90% | 100%, 99.0% | full10 | 100%, 99.0% | g-full1 |
-| mutants caught | all | 100% | full10 | 100% | g-full1 |
-| power (workload, TT), leakage | none given | 49.2 mW, 1.09 mW | full10 | 57.4 mW, 1.08 mW | g-full1 |
+| routing layers | signals M2-M7, clocks M4-M7, supplies M8-M9 | as limited | checks, full11 | as limited | checks, g-full2 |
+| outline, utilization at floorplan | 1.5:1, 52% | 1.500, 52% (58.5% routed) | checks, full11 | 1.500, 52% (58.3% placed, 60.2% routed) | checks, g-full2 |
+| DRC beyond a stock block, router violations | 0 | 0, 0 (85 of 425 windows a run) | full11 | 0, 0 (85 of 425 windows a run) | g-full2 |
+| line and branch coverage | at least 90% | 100%, 99.0% | full11 | 100%, 99.0% | g-full2 |
+| mutants caught | all | 100% | full11 | 100% | g-full2 |
+| power (workload, TT), leakage | none given | 49.2 mW, 1.09 mW | full11 | 57.4 mW, 1.08 mW | g-full2 |
 
 ## Status
 
-Both grades are signed off. `jtx`: full10 ended SIGNOFF PASS with
-`signoff/pending` empty, the release run on the same commit (`--release`)
-ended SIGNOFF PASS, and every own check passed. `jtx_1g2`: g-full1 ended
-SIGNOFF PASS with nothing pending, and every own check passed on the same
-layout, the drop-in comparison with the 1.0 GHz block's LEF among them
-(`runs/14-signoff-1g2.rst`). The RTL was frozen at commit f82d5ec and
+Both grades are signed off in release 1.2 (commit e1dbdaa). Its run of
+record, `make signoff` on a fresh clone, ended SIGNOFF PASS for `jtx`
+(full11) and for `jtx_1g2` (g-full2) with `signoff/pending` empty, and every
+own check of both grades passed, the drop-in comparison of `jtx_1g2` with
+the 1.0 GHz block's LEF among them; the release runs on the same clone
+(`--release`) ended SIGNOFF PASS for `jtx` (release3) and `jtx_1g2`
+(g-release1) (`runs/15-run-of-record-1.2.rst`). The RTL was frozen at commit f82d5ec and
 changed twice since: at eb3e856, where the register copies left the RTL for
 the copy stage of the flow (review case D1), and at a62cee6, where the
 grade's stage cuts came in behind the define `JTX_1G2` for the stages that
@@ -95,9 +97,11 @@ Open or partial, although sign-off passes:
   windows with no marker beyond the stock rules (`runs/08-drc-coverage.rst`).
   The 78 windows never drawn, 72 of them over the SRAM row, are listed there
   and have not been checked by the deck; the last draws added up to four
-  windows each, three of them none. On the layout of `jtx_1g2`, only the
-  default draw of g-full1 (85 windows, no marker beyond the stock rules) is
-  done; the draws of 45 further seeds are running and not yet counted.
+  windows each, three of them none. On the layout of `jtx_1g2`, the default
+  draw of g-full1 and 27 of the 45 further seeds had ended when this was
+  written and together checked 322 windows with no marker beyond the stock
+  rules; the 103 windows not yet drawn, 89 over the SRAM row, are listed in
+  `runs/16-drc-coverage-1g2.rst`, and the other 18 seeds were still running.
 - The placed and routed netlists are proved equal to the RTL for power-up
   states in which each register copy starts as its source. A copy of a
   register without a reset may power up otherwise, and then differs from its
@@ -154,6 +158,14 @@ gives release 1.1's netlist byte for byte, so `jtx` keeps release 1.1's
 layout. Every make target takes `GRADE=jtx` (the default) or
 `GRADE=jtx_1g2`, with a build folder of its own.
 
+![floorplan of jtx_1g2](doc/images/floorplan_jtx_1g2.png)
+
+The picture shows the placed cells of the grade's routed block (the layout
+of g-full1 and of release 1.2), drawn as the 1.0 GHz block's picture is
+(`make picture GRADE=jtx_1g2`). The floorplan is that of `jtx`: the lanes
+are larger (43.2% of each lane region against 39.5%), since the vector copy
+holds the Booth digits and stage 1 holds a third row.
+
 Status of the grade:
 
 - Closed: the placed trial (`runs/13-trial-1g2.rst`). The grade keeps the
@@ -164,10 +176,11 @@ Status of the grade:
   rounding in its output register, and takes the phasor generator's terms in
   two stages. Every bench run passes at 833 ps with latency 20.
 - Closed: the grade's layout and sign-off (`runs/14-signoff-1g2.rst`). The
-  layout of trial 4 signs off at 833 ps in g-full1 (setup +11.0 ps at SS,
-  hold +8.3 ps at FF), in the 1.0 GHz block's outline with 1,018 of 1,018
-  pins equal to release 1.1's LEF, and passes every own check; its hand-off
-  package reads back. The grade's own checks found the routed check's stage
+  layout of trial 4 signs off at 833 ps in g-full1 and, rebuilt from a
+  fresh clone, in g-full2 and g-release1 (setup +11.0 ps at SS, hold
+  +8.3 ps at FF), in the 1.0 GHz block's outline with 1,018 of 1,018 pins
+  equal to release 1.1's LEF, and passes every own check; its hand-off
+  package reads back (`runs/15-run-of-record-1.2.rst`). The grade's own checks found the routed check's stage
   bound blind to the grade's rounding stage, which now counts.
 - Missed: the aim of placed setup within 5% of the period (-42 ps) before
   the clock tree. The adopted trial placed at -73.3 ps before repair and
@@ -176,8 +189,8 @@ Status of the grade:
   and the routed block signs off. Barring the full adder met the aim
   (-3.7 ps) but gave 80,675 cells and a placed core of 64.4%, over the
   floorplan check's 62%, and was not adopted.
-- Open: the DRC draws of further seeds on the grade's layout, the run of
-  record and release run of release 1.2.
+- Open: 18 of the 45 further DRC draws on the grade's layout had not
+  ended when this was written (Open or partial, above).
 
 ## Releases
 
@@ -195,8 +208,10 @@ leaves to the SoC top.
 |---|---|---|---|---|
 | 1.0 | e59ab5d | full8, SIGNOFF PASS (`runs/09-run-of-record.rst`) | release1, SIGNOFF PASS, nothing pending | first release |
 | 1.1 | 78ef64f | full10, SIGNOFF PASS (`runs/12-run-of-record-1.1.rst`) | release2, SIGNOFF PASS, nothing pending | register copies from the placement, not the RTL (7,826 registers and 1,736 copies, was 12,373); die 39,616 um2 (was 42,438); views written with the tree built and compared with flat timing; DRC windows drawn on the new layout |
+| 1.2 | e1dbdaa | full11 (`jtx`) and g-full2 (`jtx_1g2`), both SIGNOFF PASS (`runs/15-run-of-record-1.2.rst`) | release3 (`jtx`) and g-release1 (`jtx_1g2`), SIGNOFF PASS, nothing pending | the speed grade `jtx_1g2` at 833 ps beside `jtx`, a drop-in with the same outline, pins, latency and chains (stage cuts behind `JTX_1G2`, `runs/13-trial-1g2.rst`); `jtx` unchanged, its layout byte for byte release 1.1's; the routed check bounds the grade's rounding stage |
 
-Release 1.0 stays buildable from its commit.
+Releases 1.0 and 1.1 stay buildable from their commits (release 1.1 was
+built again from 78ef64f on this release's machine, `runs/14-signoff-1g2.rst`).
 
 ## Documents
 
@@ -207,7 +222,7 @@ Release 1.0 stays buildable from its commit.
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `doc/verification.rst` | reference model, bench cases and runs |
 | `doc/integration.rst` | the speed grades side by side; hand-off views, pins, budgets, clocks, resets, supply, scan and power for the SoC top |
-| `runs/` | the runs table and a record of each run that decided something (`13-trial-1g2.rst`: the 1.2 GHz grade's placed trials; `14-signoff-1g2.rst`: its layout and sign-off) |
+| `runs/` | the runs table and a record of each run that decided something (`13-trial-1g2.rst`: the 1.2 GHz grade's placed trials; `14-signoff-1g2.rst`: its layout and sign-off; `15-run-of-record-1.2.rst`: release 1.2; `16-drc-coverage-1g2.rst`: its DRC draws) |
 
 ## Building and testing
 

@@ -11,7 +11,7 @@ each run, weighted by the signal wires in each. Each draw below is
 build/signoff/g-drcN`` on the layout of g-full1 (the working checkout of
 6d6ff18, whose DEF, netlist and SPEF are those of release 1.2), the same 45
 seeds as for ``jtx`` (``08-drc-coverage.rst``): 1 to 18, 61 to 72, 121 to
-130 and 181 to 185. Three to five ran side by side, 15 to 23 minutes each. A
+130 and 181 to 185. Three to five ran side by side, 14 to 23 minutes each. A
 seed counts only once its run has ended; ``make drc-coverage GRADE=jtx_1g2
 DRC_RUNS=...`` counted the windows of the runs that had ended
 (``scripts/drc_windows.py``, seen failing on a moved window file in
@@ -41,29 +41,41 @@ that stock blocks break too.
      - 303
      - 0
      - 291
-   * - seeds 61 to 69
-     - 322
-     - 4
-     -
+   * - seeds 61 to 72
+     - 326
+     - 1
+     - 320
+   * - seeds 121 to 130
+     - 342
+     - 0
+     - 339
+   * - seeds 181 to 185
+     - 351
+     - 0
+     - 347
 
-Twenty-seven seeds and the default one checked 322 of the 425 windows, with
-no marker beyond the stock rules. The draws of seeds 70 to 72, 121 to 130
-and 181 to 185 had not ended when this record was written. Of the
-103 windows left, 89 lie over the SRAM row (rows 0 to 8),
-where the SRAMs are black boxes with their LEF pins and the deck sees only
-the routing above them.
+Forty-five seeds and the default one checked 351 of the 425 windows, with
+no marker beyond the stock rules, against 347 for ``jtx`` after the same
+seeds. The last twenty draws added none to five windows each, and
+4 of them (seeds 125, 128, 130 and 185) added none. Of the
+74 windows left, 66 lie over the SRAM row (rows 0 to 8), where the
+SRAMs are black boxes with their LEF pins and the deck sees only the routing
+above them, so the draw, which favours windows with more wires, rarely
+reaches them; the other 8 lie along the north edge (c24r13, c0r14, c0r15, c23r15, c15r16, c16r16, c21r16, c24r16).
+The draws were stopped at the 45 seeds that ``jtx`` had, with the count
+still rising by about 1.7 windows a draw (35 in the last twenty). These windows have not
+been checked by the deck.
 
-Windows of the ``jtx_1g2`` layout not checked by any draw that had ended, as
-column and row from the south-west corner:
+Windows of the ``jtx_1g2`` layout not checked by any draw, as column and
+row from the south-west corner (``make drc-coverage GRADE=jtx_1g2`` prints
+them):
 
 ::
 
-    c4r0 c7r0 c8r0 c13r0 c16r0 c19r0 c22r0 c23r0 c24r0 c1r1 c2r1 c4r1
-    c10r1 c16r1 c21r1 c23r1 c0r2 c1r2 c2r2 c4r2 c7r2 c10r2 c11r2 c16r2
-    c19r2 c21r2 c22r2 c23r2 c24r2 c1r3 c4r3 c7r3 c8r3 c10r3 c11r3 c12r3
-    c16r3 c19r3 c21r3 c22r3 c23r3 c24r3 c0r4 c1r4 c2r4 c4r4 c5r4 c7r4 c8r4
-    c10r4 c13r4 c16r4 c19r4 c20r4 c22r4 c23r4 c24r4 c0r5 c2r5 c4r5 c8r5
-    c10r5 c11r5 c13r5 c22r5 c23r5 c24r5 c1r6 c2r6 c4r6 c7r6 c8r6 c10r6
-    c11r6 c19r6 c22r6 c1r7 c2r7 c7r7 c8r7 c10r7 c13r7 c22r7 c1r8 c10r8
-    c13r8 c14r8 c16r8 c19r8 c24r13 c0r14 c12r14 c0r15 c16r15 c23r15 c24r15
-    c2r16 c8r16 c15r16 c16r16 c21r16 c22r16 c24r16
+    c4r0 c7r0 c19r0 c22r0 c23r0 c24r0 c4r1 c10r1 c23r1 c0r2 c1r2 c4r2
+    c10r2 c11r2 c21r2 c22r2 c23r2 c24r2 c1r3 c4r3 c7r3 c8r3 c11r3 c12r3
+    c16r3 c19r3 c22r3 c23r3 c24r3 c0r4 c1r4 c2r4 c4r4 c5r4 c7r4 c8r4 c10r4
+    c16r4 c19r4 c22r4 c23r4 c24r4 c2r5 c4r5 c8r5 c10r5 c11r5 c13r5 c22r5
+    c23r5 c24r5 c1r6 c2r6 c4r6 c7r6 c8r6 c11r6 c19r6 c22r6 c7r7 c8r7 c10r7
+    c13r7 c22r7 c10r8 c14r8 c24r13 c0r14 c0r15 c23r15 c15r16 c16r16 c21r16
+    c24r16

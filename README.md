@@ -97,11 +97,12 @@ Open or partial, although sign-off passes:
   windows with no marker beyond the stock rules (`runs/08-drc-coverage.rst`).
   The 78 windows never drawn, 72 of them over the SRAM row, are listed there
   and have not been checked by the deck; the last draws added up to four
-  windows each, three of them none. On the layout of `jtx_1g2`, the default
-  draw of g-full1 and 27 of the 45 further seeds had ended when this was
-  written and together checked 322 windows with no marker beyond the stock
-  rules; the 103 windows not yet drawn, 89 over the SRAM row, are listed in
-  `runs/16-drc-coverage-1g2.rst`, and the other 18 seeds were still running.
+  windows each, three of them none. On the layout of `jtx_1g2`, the same
+  45 seeds and the default draw of g-full1 together checked 351 windows with
+  no marker beyond the stock rules (`runs/16-drc-coverage-1g2.rst`). The 74
+  windows never drawn, 66 of them over the SRAM row, are listed there and
+  have not been checked by the deck; the last draws added about 1.7 windows
+  each, four of them none.
 - The placed and routed netlists are proved equal to the RTL for power-up
   states in which each register copy starts as its source. A copy of a
   register without a reset may power up otherwise, and then differs from its
@@ -189,8 +190,8 @@ Status of the grade:
   and the routed block signs off. Barring the full adder met the aim
   (-3.7 ps) but gave 80,675 cells and a placed core of 64.4%, over the
   floorplan check's 62%, and was not adopted.
-- Open: 18 of the 45 further DRC draws on the grade's layout had not
-  ended when this was written (Open or partial, above).
+- Open: 74 windows of the grade's layout not reached by the 45 further DRC
+  draws (Open or partial, above).
 
 ## Releases
 

@@ -242,10 +242,10 @@ that it leaves over the limit, proves the placed netlist equal to the RTL,
 runs sign-off's early checks on the placed DEF, and checks the floorplan (and
 that this check fails on a broken DEF); for `jtx_1g2` it also compares the
 placed outline and pins with those of `jtx` (and sees that comparison fail on a moved pin). On a clean
-checkout of commit 6d6ff18, with an empty `HOME`, `.ci/run` passed in 15.5
-minutes on eight threads, both grades, while two layouts and a whole
-sign-off ran on the same machine (commit 95e9861, one grade on an idle
-machine: 4.8 minutes).
+checkout of commit 1675653, with an empty `HOME`, `.ci/run` passed in 13.9
+minutes on eight threads for both grades, with nothing else running on the
+machine but a DRC coverage count in its first two minutes (commit 95e9861,
+one grade: 4.8 minutes).
 
 Other targets: `make sim` (bench runs), `make place`, `make final` (routed
 layout and GDS), `make equiv-final` (the routed netlist against the RTL), `make views` (LEF and Liberty), `make signoff` (the layout,

@@ -245,7 +245,9 @@ placed outline and pins with those of `jtx` (and sees that comparison fail on a 
 checkout of commit 1675653, with an empty `HOME`, `.ci/run` passed in 13.9
 minutes on eight threads for both grades, with nothing else running on the
 machine but a DRC coverage count in its first two minutes (commit 95e9861,
-one grade: 4.8 minutes).
+one grade: 4.8 minutes). On the machine that replaced it (15 cores, 47 GB), a clean
+checkout of commit 7edf57e passed `.ci/run` in 24.0 minutes with an empty
+`HOME` and nothing else running.
 
 Other targets: `make sim` (bench runs), `make place`, `make final` (routed
 layout and GDS), `make equiv-final` (the routed netlist against the RTL), `make views` (LEF and Liberty), `make signoff` (the layout,

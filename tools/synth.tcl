@@ -47,6 +47,14 @@ if {[llength $bypass_cells] == 0} {
 }
 set_dont_touch $bypass_cells
 
+# the metal revision's tie pairs stay, and so does the read logic behind
+# them, since a constant folded away leaves a metal change nothing to rewire
+set revision_cells [get_cells -hierarchical -filter {ref_name =~ TIE*}]
+if {[llength $revision_cells] != 8} {
+  error "found [llength $revision_cells] metal revision tie cells, not 8"
+}
+set_dont_touch $revision_cells
+
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 set_thread_count $::env(THREADS)

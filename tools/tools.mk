@@ -72,7 +72,7 @@ space := $(empty) $(empty)
 SIM_EXE ?= poppy
 define run-bench
 	mkdir -p $(1)
-	{ ls $(abspath rtl)/*.v; echo $(abspath tb/jtx_tb.sv); ls $(abspath tb/models)/*.v; } > $(1)/files.f
+	{ ls $(abspath rtl)/*.v; echo $(abspath tb/jtx_tb.sv); ls $(abspath tb/models)/*.v $(abspath cells)/*.v; } > $(1)/files.f
 	@passed=0; failed=0; seed=1; \
 	for name in $(2); do \
 	  $(SIM_EXE) sim -f $(1)/files.f --top jtx_tb --seed $$seed --threads 2 $(foreach name,$(JTX_DEFINES),-D $(name)) \
@@ -90,7 +90,7 @@ endef
 # four-state reset check: $(1) build folder, $(2) bench file
 define run-reset-check
 	mkdir -p $(1)
-	{ ls $(abspath rtl)/*.v; echo $(abspath $(2)); ls $(abspath tb/models)/*.v; } > $(1)/reset.f
+	{ ls $(abspath rtl)/*.v; echo $(abspath $(2)); ls $(abspath tb/models)/*.v $(abspath cells)/*.v; } > $(1)/reset.f
 	$(SIM_EXE) sim -f $(1)/reset.f --top reset_x_tb --seed 1 $(foreach name,$(JTX_DEFINES),-D $(name)) > $(1)/reset.log 2>&1; status=$$?; \
 	  tail -n 2 $(1)/reset.log; test $$status -eq 0 && grep -q '^RESET CHECK PASS' $(1)/reset.log
 endef

@@ -7,6 +7,7 @@
     "rtl/jtx_input.v",
     "rtl/jtx_lane.v",
     "rtl/jtx_loop.v",
+    "rtl/jtx_metal_rev.v",
     "rtl/jtx_passthru.v",
     "rtl/jtx_phasor.v",
     "rtl/jtx_phasor_table.v",

@@ -151,6 +151,7 @@ class Jtx:
     def __init__(self, sites=4):
         assert 3 <= sites <= 5
         self.sites = sites
+        self.metal_revision = 0
         self.line = 0
         self.hits = Counter()
 
@@ -447,7 +448,7 @@ class Jtx:
         values = {
             'CTRL': lambda: self.enable,
             'SITE_EN': lambda: self.site_enable,
-            'INFO': lambda: self.sites,
+            'INFO': lambda: self.sites | self.metal_revision << 4,
             'GAIN': lambda: self.phase_gain[site] | self.slope_gain[site] << 8,
             'VEC_DROPS': lambda: self.vec_drops,
             'LOAD_DROPS': lambda: self.load_drops,

@@ -322,6 +322,12 @@ module jtx #(
     .response_error  (response_error)
   );
 
+  wire [3:0] metal_revision;
+
+  jtx_metal_rev u_metal_rev (
+    .revision (metal_revision)
+  );
+
   jtx_regs #(
     .SITES (SITES)
   ) u_regs (
@@ -336,6 +342,7 @@ module jtx #(
     .acknowledge     (acknowledge),
     .response_data   (response_data),
     .response_error  (response_error),
+    .metal_revision  (metal_revision),
     .ctrl_enable     (ctrl_enable),
     .site_enable     (site_enable),
     .phase_gain      (phase_gain),

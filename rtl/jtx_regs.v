@@ -14,6 +14,7 @@ module jtx_regs #(
   output                acknowledge,
   output [23:0]         response_data,
   output                response_error,
+  input  [3:0]          metal_revision,
 
   // settings
   output                ctrl_enable,
@@ -129,6 +130,7 @@ module jtx_regs #(
       INFO[9:0]: begin
         mapped = 1'b1;
         read_value[3:0] = SITES[3:0];
+        read_value[7:4] = metal_revision;
       end
       VEC_DROPS[9:0]: begin
         mapped = 1'b1;

@@ -18,17 +18,12 @@ export JTX_SDC = $(PROJECT_DIR)/constraints/jtx.sdc
 export JTX_SDC_MODE = flow
 
 # floorplan
-# jtx sizes its core at 52% utilization. The speed grade jtx_1g2 takes the
-# die and core that this gave jtx (release 1.1), so that it drops into the
-# same slot with every pin in the same place.
-ifeq ($(JTX_GRADE),jtx_1g2)
+# The outline is the one that 52% utilization gave jtx in release 1.1. Both
+# grades keep it, so that jtx_1g2 drops into the same slot and the spare
+# cells leave the die and every pin where release 1.2 had them.
 export DIE_AREA = 0 0 243.765 162.518
 export CORE_AREA = 1.620 1.080 242.136 161.190
-else
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN = 1.08 1.08 1.62 1.62
-endif
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/keep_revision.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
@@ -44,6 +39,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 export REGISTER_COPY_LIMIT = 24
 export DONT_BUFFER_PORTS = 0
 

@@ -80,7 +80,8 @@ synth: $(SYNTH_DIR)/jtx.v
 
 # floorplan: SRAM row, pins, scan flops, taps and power grid
 FLOORPLAN_FILES := $(FLOW_DIR)/config.mk $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl \
-  $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/scan_lib.tcl $(FLOW_DIR)/taps.tcl $(FLOW_DIR)/pdn.tcl
+  $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/scan_lib.tcl $(FLOW_DIR)/taps.tcl $(FLOW_DIR)/pdn.tcl \
+  $(FLOW_DIR)/keep_revision.tcl
 
 $(FLOW_BUILD)/floorplan.hash: $(SYNTH_DIR)/jtx.v FORCE
 	$(call content-hash,$(SYNTH_DIR)/jtx.v $(SDC_FILE) $(FLOORPLAN_FILES),$(FLOW_SETTINGS))
@@ -95,7 +96,7 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 # placement: a first placement for the scan chains, then timing-driven
 $(FLOW_BUILD)/place.hash: $(FLOW_RESULTS)/2_floorplan.odb FORCE
-	$(call content-hash,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/register_copies.tcl $(FLOW_DIR)/scan_lib.tcl,$(FLOW_SETTINGS))
+	$(call content-hash,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_DIR)/config.mk $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/register_copies.tcl $(FLOW_DIR)/scan_lib.tcl $(FLOW_DIR)/spares.tcl,$(FLOW_SETTINGS))
 
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_BUILD)/place.hash
 	$(FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

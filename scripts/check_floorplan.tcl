@@ -46,7 +46,8 @@ proc box {inst} {
 
 # settings of the flow
 check settings {
-  result utilization_setting [expr {[setting CORE_UTILIZATION] == 52}] "CORE_UTILIZATION [setting CORE_UTILIZATION] (52)"
+  result outline_setting [expr {[setting DIE_AREA] eq "0 0 243.765 162.518" && [setting CORE_AREA] eq "1.620 1.080 242.136 161.190"}] \
+    "DIE_AREA [setting DIE_AREA], CORE_AREA [setting CORE_AREA] (the outline of release 1.1)"
   result layers_setting [expr {[setting MIN_ROUTING_LAYER] eq "M2" && [setting MAX_ROUTING_LAYER] eq "M7"}] \
     "signals on [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER] (M2 to M7)"
 }

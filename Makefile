@@ -65,7 +65,7 @@ early: place
 # Both grades run every check of their own; the drop-in check of jtx_1g2
 # reads jtx's placed design, so jtx goes first.
 CI_GRADE := sim reset-check function place place-check place-check-selftest register-copies-selftest \
-  equiv-place early check-floorplan check-floorplan-selftest
+  equiv-place early check-floorplan check-floorplan-selftest check-spares-placed place-check-spares-selftest
 ci: tool-names tool-names-selftest model-test vectors-check phasor-table-check
 	$(MAKE) --no-print-directory GRADE=jtx $(CI_GRADE)
 	$(MAKE) --no-print-directory GRADE=jtx_1g2 $(CI_GRADE) check-dropin check-dropin-selftest DROPIN_REFERENCE=$(DROPIN_PLACED)
@@ -90,7 +90,7 @@ signoff-grade: final
 	$(MAKE) --no-print-directory feed-check || status=1; \
 	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-routed check-fanout-placed scan-shift check-routed-faults \
-	  reset-check check-floorplan equiv-final $(SIGNOFF_GRADE_CHECKS_$(GRADE)) || status=1; \
+	  reset-check check-floorplan equiv-final check-spares $(SIGNOFF_GRADE_CHECKS_$(GRADE)) || status=1; \
 	exit $$status
 
 # drop-in: the grade's routed (else placed) outline and pins against the
@@ -221,3 +221,10 @@ DRC_RUN_GLOB_jtx_1g2 := build/signoff/g-*/drc
 DRC_RUNS ?= $$(ls -d $(DRC_RUN_GLOB_$(GRADE)) | xargs -n 1 dirname | sort -V)
 drc-coverage:
 	python3 scripts/drc_windows.py $(FINAL_DEF) $(DRC_RUNS)
+
+# spare islands and revision pairs, on the routed layout and, in CI, on the
+# placed one
+include flow/checks_spares.mk
+.PHONY: check-spares-placed
+check-spares-placed:
+	@$(MAKE) --no-print-directory check-spares SPARE_LAYOUT=placed

@@ -12,6 +12,17 @@ proc result {name passed detail} {
   }
 }
 
+# the closing line, and the exit status
+proc close_checks {label} {
+  global failures
+  if {$failures > 0} {
+    puts "$label: $failures failed"
+    exit 1
+  }
+  puts "$label: all passed"
+  exit 0
+}
+
 # a check that cannot run fails
 proc check {name body} {
   if {[catch {uplevel 1 $body} message]} {

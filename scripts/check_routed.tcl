@@ -2,15 +2,7 @@
 set failures 0
 source [file dirname [info script]]/check_lib.tcl
 
-proc finish {} {
-  global failures
-  if {$failures > 0} {
-    puts "routed check: $failures failed"
-    exit 1
-  }
-  puts "routed check: all passed"
-  exit 0
-}
+proc finish {} { close_checks "routed check" }
 
 set checks [expr {[info exists ::env(CHECKS)] ? $::env(CHECKS) : ""}]
 if {[llength $checks] == 0} {
@@ -41,15 +33,24 @@ proc examples {items} {
 }
 
 # SLVT share of the standard cells, without fill, decap and tap cells and the SRAMs
+# The spare cells are left out too, since their LVT would only lower the
+# share, and each must be LVT.
 if {"slvt" in $checks} {
   check slvt_share {
     set counts {L 0 R 0 SL 0}
     set other 0
+    set spares 0
+    set spares_not_lvt {}
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
       set type [$master getType]
       if {![string match CORE* $type] || $type in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} continue
       if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+      if {[string match spare_* [$inst getName]]} {
+        incr spares
+        if {![string match *_L [$master getName]]} { lappend spares_not_lvt "[$inst getName] [$master getName]" }
+        continue
+      }
       if {[regexp {_(L|R|SL)$} [$master getName] -> flavour]} {
         dict incr counts $flavour
       } else {
@@ -59,10 +60,12 @@ if {"slvt" in $checks} {
     set total [expr {[tcl::mathop::+ {*}[dict values $counts]] + $other}]
     if {$total == 0} { error "no standard cells in the layout" }
     set share [expr {100.0 * [dict get $counts SL] / $total}]
-    puts [format "INFO slvt_share: %d LVT, %d RVT, %d SLVT, %d of no flavour" \
-      [dict get $counts L] [dict get $counts R] [dict get $counts SL] $other]
-    result slvt_share [expr {$share <= 32.0}] \
-      [format "%d of %d standard cells are SLVT, %.1f%% (at most 32%%)" [dict get $counts SL] $total $share]
+    puts [format "INFO slvt_share: %d LVT, %d RVT, %d SLVT, %d of no flavour, and %d spares, %d of them not LVT%s" \
+      [dict get $counts L] [dict get $counts R] [dict get $counts SL] $other $spares [llength $spares_not_lvt] \
+      [examples $spares_not_lvt]]
+    result slvt_share [expr {$share <= 32.0 && [llength $spares_not_lvt] == 0}] \
+      [format "%d of %d standard cells are SLVT, %.1f%% (at most 32%%), %d spare cells not LVT" \
+        [dict get $counts SL] $total $share [llength $spares_not_lvt]]
   }
 }
 
@@ -71,7 +74,7 @@ if {"fanout" in $checks} {
     set limit 24
     set rows {}
     foreach inst [$block getInsts] {
-      if {![is_datapath_register $inst]} continue
+      if {![is_datapath_register $inst] || [string match spare_* [$inst getName]]} continue
       set name [$inst getName]
       set net [pin_net $inst QN]
       set direct 0
@@ -275,9 +278,22 @@ proc level {layer} { $layer getRoutingLevel }
 if {"layers" in $checks} {
   check layers {
     # clock nets, and the nets before them through buffers and clock gates
+    # A net from a tie cell is no clock, though the spare flops' clock pins
+    # are on the tie-low net of their island.
     set clock_nets {}
+    set tied_clock_pins 0
     foreach net [$block getNets] {
       if {[$net getSigType] eq "CLOCK"} { dict set clock_nets [$net getName] $net; continue }
+      set tied 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^TIE(HI|LO)} [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+      }
+      if {$tied} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} { incr tied_clock_pins }
+        }
+        continue
+      }
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
           dict set clock_nets [$net getName] $net
@@ -389,8 +405,9 @@ if {"layers" in $checks} {
       format "%s %s %.2f um" $name $layer_name [microns $outside]
     }]
     result clock_layers [expr {[llength $clock_low] == 0 && $clock_shapes > 0}] \
-      [format "%d clock nets, %d shapes, %d below M4 farther than %.2f um (one routing cell) from a pin of their net%s" \
-        [dict size $clock_nets] $clock_shapes [llength $clock_low] [microns $gcell] [examples $farthest]]
+      [format "%d clock nets, %d shapes, %d below M4 farther than %.2f um (one routing cell) from a pin of their net%s,\
+ %d clock pins tied" \
+        [dict size $clock_nets] $clock_shapes [llength $clock_low] [microns $gcell] [examples $farthest] $tied_clock_pins]
 
     # Supply wires lie on M1 and M2 as followpins, on M5 and M8 over the
     # SRAMs and on M9, with the via stacks between them. The via-fill pads of

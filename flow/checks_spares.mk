@@ -1,0 +1,48 @@
+# Spare islands and metal revision pairs of a placed or routed layout. An
+# ECO'd layout is checked with its change list, whose revision lines give the
+# expected revision; SPARE_REVISION gives it otherwise (0 by default).
+SPARE_LAYOUT ?= routed
+ifeq ($(filter $(SPARE_LAYOUT),placed routed),)
+$(error SPARE_LAYOUT is $(SPARE_LAYOUT), not placed or routed)
+endif
+SPARE_DEF_placed = $(PLACED_DEF)
+SPARE_DEF_routed = $(FINAL_DEF)
+SPARE_DEF ?= $(SPARE_DEF_$(SPARE_LAYOUT))
+SPARE_LOG ?= $(CHECKS_BUILD)/spares_$(SPARE_LAYOUT).log
+ECO_CHANGES ?=
+SPARE_REVISION ?=
+
+.PHONY: check-spares place-check-spares-selftest
+
+check-spares: $(SPARE_DEF) $(ECO_CHANGES)
+	@mkdir -p $(dir $(SPARE_LOG))
+	@DEF_FILE=$(SPARE_DEF) PLATFORM_DIR=$(PLATFORM_DIR) ECO_CHANGES=$(ECO_CHANGES) EXPECTED_REVISION=$(SPARE_REVISION) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_spares.tcl > $(SPARE_LOG) 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|INFO|spare check)' $(SPARE_LOG); \
+	  test $$status -eq 0 && grep -q '^spare check: all passed' $(SPARE_LOG)
+
+# The placed-design check must fail on a register whose clock is tied low
+# like a spare flop's, and on a spare flop too few. Each bad database is the
+# placed one with one edit, checked in the functional mode.
+SPARE_SELFTEST ?= $(CHECKS_BUILD)/place_spares
+SPARE_SELFTEST_CASES := clock_tied spare_missing
+
+place-check-spares-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
+	rm -rf $(SPARE_SELFTEST)
+	for case in $(SPARE_SELFTEST_CASES); do \
+	  mkdir -p $(SPARE_SELFTEST)/$$case; \
+	  DB_FILE=$(FLOW_RESULTS)/3_3_place_gp.odb BAD_DB=$(SPARE_SELFTEST)/$$case/3_3_place_gp.odb FAULT=$$case \
+	  $(call run-layout-script,tests/faults/spare_place_db.tcl,$(SPARE_SELFTEST)/$$case/build.log); \
+	done
+	@status=0; for case in $(SPARE_SELFTEST_CASES); do \
+	  pattern=$$(sed -n 's/^EXPECT //p' $(SPARE_SELFTEST)/$$case/build.log); \
+	  SITES=$(SITES) CHECK_MODE=func $(FLOW_MAKE) run RESULTS_DIR=$(abspath $(SPARE_SELFTEST)/$$case) \
+	    WORK_HOME=$(abspath $(SPARE_SELFTEST)/$$case/orfs) RUN_SCRIPT=$(abspath flow/check_place.tcl) \
+	    RUN_LOG_NAME_STEM=3_check_$$case STAGE_DB=3_3_place_gp.odb > $(SPARE_SELFTEST)/$$case/place_check.log 2>&1; \
+	  checked=$$?; grep -m 3 '^FAIL' $(SPARE_SELFTEST)/$$case/place_check.log; \
+	  if [ $$checked -ne 0 ] && [ -n "$$pattern" ] && grep -Eq -- "$$pattern" $(SPARE_SELFTEST)/$$case/place_check.log; then \
+	    echo "PASS $$case: the placed-design check fails on it"; \
+	  else \
+	    echo "FAIL $$case: the placed-design check did not fail with a line matching '$$pattern'"; status=1; \
+	  fi; \
+	done; exit $$status

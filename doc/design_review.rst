@@ -409,3 +409,107 @@ reset and scan shift. E6 came up at the first placed trial.
        the lanes' and the phasor generator's slack cycles.
      - Every bench run at the grade's setting (``make sim GRADE=jtx_1g2``,
        sign-off's bench of ``signoff/jtx_1g2.toml``): latency 20 cycles.
+
+Release 1.2
+===========
+
+A reading of release 1.2 (commit e1dbdaa, runs of record full11 and g-full2),
+without a run of the flow, brought up this case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The integration notes called the grades' registers and scan chains
+       the same. ``jtx_1g2`` has 11,183 scan flops in chains of up to 338
+       (g-full2), against 9,544 and 288 in ``jtx`` (full11), so a test
+       program written for one grade shifts too few cycles for the other.
+     - medium
+     - The notes' section Speed grades states what the grades share (ports,
+       pins, outline, the 34 chains, scan ports, schedule at the ports) and
+       gives each grade's scan flops, longest chain and shift cycles per
+       pattern.
+     - The grade table of the integration notes, from the chain check of
+       each grade's routed layout (``make check-routed``) in
+       full12 and g-full3.
+
+Spare cells and the metal revision
+==================================
+
+The plan for release 1.3 (section Spare cells and the metal revision of the
+specification) was read against the requirements, the flow as released and
+sign-off's frozen check. The reading followed the base through its stages,
+scan shift, a reset, the project's own checks and a later functional ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The floorplan stage removes a tie-high that drives nothing and
+       replaces each tie-low with a new cell at its load, so the base would
+       keep no revision pair to rewire.
+     - high
+     - The eight tie cells of the revision are dont_touch by instance name
+       before the floorplan stage, and the spare stage places each pair side
+       by side and FIXED. Their simulation models stay out of ``rtl/`` and
+       ``tb/``.
+     - The spare check of the routed layout (``make check-spares``), which
+       counts the four pairs and the tie that drives each bit of
+       ``INFO[7:4]``.
+   * - G2
+     - Islands made after the first placement would be placed again by the
+       main global placement, which moves every cell that is not fixed. An
+       island tied only to itself goes wherever density allows, away from its
+       grid point and its unit.
+     - medium
+     - Islands are made after the main global placement, on legal sites
+       within 6 um of their points, and are FIXED.
+     - The spare check, which compares each island's place with its point.
+   * - G3
+     - A spare flop has its clock tied low, so the placed-design check finds
+       an unclocked register and an unconstrained endpoint at its data pin,
+       about 100 lines a grade, and CI fails.
+     - medium
+     - The project's timing checks know the spare flops by name and tie,
+       count them, and still fail on any other unclocked register.
+     - CI's placed-design check of both grades (``make place-check``) and
+       its bad input (``make place-check-spares-selftest``).
+   * - G4
+     - The frozen check compares the ECO with a rebuild of the base, not with
+       the base that was released. A later tool or setting can rebuild a
+       different base, and the check still passes.
+     - medium
+     - The release of a base commits a digest of its routed layout, and the
+       ECO stage fails where the rebuilt base differs from it.
+     - The trial ECO of each grade (``make eco-trial``) with its check of the
+       base digest, and ``make base-check-selftest``, which must fail on a base
+       that differs from its digest.
+   * - G5
+     - The router reroutes the neighbours of touched nets and clock trunks as
+       well. Hold slack at FF was +10.2 ps (full11) and +8.3 ps (g-full2),
+       and no new cell may mend a miss.
+     - high
+     - The stage routes only the touched nets, holds the wiring of every
+       other net, keeps a touched clock net on M4 to M7, and fails where the
+       wiring of an untouched net changed.
+     - The trial ECO's record in runs/ (nets rerouted against the change
+       list) and its sign-off runs with ``[frozen]``, eco1 and
+       g-eco1.
+
+Two points were weighed and left out. The ASAP7 technology LEF has no antenna
+rules, so the stage's rule against antenna diodes costs nothing in this kit.
+The locked bench compares ``INFO`` with ``SITES``, which holds at revision 0,
+and changing that comparison is left to the later functional ECO that sets the
+revision.

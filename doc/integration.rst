@@ -6,25 +6,29 @@ Merapi-JTX integration notes
 four instances, one per 100 MHz carrier. Ports and registers are specified in
 the Merapi-JTX interface document, and the function in the Merapi-JTX
 joint-transmission expander specification. Figures in this document come
-from run full9, the whole sign-off run on the layout of release 1.1 (commit
-78ef64f), in which a stage of the placement makes the register copies, or
-from the file that is named with them. full9 ended SIGNOFF PASS with nothing
-pending. The notes for release 1.0 are in the history of this file. What
-sign-off leaves unchecked is listed in the Merapi-JTX README, Status.
+from full12 (``jtx``) and g-full3 (``jtx_1g2``), the
+whole sign-off runs on the layouts of release 1.3, or from the run or
+file that is named with them. Figures of full9 (release 1.1) and of full10
+and g-full1 (release 1.2) were measured on layouts without the spare cells.
+The notes for release 1.0 are in the history of this file. What sign-off
+leaves unchecked is listed in the Merapi-JTX README, Status.
 
 Speed grades
 ============
 
 The block comes in two speed grades, the configurations ``jtx`` (1.0 GHz,
 the block of the requirements) and ``jtx_1g2`` (1.2 GHz). Both have the
-module name ``jtx``, the same ports, pins, outline, functions, modes,
-registers and scan chains, and the same schedule at the ports, so the top
-takes either into the same place without a change to its floorplan, routing
-or logic. Only the clock period of ``clk_core`` and the timing views differ.
-``jtx`` figures come from full10 (the run of record of release 1.1, whose
-layout the later commits rebuild byte for byte); ``jtx_1g2`` figures from
-g-full1, the grade's whole sign-off run (Merapi-JTX run record Layout and
-sign-off of the speed grade jtx_1g2).
+module name ``jtx``, the same ports, pins, outline, functions and modes, the
+same number of scan chains (34) on the same scan ports, and the same
+schedule at the ports, so the top takes either into the same place without a
+change to its floorplan, routing or logic. The grades differ in the clock
+period of ``clk_core``, in the timing views, and in the flops behind the
+ports. ``jtx_1g2`` has more pipeline registers, so its chains are longer,
+and scan patterns and their shift count must be made for each grade (Scan of
+the grades, below). In the table that follows, ``jtx`` figures come from
+full10 (the run of record of release 1.1, whose layout release 1.2 rebuilt
+byte for byte); ``jtx_1g2`` figures from g-full1, the grade's whole sign-off
+run (Merapi-JTX run record Layout and sign-off of the speed grade jtx_1g2).
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +80,42 @@ the view holds as a lumped pin capacitance; the resets are up to 54.0 ps
 looser at SS, for the reason given
 below. As for ``jtx``, ``shift`` was not compared where flat timing stops at
 clock gates held open.
+
+Scan of the grades
+------------------
+
+All chains shift together, so a pattern takes as many shift cycles as the
+longest chain holds flops. The figures come from the chain check of each
+grade's routed layout (``make check-routed``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``jtx``
+     - ``jtx_1g2``
+   * - chains, scan ports
+     - 34, ``scan_in[33:0]`` and ``scan_out[33:0]``
+     - the same
+   * - scan flops
+     - 9,555
+     - 11,188
+   * - longest chain
+     - 289
+     - 338
+   * - shift cycles per pattern
+     - 289
+     - 338
+   * - run
+     - full12
+     - g-full3
+
+In release 1.2 the layout of ``jtx`` had 9,544 scan flops with a longest
+chain of 288 (full11), and that of ``jtx_1g2`` 11,183 and 338 (g-full2). The
+spare flops are on no chain. The register copies are made from the first
+placement, which the revision field's read logic moved a little, so
+``jtx`` has 11 more copies and ``jtx_1g2`` 5 more than in release 1.2, and
+a test program must take the figures of the release that it tests.
 
 Views
 =====
@@ -545,9 +585,11 @@ estimates, and they must be checked again with the views of the real SRAM.
 Scan
 ====
 
-The block has 34 scan chains with 9,544 flops, stitched by placement. Chain 0
-holds the ``clk_apb`` flops, and the others are on ``clk_core``. The lengths
-come from the chain report of the placement (``scan_chains.rpt``). The
+The block has 34 scan chains, stitched by placement. Chain 0 holds the
+``clk_apb`` flops, and the others are on ``clk_core``. The table gives the
+chains of ``jtx`` in full9, 9,544 flops in all, from the chain report of the
+placement (``scan_chains.rpt``). The totals of both grades are in section
+Speed grades, Scan of the grades. The spare flops are on no chain. The
 project's check of the routed layout (``make check-routed``) finds every scan
 flop stitched, and the scan shift simulation passes through every chain.
 
@@ -575,3 +617,92 @@ high. With ``test_mode`` at 1 and ``scan_en`` at 0 the block captures as in
 function, with each reset acting directly. Shift met setup by 5.64 ns at SS
 (full9). The chains are described by the netlist alone, and the hand-off holds
 no test patterns.
+
+Spare cells and the metal revision
+==================================
+
+From release 1.3 both grades carry islands of spare cells and a metal
+revision field, so that a later functional change can be made in metal alone.
+Such a change keeps the outline, the pins, the supply straps and the feed
+points, so the floorplan, routing and supply of the top stay as they are. The
+hand-off package is delivered again with the change.
+
+Islands
+-------
+
+The block holds 51 islands. Positions are in um from the south-west corner of
+the block, as in section Pins, and each island lies within 6 um of its point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - islands
+     - points
+     - count
+   * - over the logic north of the SRAM row
+     - x = 12.5 to 237.5 in steps of 25, at y = 87.5, 112.5 and 137.5
+     - 30
+   * - beside the SRAMs and east of the row
+     - x = 62.5 (between the SRAM pairs of sites 0 and 1), 87.5 (in the
+       channel of site 1), 112.5 (between the pairs of sites 1 and 2) and
+       237.5 (east of the row), at y = 12.5, 37.5 and 62.5
+     - 12
+   * - beside a unit
+     - one each for the APB bridge, the register file, the input unit, the
+       bank control of each site, the rotation loop and the output stage
+     - 9
+
+Each island holds the same cells, all LVT, with their inputs tied so that no
+output toggles and their outputs left open. An ECO can use these in every
+island:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - library cell
+     - count
+   * - inverter
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+   * - buffer
+     - ``BUFx4_ASAP7_75t_L``
+     - 1
+   * - NAND2, NOR2
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+   * - AOI22, OAI22, XOR2
+     - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``, ``XOR2x1_ASAP7_75t_L``
+     - 1 each
+   * - 2:1 multiplexer, made of an AO22 and an inverter
+     - ``AO22x1_ASAP7_75t_L``, ``INVx1_ASAP7_75t_L``
+     - 1
+   * - flip-flop without scan
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - 1
+
+The names of the cells and nets, the rules of placement and the rules of the
+ECO stage are given in the specification, section Spare cells and the metal
+revision. A spare flop that an ECO puts to use is on no scan chain, and that
+ECO lists it as untested by scan.
+
+Metal-only change
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - a metal-only change may alter
+     - it holds
+   * - the signal wiring of the nets that it touches, on M2 to M7 and the
+       vias V1 to V7
+     - every cell and its place, the fill, M1, M8 and M9, the wiring of every
+       other net, the outline, the ports and the pins
+
+Reading the metal revision
+--------------------------
+
+Software reads the metal revision of a die with an APB read of ``INFO``
+(offset 0x008). Bits [7:4] hold the revision and bits [3:0] the number of
+sites (4). The revision is 0 in release 1.3, so ``INFO`` reads 0x4 in both
+grades. A metal-only change of a later release sets it.

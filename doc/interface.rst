@@ -323,7 +323,7 @@ sites ``SITES`` and above are unmapped.
      - ``INFO``
      - RO
      - ``SITES``
-     - [3:0] number of sites
+     - [3:0] number of sites, [7:4] metal revision (0 in release 1.3)
    * - 0x010 + 4s
      - ``GAIN``\ s
      - RW
@@ -385,6 +385,12 @@ sites ``SITES`` and above are unmapped.
 WC counters are 16 bits, saturate at 0xFFFF, and are cleared by a write of any
 value. All registers are in the ``clk_core`` domain and are read and written
 there, once, when the core takes the request.
+
+The metal revision in ``INFO[7:4]`` is wired from tie cells, not held in a
+flop, so a reset does not change it. It reads 0 in release 1.3, and ``INFO``
+then reads ``SITES`` as in earlier releases. Only a metal-only change of a
+later release sets it (Merapi-JTX specification, section Spare cells and the
+metal revision).
 
 Where requests meet
 ===================

@@ -517,8 +517,9 @@ The block has a second configuration, the speed grade ``jtx_1g2``: the same
 ``jtx`` at four sites, with the same ports, functions, modes and bench, at
 ``clk_core`` 833 ps (1.2 GHz) in ``func``. The grade's design file sets the
 define ``JTX_1G2``, which turns on the changed stages below, and the period.
-Without the define (the 1.0 GHz configuration ``jtx``) the RTL gives the
-netlist of release 1.1 bit for bit. Every other section of this document holds
+Without the define (the 1.0 GHz configuration ``jtx``) the RTL of release
+1.2 gives the netlist of release 1.1 bit for bit, and release 1.3 adds the
+metal revision to both grades. Every other section of this document holds
 for both grades; where a figure differs, this section gives the grade's.
 
 Stage budget
@@ -631,3 +632,236 @@ The 33 ``clk_core`` chains held 9,497 flops in release 1.1, which leaves about
 scan flops with its register copies, 1,639 more than release 1.1's 9,544, in
 the same 34 chains (47 to 338 flops), so the scan ports and the port list are
 unchanged.
+
+Spare cells and the metal revision
+==================================
+
+From release 1.3 the base layout of both grades can take a functional change
+made in metal alone, of up to about 30 gates and 4 flip-flops, so that a block
+taped out from this release can be mended without new base masks. The function
+is that of release 1.2, and the bench is unchanged. Both grades keep the
+outline, core and pin places of release 1.2 (243.765 by 162.518 um), and the
+spare cells take sites inside that core.
+
+Islands
+-------
+
+Spare cells stand in islands of 15 cells, every island with the same mix. All
+are LVT, and no spare is SLVT. The library has no multiplexer cell, so the
+island's 2:1 multiplexer is an AO22 together with an inverter that gives the
+complement of the select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - library cell
+     - function
+   * - ``inv0``, ``inv1``
+     - ``INVx1_ASAP7_75t_L``
+     - inverter
+   * - ``buf0``
+     - ``BUFx4_ASAP7_75t_L``
+     - buffer
+   * - ``nand0``, ``nand1``
+     - ``NAND2x1_ASAP7_75t_L``
+     - two-input NAND
+   * - ``nor0``, ``nor1``
+     - ``NOR2x1_ASAP7_75t_L``
+     - two-input NOR
+   * - ``aoi0``
+     - ``AOI22x1_ASAP7_75t_L``
+     - AND-OR-invert, 2-2
+   * - ``oai0``
+     - ``OAI22x1_ASAP7_75t_L``
+     - OR-AND-invert, 2-2
+   * - ``xor0``
+     - ``XOR2x1_ASAP7_75t_L``
+     - two-input XOR
+   * - ``muxao``, ``muxinv``
+     - ``AO22x1_ASAP7_75t_L``, ``INVx1_ASAP7_75t_L``
+     - 2:1 multiplexer
+   * - ``dff0``
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - flip-flop without scan
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+     - the island's ties
+
+A cell is named ``spare_<island>_<cell>`` (for example
+``spare_g03_4_nand1``). The tie-low drives the net ``spare_<island>_lo`` and
+the tie-high the net ``spare_<island>_hi``. Every input of the 13 logic cells
+is on one of these two nets, with the flop's clock and data on
+``spare_<island>_lo``, and no tie drives more than 14 inputs. Every output of
+the 13 logic cells is left unconnected, and no spare pin connects to any other
+net. No spare output therefore toggles, and the spare flop is never clocked.
+
+Grid and units
+--------------
+
+Grid points lie at x = 12.5 + 25 *col* um and y = 12.5 + 25 *row* um from the
+south-west corner of the die, with *col* from 0 to 9 and *row* from 0 to 5.
+The points over standard-cell area are kept. These are every column in rows 3
+to 5 (the logic north of the SRAM row, 30 points) and columns 2, 3, 4 and 9 in
+rows 0 to 2 (between the SRAMs and east of the row, 12 points). Columns 3 and
+4 fall just inside the 2 um halo of an SRAM, so their islands take the nearest
+free sites beside it. The 42 grid islands are named ``g<col>_<row>`` with the
+column in two digits, ``g02_0`` to ``g09_5``.
+
+Nine more islands each serve a unit where a functional change is most likely.
+The point of a unit island is the place of the unit's cell that lies nearest
+to the centroid of its cells after the main global placement, because the
+centroid itself can fall on an SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - island
+     - unit
+     - cells that set its point
+   * - ``apb``
+     - APB bridge
+     - ``u_apb.*``
+   * - ``regs``
+     - register file
+     - ``u_regs.*``
+   * - ``input``
+     - input unit
+     - ``u_input.*``
+   * - ``bank0`` to ``bank3``
+     - bank control of site 0 to 3
+     - ``site[s].u_bank.*``
+   * - ``loop``
+     - rotation loop
+     - ``u_loop.*``
+   * - ``output``
+     - output stage
+     - the registers that drive ``smp_*``
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - release 1.3, both grades
+   * - islands
+     - about 50
+     - 51 (42 on the grid, 9 at units)
+   * - spare cells
+     - about 750
+     - 765, and the 8 cells of the revision pairs
+   * - spare cell area
+     - under 0.5% of the core
+     - 79.6 um2, 0.21% of the core
+       (full12)
+
+Placement
+---------
+
+The spare stage runs at the end of the main global placement, after the scan
+stitch and the register copies. Islands made before that placement would be
+moved by it, and an island that connects only to its own ties would go
+wherever density allows. Each island is two abutting rows of legal sites, clear
+of taps, SRAM halos and other fixed cells, and is centred as near to its point
+as free sites allow. Its place is the centre of its cells' bounding box, and it
+must lie within 6 um of its point. Every spare cell is FIXED.
+
+On a later layout of the same base, a grid island must still lie within 6 um
+of its point. A unit island must lie within 15 um of its unit's centroid
+computed again on that layout, because repair moves the unit's cells a little.
+Where the centroid falls on an SRAM, the island may lie up to 15 um farther
+from it than the unit's nearest cell does.
+
+Spare gates and ties are dont_touch, so that repair neither sizes nor removes
+them. The spare flops are not, because a dont_touch flop stops the clock tree
+builder, and their FIXED status alone keeps them in place. The spare flops are
+on no scan chain, so the chain count and the scan ports are those of release
+1.2 (section Scan). The chains' lengths follow the register copies, which the
+first placement decides: with the revision field's read logic in the netlist
+the longest chain of ``jtx`` holds 289 flops (288 in release 1.2), that of
+``jtx_1g2`` 338 as before. A flop that a later ECO puts to use
+stays off the chains, and that ECO lists it as untested by scan.
+
+The project's timing checks, the placed-design check among them, know the
+spare flops by name and by the tie on their clock, count them (51 in each
+grade), and still fail on any other unclocked register.
+
+Metal revision
+--------------
+
+``INFO[7:4]`` is the metal revision (Merapi-JTX interface, section
+Registers). Each bit is driven by a pair of tie cells in ``u_metal_rev``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit of ``INFO``
+     - tie-low, drives the bit in the base
+     - tie-high, drives nothing in the base
+   * - 4 + N (N = 0 to 3)
+     - ``u_metal_rev.bitN_lo`` (``TIELOx1_ASAP7_75t_L``, pin ``L``)
+     - ``u_metal_rev.bitN_hi`` (``TIEHIx1_ASAP7_75t_L``, pin ``H``)
+
+A metal change sets bit 4+N of ``INFO`` by moving the loads of
+``bitN_lo/L`` onto ``bitN_hi/H``. The revision is 0 in release 1.3, so ``INFO`` reads as in
+release 1.2.
+
+The RTL instantiates the eight tie cells, because a constant would be folded
+away by synthesis and leave nothing to rewire. Their simulation models are
+kept in ``cells/``, outside ``rtl/``, which synthesis reads, and outside
+``tb/``. The floorplan stage removes a tie that drives nothing and replaces
+tie cells with new ones at their loads, so the eight cells are made
+dont_touch by instance name before that stage. The spare stage then places
+each pair in one row at the place that global placement gave its tie-low,
+with the tie-high abutting the tie-low on its east side, and makes both
+FIXED.
+
+Metal-only change
+-----------------
+
+A metal-only change alters only the signal wiring of the nets that it
+touches. Everything else is held as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - in a metal-only change
+   * - signal wiring on M2 to M7 and vias V1 to V7
+     - may change on the touched nets
+   * - wiring of every net that is not touched
+     - held
+   * - cells, their places and orientations, and the fill
+     - held
+   * - M1, M8 and M9, and the supply wiring
+     - held
+   * - outline, ports and pins
+     - held
+
+The ECO stage takes the routed layout of a grade and a committed change list,
+which names the spare pins to connect and their nets, the pins to move off a
+net, and the revision bits to set. It writes a final DEF and GDS as a flow
+variant of its own, under these rules:
+
+- The release of a base commits a digest of its routed layout (cells and
+  places, fill, the wiring of M1, M8 and M9, and the wiring of every net).
+  The stage first rebuilds the base and fails if it differs from that digest,
+  so that the change is made on the released base and not merely on a
+  rebuild.
+- Only the touched nets are routed. Every other net keeps its wiring, and the
+  stage fails if the wiring of any untouched net differs from the base. The
+  router would otherwise reroute neighbours and clock trunks as well, and
+  hold slack at FF was +10.2 ps in full11 and +8.3 ps in g-full2.
+- A touched clock net keeps to M4 to M7.
+- No cell is added, resized or removed, and that includes buffers and
+  antenna diodes. Hold and slew are mended with spare buffers or by routing,
+  and antenna faults by layer changes in the routing.
+
+The ECO is signed off by the grade's whole sign-off run with a ``[frozen]``
+table. Its start is the routed DEF of the checked base, it keeps
+``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``, and its
+held layers are M1, M8 and M9. Release 1.3 proves the stage with a trial
+change that keeps the function, in which a few nets of the output stage are
+moved behind spare buffers or inverter pairs as a timing ECO would do, and
+``logic`` is kept as well. The trial is rebuilt by ``make eco-trial`` for each
+grade and signed off in its own run, and it is not released.

@@ -182,6 +182,26 @@ do not have. Area is the standard-cell area without fill.
      - 0
      - 11,716
      - ``15-run-of-record-1.2.rst``
+   * - ``jtx`` with spares and revision pairs (full12)
+     - 418d2ef
+     - sign-off, PASS
+     - +35.2
+     - 0
+     - +12.0
+     - 2
+     - 0
+     - 11,209
+     - ``17-spares-base.rst``
+   * - ``jtx_1g2`` with spares and revision pairs (g-full3)
+     - 418d2ef
+     - sign-off, PASS
+     - +7.2
+     - 0
+     - +9.7
+     - 4
+     - 0
+     - 11,770
+     - ``17-spares-base.rst``
    * - router's register copies, copies out of the RTL
      - da0d246
      - routed, own checks
@@ -216,10 +236,9 @@ window coverage, are in ``08-drc-coverage.rst``.
 
 ``signoff.csv`` is written by sign-off itself (``signoff run
 signoff/jtx.toml --record``) and holds, under the name ``jtx``, the figures
-of full9, the first whole run on the layout with the register copies from
-placement, which full10 and release2 matched, and under ``jtx_1g2`` those of
-g-full1, the first whole run of the speed grade, which g-full2 and
-g-release1 matched. Those of full8 (release 1.0) are in its history. The short summaries of whole runs
+of full12 and under ``jtx_1g2`` those of g-full3, the first whole runs on
+the layouts with spare cells. Those of earlier releases are in its
+history. The short summaries of whole runs
 are in ``excerpts/``.
 
 RTL freeze

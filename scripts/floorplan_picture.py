@@ -27,6 +27,8 @@ SHARED_COLOURS = [
     ("output registers", "#000000"),
     ("pass-through", "#808000"),
     ("APB, registers, resets", "#c8a46e"),
+    ("spare islands", "#ffffff"),
+    ("revision pairs", "#ff0000"),
     ("unassigned logic", "#00ff00"),
 ]
 
@@ -39,6 +41,8 @@ GREY_COLOURS = [
 ]
 
 UNIT_RULES = [
+    (r"spare_", "spare islands"),
+    (r"u_metal_rev\.", "revision pairs"),
     (r"site\[(\d+)\]\.u_lane\.", "site {} lane"),
     (r"site\[(\d+)\]\.u_bank\.", "site {} bank"),
     (r"u_input\.", "input"),
@@ -286,6 +290,22 @@ def draw_layout(painter, place, cells, colours):
     for cell in logic:
         if cell["unit"] == "output registers":
             painter.fillRect(snapped(place(*cell["box"]), 3), brushes[cell["unit"]])
+    # spare islands and revision pairs are a few um across, so each is
+    # marked by a framed square of at least nine pixels
+    marks = {}
+    for cell in logic:
+        if cell["unit"] == "spare islands":
+            key = re.sub(r"_[a-z]+\d*$", "", cell["name"])
+        elif cell["unit"] == "revision pairs":
+            key = re.sub(r"_(hi|lo)$", "", cell["name"])
+        else:
+            continue
+        box = place(*cell["box"])
+        marks[key] = (marks[key][0].united(box) if key in marks else box, cell["unit"])
+    for box, unit in marks.values():
+        painter.fillRect(snapped(box, 9), brushes[unit])
+        painter.setPen(pen("#000000", 2))
+        painter.drawRect(snapped(box, 9))
     painter.setRenderHint(pya.QPainter.Antialiasing, True)
 
     painter.setFont(font(14))
@@ -351,8 +371,9 @@ def draw_legend(painter, left, top, colours, counts):
     for unit, colour in SHARED_COLOURS:
         if counts[unit] == 0:
             continue
-        entry(left + 8, colour)
-        text(left + 36, unit + (" (enlarged)" if unit == "output registers" else ""))
+        entry(left + 8, colour, "#000000" if unit in ("spare islands", "revision pairs") else None)
+        enlarged = unit in ("output registers", "spare islands", "revision pairs")
+        text(left + 36, unit + (" (enlarged)" if enlarged else ""))
         y += row
 
     y += 8

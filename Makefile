@@ -12,7 +12,7 @@ CI_BUILD := build/ci/$(GRADE)
 SIGNOFF := signoff run signoff/$(GRADE).toml
 
 .PHONY: help vectors vectors-check model-test phasor-table-check phasor-timing unit-timing sim reset-check
-.PHONY: function early place-check place-check-selftest ci signoff signoff-grade
+.PHONY: function early place-check place-check-selftest ci signoff signoff-grade signoff-run own-checks
 
 help:
 	@echo "make ci         the checks of continuous integration"
@@ -70,27 +70,40 @@ ci: tool-names tool-names-selftest model-test vectors-check phasor-table-check
 	$(MAKE) --no-print-directory GRADE=jtx $(CI_GRADE)
 	$(MAKE) --no-print-directory GRADE=jtx_1g2 $(CI_GRADE) check-dropin check-dropin-selftest DROPIN_REFERENCE=$(DROPIN_PLACED)
 
-# the whole layout, the sign-off run, and the project's own checks of what
-# sign-off does not measure, for each grade in turn (one whole sign-off at a
-# time); every part runs, and any failure fails the target
-# (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)
+# the whole layout of both grades, then each grade's sign-off run, one whole
+# sign-off at a time, while the project's own checks of what sign-off does
+# not measure run beside them; every part runs, and any failure fails the
+# target (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)
 SIGNOFF_FLAGS ?=
+OWN_CHECKS := feed-check check-routed check-fanout-placed scan-shift check-routed-faults reset-check \
+  check-floorplan equiv-final check-spares base-check
+OWN_CHECKS_LOG := build/checks/own_checks.log
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory GRADE=jtx signoff-grade || status=1; \
-	$(MAKE) --no-print-directory GRADE=jtx_1g2 signoff-grade || status=1; \
+	@for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade final || exit 1; done
+	@mkdir -p $(dir $(OWN_CHECKS_LOG))
+	@{ status=0; for grade in $(GRADES); do \
+	    echo "own checks of $$grade"; $(MAKE) --no-print-directory GRADE=$$grade own-checks || status=1; \
+	  done; echo "own checks exit $$status"; exit $$status; } > $(OWN_CHECKS_LOG) 2>&1 & checks=$$!; \
+	status=0; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff-run || status=1; done; \
+	wait $$checks || status=1; \
+	grep -E '^(own checks|PASS|FAIL|[a-z ]+ check:|SCAN SHIFT|RESET CHECK|[0-9]+ passed|base digest)' $(OWN_CHECKS_LOG); \
 	exit $$status
+
+signoff-run:
+	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS)
 
 # one grade: jtx_1g2 also checks its outline and pins against the 1.0 GHz
 # block's LEF, which its own make views writes
 SIGNOFF_GRADE_CHECKS_jtx :=
 SIGNOFF_GRADE_CHECKS_jtx_1g2 := check-dropin
+own-checks: final
+	@$(MAKE) -k --no-print-directory $(OWN_CHECKS) $(SIGNOFF_GRADE_CHECKS_$(GRADE))
+
 signoff-grade: final
 	@status=0; \
-	$(MAKE) --no-print-directory feed-check || status=1; \
-	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory check-routed check-fanout-placed scan-shift check-routed-faults \
-	  reset-check check-floorplan equiv-final check-spares $(SIGNOFF_GRADE_CHECKS_$(GRADE)) || status=1; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # drop-in: the grade's routed (else placed) outline and pins against the

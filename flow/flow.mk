@@ -231,3 +231,6 @@ check-floorplan-selftest: $(FLOW_BUILD)/jtx_place.def
 	$(call run-check,$(FLOW_BUILD)/jtx_place_broken.def,$(FLOW_BUILD)/check_floorplan_broken.log); \
 	  status=$$?; grep '^FAIL' $(FLOW_BUILD)/check_floorplan_broken.log; \
 	  test $$status -ne 0 && grep -q '^FAIL orientation_0' $(FLOW_BUILD)/check_floorplan_broken.log
+
+# metal-only ECO stage and the digest of the routed base
+include $(FLOW_DIR)/eco.mk

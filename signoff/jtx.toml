@@ -1,24 +1,6 @@
-include = ["signoff/jtx.limits.toml", "signoff/feed.toml", "signoff/block.toml"]
-design = "design.json"
+include = ["signoff/jtx.limits.toml", "signoff/feed.toml", "signoff/block.toml", "signoff/jtx.common.toml"]
 
 [files]
 synth = "build/flow/sites4/synth/jtx.v"
 def = "build/flow/sites4/final/jtx.def"
 gds = "build/flow/sites4/final/jtx.gds"
-
-# modes, at the 1.0 GHz period
-[[mode]]
-name = "func"
-sdc = ["constraints/jtx.sdc"]
-vars = { JTX_SDC_MODE = "func", JTX_CORE_PERIOD = "1000" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/jtx.sdc"]
-vars = { JTX_SDC_MODE = "shift", JTX_CORE_PERIOD = "1000" }
-
-# own checks, each shown failing on a bad input
-[[fault]]
-patch = "tests/faults/bank_active_no_reset.patch"
-command = "make reset-check"
-says = "RESET CHECK FAIL"

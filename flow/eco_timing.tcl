@@ -1,0 +1,59 @@
+# libraries of one corner
+set platform $::env(PLATFORM_DIR)
+set corner $::env(ECO_CORNER)
+set process [dict get {slow SS fast FF} $corner]
+set lib_dir $platform/lib/NLDM
+foreach flavour {LVT RVT SLVT} {
+  foreach name [list AO_${flavour}_${process}_nldm_211120.lib.gz INVBUF_${flavour}_${process}_nldm_220122.lib.gz \
+                  OA_${flavour}_${process}_nldm_211120.lib.gz SEQ_${flavour}_${process}_nldm_220123.lib \
+                  SIMPLE_${flavour}_${process}_nldm_211120.lib.gz] {
+    read_liberty $lib_dir/asap7sc7p5t_$name
+  }
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+
+# layout
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_def $::env(ECO_DEF)
+set_thread_count $::env(THREADS)
+
+# constraints of the functional mode, with the tree as built
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# parasitics of the layout
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(ECO_SPEF)
+read_spef $::env(ECO_SPEF)
+file delete $::env(ECO_SPEF)
+
+# worst slack of the block and through each touched net
+proc slack_ps {value} {
+  if {$value > 1e29 || $value < -1e29} { return "none" }
+  format %.1f $value
+}
+puts [format "timing %s: setup %s ps, hold %s ps, setup tns %.1f ps" $corner \
+  [slack_ps [sta::worst_slack -max]] [slack_ps [sta::worst_slack -min]] [sta::total_negative_slack -max]]
+
+set file [open $::env(ECO_TOUCHED)]
+set names [lsearch -all -inline -not [split [read $file] "\n"] {}]
+close $file
+foreach name $names {
+  set net [get_nets -quiet $name]
+  if {[llength $net] == 0} {
+    puts "timing $corner net $name: not in this layout"
+    continue
+  }
+  set slacks {}
+  foreach delay {max min} {
+    set paths [find_timing_paths -through $net -path_delay $delay -group_path_count 1]
+    lappend slacks [expr {[llength $paths] > 0 ? [slack_ps [get_property [lindex $paths 0] slack]] : "none"}]
+  }
+  puts "timing $corner net $name: setup [lindex $slacks 0] ps, hold [lindex $slacks 1] ps"
+}

@@ -1,6 +1,9 @@
 # Trial of the metal-only ECO stage on the 1.2 GHz base (make eco-trial
 # GRADE=jtx_1g2): a few nets of the output stage behind spare cells, with the
 # function kept. It is signed off in its own run and not released.
+# named as its grade, so that the figures of the trial are held to the
+# base's records and the locked limits of that name apply
+name = "jtx_1g2"
 include = ["signoff/jtx_1g2.limits.toml", "signoff/feed.toml", "signoff/block.toml", "signoff/jtx_1g2.common.toml"]
 
 [files]

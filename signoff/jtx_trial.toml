@@ -1,6 +1,9 @@
 # Trial of the metal-only ECO stage on the 1.0 GHz base (make eco-trial):
 # a few nets of the output stage behind spare cells, with the function kept.
 # It is signed off in its own run and not released.
+# named as its grade, so that the figures of the trial are held to the
+# base's records and the locked limits of that name apply
+name = "jtx"
 include = ["signoff/jtx.limits.toml", "signoff/feed.toml", "signoff/block.toml", "signoff/jtx.common.toml"]
 
 [files]

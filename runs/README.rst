@@ -202,6 +202,46 @@ do not have. Area is the standard-cell area without fill.
      - 0
      - 11,770
      - ``17-spares-base.rst``
+   * - trial ECO of ``jtx`` (eco1)
+     - f0d3904
+     - sign-off, FAIL (record only)
+     - +35.2
+     - 0
+     - +12.0
+     - -
+     - 0
+     - 11,209
+     - ``18-eco-trial.rst``
+   * - trial ECO of ``jtx_1g2`` (g-eco1p)
+     - f0d3904
+     - sign-off, partial
+     - +8.2
+     - 0
+     - +9.7
+     - -
+     - 0
+     - 11,770
+     - ``18-eco-trial.rst``
+   * - run of record of release 1.3, fresh clone, ``jtx`` (full13)
+     - f0d3904
+     - sign-off, PASS, release
+     - +35.2
+     - 0
+     - +12.0
+     - 2
+     - 0
+     - 11,209
+     - ``19-run-of-record-1.3.rst``
+   * - run of record of release 1.3, fresh clone, ``jtx_1g2`` (g-full4)
+     - f0d3904
+     - sign-off, PASS, release
+     - +7.2
+     - 0
+     - +9.7
+     - 4
+     - 0
+     - 11,770
+     - ``19-run-of-record-1.3.rst``
    * - router's register copies, copies out of the RTL
      - da0d246
      - routed, own checks

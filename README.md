@@ -11,13 +11,17 @@ top as GDS, LEF, Liberty, netlist, SPEF and SDC.
 
 ![floorplan](doc/images/floorplan.png)
 
-The picture shows the placed cells of the routed block of release 1.1
-(commit b2df6ba), coloured by unit: the row of eight SRAMs along the south
+The picture shows the placed cells of the routed block of release 1.3
+(the layout of 418d2ef, which f0d3904 rebuilds byte for byte), coloured by
+unit: the row of eight SRAMs along the south
 edge, two for each site, the four site lanes above them from west to east,
 each site's bank logic beside its SRAM pair, the rotation loop and the phasor
 generator between the lanes of sites 0 to 2, and the rotator along the north
 edge above site 2. The pass-through registers of the uplink bus run between
-the east SRAM pairs. It is drawn from the routed DEF by
+the east SRAM pairs. The framed white squares are the 51 islands of spare
+cells, on a 25 um grid over the logic and in the channels and beside nine
+units, and the red squares near the registers are the four metal revision
+pairs (both enlarged). It is drawn from the routed DEF by
 `scripts/floorplan_picture.py` (`make picture`). The routed metals are drawn
 in `doc/images/layout.png` by `scripts/layout_picture.py`.
 
@@ -26,74 +30,103 @@ in `doc/images/layout.png` by `scripts/layout_picture.py`.
 The block has two speed grades (configurations) with the same ports, pins,
 outline, functions, modes and bench: `jtx`, the 1.0 GHz block of the
 requirements, and `jtx_1g2`, the same block at 1.2 GHz (section Speed grade
-1.2 GHz below). Figures come from the run of record of release 1.2:
-`make signoff` on a fresh clone of commit e1dbdaa with an empty build
-folder, which rebuilt both layouts and signed off `jtx` as full11 and
-`jtx_1g2` as g-full2, one after the other (`runs/15-run-of-record-1.2.rst`).
-Their figures equal those of full10 (release 1.1, whose layout `jtx` keeps
-byte for byte) and of g-full1 (the grade's first whole run,
-`runs/14-signoff-1g2.rst`). "checks" are
-the own checks on the same layout (`make check-routed check-fanout-placed
-scan-shift check-routed-faults reset-check check-floorplan equiv-final
-feed-check`, and `check-dropin` for `jtx_1g2`), "bench" the testbench runs
-inside sign-off. Limits are those of both grades unless a row says
-otherwise.
+1.2 GHz below). From release 1.3 both carry spare cells and a metal revision
+field in their base (section Spare cells and the metal revision below).
+Figures come from full12 (`jtx`) and g-full3 (`jtx_1g2`), the whole
+sign-off runs on the layouts of 418d2ef (`runs/17-spares-base.rst`), which
+the run of record of release 1.3 rebuilt byte for byte from a fresh clone of
+f0d3904 and signed off again with `--release` as full13 and g-full4
+(`runs/19-run-of-record-1.3.rst`). "checks" are the own checks on the same
+layouts (`make own-checks`: feed points, routed checks, placed fanout, scan
+shift, the bad inputs of the routed checks, reset check, floorplan, routed
+equivalence, spares and revision pairs, base digest, and the drop-in for
+`jtx_1g2`), "bench" the testbench runs inside sign-off. Limits are those of
+both grades unless a row says otherwise.
 
 | target | limit | `jtx` (1.0 GHz) | run | `jtx_1g2` (1.2 GHz) | run |
 |---|---|---|---|---|---|
-| verdict of the whole sign-off | SIGNOFF PASS | SIGNOFF PASS, nothing pending | full11 | SIGNOFF PASS, nothing pending | g-full2 |
-| functional clock, setup slack at SS | 1.0 GHz (`jtx`), 1.2 GHz (`jtx_1g2`), slack >= 0 | +31.3 ps | full11 | +11.0 ps | g-full2 |
-| hold slack at FF | >= 0 | +10.2 ps | full11 | +8.3 ps | g-full2 |
-| scan shift clock, setup slack at SS | 100 MHz, slack >= 0 | +5.64 ns | full11 | +5.67 ns | g-full2 |
+| verdict of the whole sign-off | SIGNOFF PASS | SIGNOFF PASS | full12 | SIGNOFF PASS | g-full3 |
+| functional clock, setup slack at SS | 1.0 GHz (`jtx`), 1.2 GHz (`jtx_1g2`), slack >= 0 | +35.2 ps | full12 | +7.2 ps | g-full3 |
+| hold slack at FF | >= 0 | +12.0 ps | full12 | +9.7 ps | g-full3 |
+| scan shift clock, setup slack at SS | 100 MHz, slack >= 0 | +5.68 ns | full12 | +5.59 ns | g-full3 |
 | latency, `lyr_valid` to last `smp_valid` | at most 24 cycles | 20 cycles | bench | 20 cycles | bench |
 | subcarrier rate | one every 10 cycles | 10 cycles | bench | 10 cycles | bench |
-| die area (goal) | at most 42,500 um2 | 39,616 um2 (243.8 x 162.5 um) | full11 | 39,616 um2, the same outline | g-full2 |
-| outline and pins of the 1.0 GHz block (drop-in) | `jtx_1g2` only | - | - | equal, 1,018 of 1,018 pins | checks |
-| static IR drop, block's share | at most 1.5% (10.5 mV) | 0.92% (6.45 mV) | full11 | 1.10% (7.72 mV) | g-full2 |
-| clock pin slew at TT | at most 60 ps | 31.2 ps | full11 | 34.0 ps | g-full2 |
-| port register skew | at most 30 ps | 10.6 ps | full11 | 15.4 ps | g-full2 |
-| clock skew, latency | none given | 21.5 ps, 315 ps | full11 | 33.6 ps, 314 ps | g-full2 |
-| cells after synthesis | at most 104,000 (about 52,000 planned) | 60,881 | full11 | 61,169 | g-full2 |
-| SLVT share | at most 32% | 7.8% | checks | 5.6% | checks |
-| datapath register fanout after placement | at most 24 loads, copies from placement | 21, from the copy stage | checks | 22 placed, 21 routed | checks |
-| lane and rotator worst stages | within 200 ps | 865.3 to 905.2 ps, 39.9 apart | checks | 717.7 to 722.9 ps, 5.1 apart | checks |
-| scan chains | at most 400 flops, one clock | 34 chains, 47 to 288 flops | checks | 34 chains, 47 to 338 flops | checks |
+| die area (goal) | at most 42,500 um2 | 39,616 um2 (243.8 x 162.5 um) | full12 | 39,616 um2, the same outline | g-full3 |
+| outline and pins of release 1.2 | kept | equal, 1,018 of 1,018 pins (placed, against release 1.2's placed design) | `runs/17-spares-base.rst` | equal to `jtx`'s LEF, 1,018 of 1,018 pins | checks |
+| static IR drop, block's share | at most 1.5% (10.5 mV) | 0.82% (5.72 mV) | full12 | 1.45% (10.13 mV) | g-full3 |
+| clock pin slew at TT | at most 60 ps | 29.6 ps | full12 | 27.3 ps | g-full3 |
+| port register skew | at most 30 ps | 13.8 ps | full12 | 13.2 ps | g-full3 |
+| clock skew, latency | none given | 22.8 ps, 316 ps | full12 | 25.9 ps, 308 ps | g-full3 |
+| cells after synthesis | at most 104,000 (about 52,000 planned) | 60,864 | full12 | 61,213 | g-full3 |
+| spare cells, revision pairs | about 50 islands, 750 cells, under 0.5% of the core | 51 islands, 765 cells, 79.6 um2 (0.21%); 4 pairs, revision 0 | checks | the same | checks |
+| SLVT share | at most 32% | 4.9% | checks | 17.0% | checks |
+| datapath register fanout after placement | at most 24 loads, copies from placement | 21, from the copy stage | checks | 21 placed, 21 routed | checks |
+| lane and rotator worst stages | within 200 ps | 878.5 to 890.1 ps, 11.7 apart | checks | 666.4 to 711.3 ps, 44.8 apart | checks |
+| scan chains | at most 400 flops, one clock | 34 chains, 47 to 289 flops, 9,555 scan flops | checks | 34 chains, 47 to 338 flops, 11,188 | checks |
 | scan shift through every chain | passes | passes | checks | passes | checks |
 | routed netlist equal to the RTL | proved | proved, copies starting as their sources | checks | proved, the same way | checks |
-| routing layers | signals M2-M7, clocks M4-M7, supplies M8-M9 | as limited | checks, full11 | as limited | checks, g-full2 |
-| outline, utilization at floorplan | 1.5:1, 52% | 1.500, 52% (58.5% routed) | checks, full11 | 1.500, 52% (58.3% placed, 60.2% routed) | checks, g-full2 |
-| DRC beyond a stock block, router violations | 0 | 0, 0 (85 of 425 windows a run) | full11 | 0, 0 (85 of 425 windows a run) | g-full2 |
-| line and branch coverage | at least 90% | 100%, 99.0% | full11 | 100%, 99.0% | g-full2 |
-| mutants caught | all | 100% | full11 | 100% | g-full2 |
-| power (workload, TT), leakage | none given | 49.2 mW, 1.09 mW | full11 | 57.4 mW, 1.08 mW | g-full2 |
+| routing layers | signals M2-M7, clocks M4-M7, supplies M8-M9 | as limited | checks, full12 | as limited | checks, g-full3 |
+| outline, utilization | 1.5:1, 52% at floorplan (release 1.1's outline) | 1.500, 58.9% routed | checks, full12 | 1.500, 60.3% routed | checks, g-full3 |
+| DRC beyond a stock block, router violations | 0 | 0, 0 (85 of 425 windows a run) | full12 | 0, 0 (85 of 425 windows a run) | g-full3 |
+| line and branch coverage | at least 90% | 100%, 99.0% | full12 | 100%, 99.0% | g-full3 |
+| mutants caught | all | 100% | full12 | 100% | g-full3 |
+| power (workload, TT), leakage | none given | 49.5 mW, 1.08 mW | full12 | 57.8 mW, 1.15 mW | g-full3 |
 
 ## Status
 
-Both grades are signed off in release 1.2 (commit e1dbdaa). Its run of
-record, `make signoff` on a fresh clone, ended SIGNOFF PASS for `jtx`
-(full11) and for `jtx_1g2` (g-full2) with `signoff/pending` empty, and every
-own check of both grades passed, the drop-in comparison of `jtx_1g2` with
-the 1.0 GHz block's LEF among them; the release runs on the same clone
-(`--release`) ended SIGNOFF PASS for `jtx` (release3) and `jtx_1g2`
-(g-release1) (`runs/15-run-of-record-1.2.rst`). The RTL was frozen at commit f82d5ec and
-changed twice since: at eb3e856, where the register copies left the RTL for
-the copy stage of the flow (review case D1), and at a62cee6, where the
-grade's stage cuts came in behind the define `JTX_1G2` for the stages that
-the placed trial found over 833 ps (`runs/13-trial-1g2.rst`), leaving the
-1.0 GHz netlist unchanged. An RTL change needs a reason from a report, a
-review finding or a failing test.
+Release 1.3 (commit f0d3904) carries spare cells and a metal revision field
+in the base of both grades. Its run of record, `make signoff
+SIGNOFF_FLAGS=--release` on a fresh clone with an empty build folder and an
+empty `HOME`, rebuilt both layouts byte for byte equal to those of full12
+and g-full3 and to the committed base digests, and ended SIGNOFF PASS for `jtx` (full13) and `jtx_1g2` (g-full4) with the
+release bars and nothing pending, with every own check of both grades
+passing (`runs/19-run-of-record-1.3.rst`). The ECO stage is proven on a trial of
+each grade (`runs/18-eco-trial.rst`), with the whole sign-off of the trials
+still open (below). The RTL was frozen at commit f82d5ec and changed three
+times since: at eb3e856, where the register copies left the RTL for the
+copy stage of the flow (review case D1), at a62cee6, where the grade's
+stage cuts came in behind the define `JTX_1G2` (`runs/13-trial-1g2.rst`),
+and at 81f792b, where `INFO[7:4]` came to read the metal revision from four
+tie-cell pairs (the plan for release 1.3 and review case G1). An RTL change
+needs a reason from a report, a review finding or a failing test.
 
 Closed: the RTL at full size with its testbench, mutants and coverage, at
 both grades; the routed layouts and the hand-off packages (`make handoff`,
 read back in a fresh timing session); every sign-off check and every own
 check of both grades; the register copies from the placement
-(`runs/11-copies-from-placement.rst`); the findings of the reviews, listed
-in `doc/design_review.rst`.
+(`runs/11-copies-from-placement.rst`); the spare islands and revision pairs
+in both bases, with their own check (`runs/17-spares-base.rst`); the ECO
+stage and the base digests (`runs/18-eco-trial.rst`); the findings of the
+reviews, listed in `doc/design_review.rst`.
 
 Open or partial, although sign-off passes:
 
-- Sign-off's DRC draws 85 of the 425 windows of the die at each run. On the
-  layout of `jtx` (release 1.1), draws of 45 further seeds together checked 347
+- The trials of the ECO stage have no passing whole sign-off yet. eco1, the
+  whole run of the `jtx` trial, passed 30 checks, `frozen` among them, and
+  failed `record` alone, because the configuration then had a name of its
+  own with no row in `runs/signoff.csv`; the trial configurations are now
+  named as their grade, and their whole runs under that name have not been
+  made. The `jtx_1g2` trial had a partial run only (g-eco1p). Both trials
+  allow the new VIA12 of each net that a spare output drives in `frozen`'s
+  M1 comparison (`except = ["eco_*"]`, with its reason), since sign-off
+  counts a via on M1 as a change of M1 (`runs/18-eco-trial.rst`).
+- The spare `inv0` of each island abuts the tie-low, and the router could
+  not keep their input vias apart once on two nets, so an ECO uses `inv1`
+  and `muxinv` (`runs/18-eco-trial.rst`).
+- The chains' lengths are not those of release 1.2: the copy stage works
+  on the first placement, which the revision read logic moved, and made 11
+  more copies in `jtx` and 5 in `jtx_1g2`. The chain count and scan ports
+  are unchanged (`runs/17-spares-base.rst`).
+- The IR drop of `jtx_1g2` rose to 10.13 mV of its 10.5 mV limit (7.72 in
+  release 1.2) with its power almost unchanged, and its setup slack fell to
+  +7.2 ps; the drop map was not read.
+- DRC draws of the layouts of release 1.3: on `jtx`, the default draw and
+  six further seeds checked 246 of the 425 windows with no marker beyond the
+  stock rules; `jtx_1g2` has its default draws alone (85 windows). The 45
+  further seeds of each grade planned for this release were not run, and
+  179 and 340 windows are unchecked on this layout.
+- Sign-off's DRC draws 85 of the 425 windows of the die at each run. Before
+  the spares, on the layout of `jtx` (release 1.1), draws of 45 further seeds together checked 347
   windows with no marker beyond the stock rules (`runs/08-drc-coverage.rst`).
   The 78 windows never drawn, 72 of them over the SRAM row, are listed there
   and have not been checked by the deck; the last draws added up to four
@@ -138,7 +171,7 @@ Open or partial, although sign-off passes:
 
 Departures from the plan:
 
-- Four sites give 60,881 cells after synthesis, against the planned 52,000.
+- Four sites give 60,864 cells after synthesis, against the planned 52,000.
   The requirements fix eight SRAMs, so `SITES` stays 4, though three sites
   came nearer the cell count at the trial (`runs/01-trial-sites.rst`).
 - The chain count is 34, not the 23 fixed at the trial. Release 1.0 wrote the
@@ -155,14 +188,13 @@ and bench, in the 1.0 GHz block's outline and pin places
 (`signoff/jtx_1g2.toml`, `designs/jtx_1g2.json`, limits
 `signoff/jtx_1g2.limits.toml`). Its define `JTX_1G2` turns on the changed
 stages (specification, section Speed grade 1.2 GHz); without it the RTL
-gives release 1.1's netlist byte for byte, so `jtx` keeps release 1.1's
-layout. Every make target takes `GRADE=jtx` (the default) or
+gives the 1.0 GHz block. Every make target takes `GRADE=jtx` (the default) or
 `GRADE=jtx_1g2`, with a build folder of its own.
 
 ![floorplan of jtx_1g2](doc/images/floorplan_jtx_1g2.png)
 
 The picture shows the placed cells of the grade's routed block (the layout
-of g-full1 and of release 1.2), drawn as the 1.0 GHz block's picture is
+of g-full3 and of release 1.3), drawn as the 1.0 GHz block's picture is
 (`make picture GRADE=jtx_1g2`). The floorplan is that of `jtx`: the lanes
 are larger (43.2% of each lane region against 39.5%), since the vector copy
 holds the Booth digits and stage 1 holds a third row.
@@ -193,6 +225,24 @@ Status of the grade:
 - Open: 74 windows of the grade's layout not reached by the 45 further DRC
   draws (Open or partial, above).
 
+## Spare cells and the metal revision
+
+From release 1.3 the base of both grades can take a functional change of up
+to about 30 gates and 4 flops in metal alone (M2 to M7 and V1 to V7), with
+the cells, their places, the fill, M1, M8 and M9 as released. Each of 51
+islands holds 15 LVT spare cells (two inverters, a buffer, two NAND2, two
+NOR2, an AOI22, an OAI22, an XOR2, an AO22 and an inverter for a 2:1 mux, a
+flip-flop without scan, a tie-high and a tie-low), with every input tied and
+every output open; 42 islands lie on a 25 um grid and 9 beside units. They
+are made after the main global placement and FIXED (`flow/spares.tcl`), and
+`make check-spares` checks them. `INFO[7:4]` reads the metal revision, 0
+here, from four tie-low cells with a tie-high beside each
+(`rtl/jtx_metal_rev.v`). `make eco-trial` rebuilds a grade's base, checks it
+against the digest committed in `flow/base/`, and applies a change list from
+`eco/` by the ECO stage, which routes only the touched nets and fails where
+any other net's wiring changed (`eco/README.rst`). The specification,
+section Spare cells and the metal revision, gives the rules.
+
 ## Releases
 
 A release is named by its commit. Its run of record is `make signoff` on a
@@ -210,8 +260,11 @@ leaves to the SoC top.
 | 1.0 | e59ab5d | full8, SIGNOFF PASS (`runs/09-run-of-record.rst`) | release1, SIGNOFF PASS, nothing pending | first release |
 | 1.1 | 78ef64f | full10, SIGNOFF PASS (`runs/12-run-of-record-1.1.rst`) | release2, SIGNOFF PASS, nothing pending | register copies from the placement, not the RTL (7,826 registers and 1,736 copies, was 12,373); die 39,616 um2 (was 42,438); views written with the tree built and compared with flat timing; DRC windows drawn on the new layout |
 | 1.2 | e1dbdaa | full11 (`jtx`) and g-full2 (`jtx_1g2`), both SIGNOFF PASS (`runs/15-run-of-record-1.2.rst`) | release3 (`jtx`) and g-release1 (`jtx_1g2`), SIGNOFF PASS, nothing pending | the speed grade `jtx_1g2` at 833 ps beside `jtx`, a drop-in with the same outline, pins, latency and chains (stage cuts behind `JTX_1G2`, `runs/13-trial-1g2.rst`); `jtx` unchanged, its layout byte for byte release 1.1's; the routed check bounds the grade's rounding stage |
+| 1.3 | f0d3904 | full13 (`jtx`) and g-full4 (`jtx_1g2`), both SIGNOFF PASS with the release bars (`runs/19-run-of-record-1.3.rst`) | the same runs, made with `--release` | 51 islands of spare cells and four metal revision pairs in both bases, `INFO[7:4]` reads the revision (0); the outline fixed by DIE_AREA for both grades; the ECO stage and the committed base digests; the own checks know the spares |
 
-Releases 1.0 and 1.1 stay buildable from their commits (release 1.1 was
+From release 1.3 the run of record is `make signoff SIGNOFF_FLAGS=--release`,
+so each grade's whole run is its release run. Releases 1.0 to 1.2 stay
+buildable from their commits; releases 1.0 and 1.1 (release 1.1 was
 built again from 78ef64f on this release's machine, `runs/14-signoff-1g2.rst`).
 
 ## Documents
@@ -223,7 +276,7 @@ built again from 78ef64f on this release's machine, `runs/14-signoff-1g2.rst`).
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `doc/verification.rst` | reference model, bench cases and runs |
 | `doc/integration.rst` | the speed grades side by side; hand-off views, pins, budgets, clocks, resets, supply, scan and power for the SoC top |
-| `runs/` | the runs table and a record of each run that decided something (`13-trial-1g2.rst`: the 1.2 GHz grade's placed trials; `14-signoff-1g2.rst`: its layout and sign-off; `15-run-of-record-1.2.rst`: release 1.2; `16-drc-coverage-1g2.rst`: its DRC draws) |
+| `runs/` | the runs table and a record of each run that decided something (`13-trial-1g2.rst`: the 1.2 GHz grade's placed trials; `14-signoff-1g2.rst`: its layout and sign-off; `15-run-of-record-1.2.rst`: release 1.2; `16-drc-coverage-1g2.rst`: its DRC draws; `17-spares-base.rst`: the bases with spares; `18-eco-trial.rst`: the ECO trials; `19-run-of-record-1.3.rst`: release 1.3) |
 
 ## Building and testing
 
@@ -239,19 +292,27 @@ simulator, runs sign-off's lock, design, bench, mutant and coverage checks,
 synthesizes and places the block, checks the placed design's constraints,
 macros and supplies, checks that the register copy stage fails on a register
 that it leaves over the limit, proves the placed netlist equal to the RTL,
-runs sign-off's early checks on the placed DEF, and checks the floorplan (and
-that this check fails on a broken DEF); for `jtx_1g2` it also compares the
+runs sign-off's early checks on the placed DEF, checks the floorplan (and
+that this check fails on a broken DEF), checks the spare islands and revision
+pairs of the placed design, and sees the placed-design check fail on a
+register whose clock is tied low like a spare flop's and on a missing spare
+flop; for `jtx_1g2` it also compares the
 placed outline and pins with those of `jtx` (and sees that comparison fail on a moved pin). On a clean
 checkout of commit 1675653, with an empty `HOME`, `.ci/run` passed in 13.9
 minutes on eight threads for both grades, with nothing else running on the
 machine but a DRC coverage count in its first two minutes (commit 95e9861,
 one grade: 4.8 minutes). On the machine that replaced it (15 cores, 47 GB), a clean
 checkout of commit 7edf57e passed `.ci/run` in 24.0 minutes with an empty
-`HOME` and nothing else running.
+`HOME` and nothing else running. A clean checkout of f0d3904 (release 1.3,
+with the spare checks) passed in 29.0 minutes with an empty `HOME`, at a
+lower priority beside the run of record and a partial sign-off run.
 
 Other targets: `make sim` (bench runs), `make place`, `make final` (routed
-layout and GDS), `make equiv-final` (the routed netlist against the RTL), `make views` (LEF and Liberty), `make signoff` (the layout,
-the whole sign-off run and the own checks), `make handoff` (the hand-off
+layout and GDS), `make equiv-final` (the routed netlist against the RTL), `make views` (LEF and Liberty), `make signoff` (both layouts,
+the whole sign-off run of each grade and the own checks), `make own-checks`
+(one grade's own checks on its routed layout), `make check-spares`, `make
+eco-trial` (the ECO stage's trial of a grade), `make base-check` (the routed
+base against its committed digest), `make handoff` (the hand-off
 package and its read-back), `make views-compare` (the Liberty views against
 flat timing of the routed block), `make picture` and `make pin-table` (the README's
 picture and the integration notes' pin table, from the routed layout). The build folder `build/` should

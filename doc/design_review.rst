@@ -505,8 +505,9 @@ scan shift, a reset, the project's own checks and a later functional ECO.
        other net, keeps a touched clock net on M4 to M7, and fails where the
        wiring of an untouched net changed.
      - The trial ECO's record in runs/ (nets rerouted against the change
-       list) and its sign-off runs with ``[frozen]``, eco1 and
-       g-eco1.
+       list) and its whole sign-off runs with ``[frozen]`` under the
+       grade names, eco2 and g-eco2 (both SIGNOFF PASS, 9 and 10 nets
+       rerouted, hold at FF +12.0 ps and +9.7 ps as in the bases).
 
 Two points were weighed and left out. The ASAP7 technology LEF has no antenna
 rules, so the stage's rule against antenna diodes costs nothing in this kit.

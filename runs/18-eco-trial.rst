@@ -90,10 +90,54 @@ removed, resized and moved 0, nets rerouted 9, ``base_layers``, ``ports``,
 held), and its figures equal full12's (setup +35.2 ps, hold +12.0 ps, IR
 0.82%, power 49.51 mW against 49.51). Both trial configurations are now
 named as their grade, so that ``record`` holds a trial to the base's
-figures; the whole runs with that name have not been made.
+figures.
 
-The ``jtx_1g2`` trial did not get a whole run in this session, because the
-run of record of the release came first. g-eco1p, ``signoff run
+eco2 and g-eco2 are the whole runs under the grade names, ``signoff run
+signoff/jtx_trial.toml -j 8 --out build/signoff/eco2`` and then ``signoff
+run signoff/jtx_1g2_trial.toml -j 8 --out build/signoff/g-eco2``, one at a
+time, with the files of 64b8bea, on trial layouts that ``make eco-trial``
+and ``make eco-trial GRADE=jtx_1g2`` had just rebuilt from bases that
+``make base-check`` matched with their committed digests (summaries in
+``excerpts/signoff-eco2.txt`` and ``excerpts/signoff-g-eco2.txt``). Both
+ended SIGNOFF PASS, with 31 checks passed and antenna, rebuilt and levels
+not applicable, ``record`` 17 of 17 against the base's rows, and no
+``--record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eco2 (``jtx``)
+     - g-eco2 (``jtx_1g2``)
+   * - ``frozen``
+     - 10 of 10: ``base_layers``, ``ports``, ``pins``, ``pin_order``,
+       ``outline``, ``logic``, M1, M8, M9 with 0 changes; the 4 new VIA12
+       allowed by ``except``
+     - the same, 10 of 10
+   * - cells added, removed, resized, moved; nets rerouted
+     - 0, 0, 0, 0; 9
+     - 0, 0, 0, 0; 10
+   * - setup (SS), hold (FF), shift setup (SS)
+     - +35.2 ps, +12.0 ps, +5.68 ns (base +35.2, +12.0, +5.68)
+     - +8.2 ps, +9.7 ps, +5.59 ns (base +7.2, +9.7, +5.59)
+   * - IR drop, power
+     - 0.82% (5.72 mV), 49.51 mW (base the same)
+     - 1.45% (10.13 mV), 57.81 mW (base the same)
+   * - ``constrained``
+     - 19 of 19: no register clock pin without a clock, no register
+       clocked in no mode, with the 51 spare flops' clocks tied low
+     - the same, 19 of 19
+   * - ``equiv``, ``rtl``, ``lvs``, ``drc`` (default draw)
+     - pass
+     - pass
+
+The trial netlists also pass the project's scan shift (``make scan-shift``
+with ``FINAL_DEF`` and ``SCAN_NETLIST`` set to the trial's DEF and
+netlist): 34 chains of 47 to 289 flops (``jtx``) and 47 to 338
+(``jtx_1g2``), every scan flop stitched, 102 of 102 shift checks passed
+each.
+
+Before those, the ``jtx_1g2`` trial had a partial run. g-eco1p, ``signoff run
 signoff/jtx_1g2_trial.toml --only`` with every layout, timing and logic
 check that the ECO can move (frozen, slack, electrical, clocks,
 parasitics, corners, placement, routing, grid, macros, power, ir, lvs,
@@ -124,6 +168,8 @@ Weaknesses found
   would free it; the base is released as it is.
 - A touched tie net reaches the spare flop's clock pin, so it is routed on
   M4 to M7 as a clock net.
-- Not run on the trial layouts: the equivalence of the trial netlist with
-  the RTL (sign-off's ``equiv`` and ``rtl`` passed in eco1), the project's
-  routed and spare checks, and the scan shift.
+- Not run on the trial layouts: the project's own equivalence of the trial
+  netlist with the RTL (sign-off's ``equiv`` and ``rtl`` passed in eco2 and
+  g-eco2), and the project's routed and spare checks; the spare check is
+  written for the base, in which every spare output is open, and would fail
+  on a trial by design.

@@ -242,6 +242,26 @@ do not have. Area is the standard-cell area without fill.
      - 0
      - 11,770
      - ``19-run-of-record-1.3.rst``
+   * - trial ECO of ``jtx``, named as its grade (eco2)
+     - 64b8bea
+     - sign-off, PASS
+     - +35.2
+     - 0
+     - +12.0
+     - -
+     - 0
+     - 11,209
+     - ``18-eco-trial.rst``
+   * - trial ECO of ``jtx_1g2``, named as its grade (g-eco2)
+     - 64b8bea
+     - sign-off, PASS
+     - +8.2
+     - 0
+     - +9.7
+     - -
+     - 0
+     - 11,770
+     - ``18-eco-trial.rst``
    * - router's register copies, copies out of the RTL
      - da0d246
      - routed, own checks

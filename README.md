@@ -81,8 +81,10 @@ empty `HOME`, rebuilt both layouts byte for byte equal to those of full12
 and g-full3 and to the committed base digests, and ended SIGNOFF PASS for `jtx` (full13) and `jtx_1g2` (g-full4) with the
 release bars and nothing pending, with every own check of both grades
 passing (`runs/19-run-of-record-1.3.rst`). The ECO stage is proven on a trial of
-each grade (`runs/18-eco-trial.rst`), with the whole sign-off of the trials
-still open (below). The RTL was frozen at commit f82d5ec and changed three
+each grade: eco2 (`jtx`) and g-eco2 (`jtx_1g2`), whole sign-off runs of the
+trial layouts under the grade names with `[frozen]` starting from the base
+checked against its committed digest, both ended SIGNOFF PASS with the files
+of 64b8bea (`runs/18-eco-trial.rst`). The RTL was frozen at commit f82d5ec and changed three
 times since: at eb3e856, where the register copies left the RTL for the
 copy stage of the flow (review case D1), at a62cee6, where the grade's
 stage cuts came in behind the define `JTX_1G2` (`runs/13-trial-1g2.rst`),
@@ -101,15 +103,10 @@ reviews, listed in `doc/design_review.rst`.
 
 Open or partial, although sign-off passes:
 
-- The trials of the ECO stage have no passing whole sign-off yet. eco1, the
-  whole run of the `jtx` trial, passed 30 checks, `frozen` among them, and
-  failed `record` alone, because the configuration then had a name of its
-  own with no row in `runs/signoff.csv`; the trial configurations are now
-  named as their grade, and their whole runs under that name have not been
-  made. The `jtx_1g2` trial had a partial run only (g-eco1p). Both trials
-  allow the new VIA12 of each net that a spare output drives in `frozen`'s
-  M1 comparison (`except = ["eco_*"]`, with its reason), since sign-off
-  counts a via on M1 as a change of M1 (`runs/18-eco-trial.rst`).
+- The trials of the ECO stage allow the new VIA12 of each net that a spare
+  output drives in `frozen`'s M1 comparison (`except = ["eco_*"]`, with its
+  reason), since sign-off counts a via on M1 as a change of M1, although
+  the drawn M1 is unchanged (`runs/18-eco-trial.rst`).
 - The spare `inv0` of each island abuts the tie-low, and the router could
   not keep their input vias apart once on two nets, so an ECO uses `inv1`
   and `muxinv` (`runs/18-eco-trial.rst`).
@@ -119,7 +116,15 @@ Open or partial, although sign-off passes:
   are unchanged (`runs/17-spares-base.rst`).
 - The IR drop of `jtx_1g2` rose to 10.13 mV of its 10.5 mV limit (7.72 in
   release 1.2) with its power almost unchanged, and its setup slack fell to
-  +7.2 ps; the drop map was not read.
+  +7.2 ps. The drop map of g-full3 puts both rails' worst points in the
+  channels between the sites' SRAMs: VSS at 10.13 mV at the east end of a
+  row in the channel between sites 1 and 2, beside a second-level clock
+  buffer (`clkbuf_5_4__f_clk_core`, BUFx12f, 29 uW, the fourth-largest
+  standard-cell power), and VDD at 9.38 mV in the channel between sites 2
+  and 3; in `jtx` the same channels read at most 5.29 and 4.80 mV
+  (`runs/20-layouts-1.3.rst`). Why they drop more in this grade was
+  not traced, and a fix would change the base; none is made in this
+  release.
 - DRC draws of the layouts of release 1.3: on `jtx`, the default draw and
   six further seeds checked 246 of the 425 windows with no marker beyond the
   stock rules; `jtx_1g2` has its default draws alone (85 windows). The 45
@@ -148,17 +153,17 @@ Open or partial, although sign-off passes:
   cycles.
 - SRAM timing and power are estimates: the SRAM has a typical-only timing
   view, and sign-off counts each SRAM at its Liberty power plus 1.5 mW.
-- The Liberty views agree with flat timing of the routed block within 3.7 ps
-  in `func`, but for `scan_in` (12.7 ps at SS, the port wire behind the pin,
-  which the view holds as a lumped capacitance) and the resets (up to
-  87.9 ps looser, since their bound ignores clock latency). In `shift` the
-  views were not compared where flat timing stops at clock gates held open
-  (run views2, `runs/10-view-comparison.rst`). The views of `jtx_1g2` agree
-  within 4.8 ps in `func`, but for `lyr_data[75]` (10.5 ps tighter at SS)
-  and `scan_in` (12.0 ps), the longest port nets, and the resets (54.0 ps
-  looser), with `shift` compared as far as for `jtx`
-  (`runs/14-signoff-1g2.rst`); `make views-compare` ends FAIL on these lines
-  in both grades.
+- On the layouts of release 1.3 the Liberty views of `jtx` agree with flat
+  timing of the routed block within 7.9 ps in `func` at both corners, but
+  for `scan_in` (12.6 ps at SS, the port wire behind the pin, which the
+  view holds as a lumped capacitance) and the resets (up to 49.6 ps looser,
+  since their bound ignores clock latency); those of `jtx_1g2` within 6.2
+  ps, but for `lyr_data[91]` (10.3 ps tighter at SS) and `scan_in` (11.2
+  ps), the longest port nets, and the resets (117.0 ps looser)
+  (`runs/20-layouts-1.3.rst`). In `shift` the views were not compared where
+  flat timing stops at clock gates held open (run views2,
+  `runs/10-view-comparison.rst`); `make views-compare` ends FAIL on these
+  lines in both grades.
 - The hand-off SDCs name register clock pins as the budgets' reference, so
   they serve a top that times the block from its netlist and SPEF; a top that
   uses the Liberty views sets its own port constraints. The pins are chosen

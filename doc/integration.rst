@@ -81,6 +81,15 @@ looser at SS, for the reason given
 below. As for ``jtx``, ``shift`` was not compared where flat timing stops at
 clock gates held open.
 
+On the layouts of release 1.3, with the spares, the comparison ran again for
+both grades (run record Layouts of release 1.3, section Views against flat
+timing). The views of ``jtx`` agree in ``func`` within 7.9 ps at both
+corners but for ``scan_in`` (12.6 ps at SS) and the resets (49.6 ps looser);
+those of ``jtx_1g2`` within 3.8 ps at SS and 3.1 ps at FF but for
+``lyr_data[91]`` (10.3 ps and 6.2 ps tighter), ``scan_in`` (11.2 ps and
+6.1 ps) and the resets (117.0 ps looser at SS). The port nets' capacitances
+were not measured again on these layouts.
+
 Scan of the grades
 ------------------
 

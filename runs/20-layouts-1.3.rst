@@ -1,11 +1,61 @@
-Layouts of release 1.3: views against flat timing, drop map
-===========================================================
+Layouts of release 1.3: DRC draws, views against flat timing, drop map
+=====================================================================
 
 Questions: on the base layouts of release 1.3 (commit f0d3904, the layouts
 of full13 and g-full4, byte for byte those of full12 and g-full3 and of the
-committed base digests), do the Liberty views of
+committed base digests), do the windows that sign-off's default draw leaves
+out hold markers beyond the stock rules; do the Liberty views of
 ``jtx_1g2`` agree with flat timing at the fast corner too; and where does
 the drop of ``jtx_1g2``, 10.13 mV of its 10.5 mV limit, come from?
+
+DRC draws
+---------
+
+Each draw is ``signoff run signoff/GRADE.toml --only drc --seed N -j 3
+--out build/signoff/d13-N`` (``jtx``) or ``g-d13-N`` (``jtx_1g2``), on the
+working checkout of f0d3904 and 64b8bea, whose layouts are those of the
+release. Two to five ran side by side, 28 to 37 minutes each; a draw was
+counted only once its run had ended. ``make drc-coverage DRC_RUNS=...``
+(``GRADE=jtx_1g2`` for the grade) counted the windows with the default
+draw of full12 or g-full3 first. Every draw passed, with no marker beyond
+the rules that stock blocks break too (41,807 to 46,813 stock markers a
+draw, not judged).
+
+.. list-table::
+   :header-rows: 1
+
+   * - draws
+     - windows checked, ``jtx``
+     - windows checked, ``jtx_1g2``
+   * - default draw
+     - 85
+     - 85
+   * - seeds 1 to 5
+     - 236
+     - 234
+   * - seeds 1 to 8
+     - 268
+     - 266
+   * - ``jtx``: seeds 9 to 13
+     - 287
+     -
+   * - ``jtx_1g2``: seeds 61 to 65
+     -
+     - 290
+   * - seeds 121 to 125
+     - 307
+     - 305
+
+Nineteen seeds of ``jtx`` (1 to 13, 121 to 125) and eighteen of
+``jtx_1g2`` (1 to 8, 61 to 65, 121 to 125) were drawn, of the 45 planned
+for each: the rest (``jtx`` 14 to 18, 61 to 72, 126 to 130, 181 to 185;
+``jtx_1g2`` 9 to 18, 66 to 72, 126 to 130, 181 to 185) were not run, for
+the session's time. 307 and 305 of the 425 windows are checked; 118 and
+120 are not, 102 and 103 of them over the SRAM row (window rows 0 to 8) and
+15 and 17 along the north edge (rows 14 to 16). The last five draws of
+each grade still added 1 to 9 windows each. The unchecked windows are
+listed by ``make drc-coverage`` in the same form as in the records of
+earlier releases.
 
 Views against flat timing
 -------------------------

@@ -125,11 +125,13 @@ Open or partial, although sign-off passes:
   (`runs/20-layouts-1.3.rst`). Why they drop more in this grade was
   not traced, and a fix would change the base; none is made in this
   release.
-- DRC draws of the layouts of release 1.3: on `jtx`, the default draw and
-  six further seeds checked 246 of the 425 windows with no marker beyond the
-  stock rules; `jtx_1g2` has its default draws alone (85 windows). The 45
-  further seeds of each grade planned for this release were not run, and
-  179 and 340 windows are unchecked on this layout.
+- DRC draws of the layouts of release 1.3: the default draw and 19 further
+  seeds on `jtx` checked 307 of the 425 windows, and 18 seeds on `jtx_1g2`
+  305, all with no marker beyond the stock rules
+  (`runs/20-layouts-1.3.rst`). 26 and 27 of the 45 seeds of each grade
+  planned for this release were not run, for time; 118 and 120 windows are
+  unchecked on these layouts, most over the SRAM row, and the last draws
+  still added windows.
 - Sign-off's DRC draws 85 of the 425 windows of the die at each run. Before
   the spares, on the layout of `jtx` (release 1.1), draws of 45 further seeds together checked 347
   windows with no marker beyond the stock rules (`runs/08-drc-coverage.rst`).
@@ -281,7 +283,7 @@ built again from 78ef64f on this release's machine, `runs/14-signoff-1g2.rst`).
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `doc/verification.rst` | reference model, bench cases and runs |
 | `doc/integration.rst` | the speed grades side by side; hand-off views, pins, budgets, clocks, resets, supply, scan and power for the SoC top |
-| `runs/` | the runs table and a record of each run that decided something (`13-trial-1g2.rst`: the 1.2 GHz grade's placed trials; `14-signoff-1g2.rst`: its layout and sign-off; `15-run-of-record-1.2.rst`: release 1.2; `16-drc-coverage-1g2.rst`: its DRC draws; `17-spares-base.rst`: the bases with spares; `18-eco-trial.rst`: the ECO trials; `19-run-of-record-1.3.rst`: release 1.3) |
+| `runs/` | the runs table and a record of each run that decided something (`13-trial-1g2.rst`: the 1.2 GHz grade's placed trials; `14-signoff-1g2.rst`: its layout and sign-off; `15-run-of-record-1.2.rst`: release 1.2; `16-drc-coverage-1g2.rst`: its DRC draws; `17-spares-base.rst`: the bases with spares; `18-eco-trial.rst`: the ECO trials; `19-run-of-record-1.3.rst`: release 1.3; `20-layouts-1.3.rst`: its DRC draws, views and drop map) |
 
 ## Building and testing
 
@@ -310,7 +312,8 @@ one grade: 4.8 minutes). On the machine that replaced it (15 cores, 47 GB), a cl
 checkout of commit 7edf57e passed `.ci/run` in 24.0 minutes with an empty
 `HOME` and nothing else running. A clean checkout of f0d3904 (release 1.3,
 with the spare checks) passed in 29.0 minutes with an empty `HOME`, at a
-lower priority beside the run of record and a partial sign-off run.
+lower priority beside the run of record and a partial sign-off run. CI's own run on the landed commit 64b8bea
+passed in 25.7 minutes (1,541 s).
 
 Other targets: `make sim` (bench runs), `make place`, `make final` (routed
 layout and GDS), `make equiv-final` (the routed netlist against the RTL), `make views` (LEF and Liberty), `make signoff` (both layouts,

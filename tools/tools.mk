@@ -73,10 +73,16 @@ SIM_EXE ?= poppy
 define run-bench
 	mkdir -p $(1)
 	{ ls $(abspath rtl)/*.v; echo $(abspath tb/jtx_tb.sv); ls $(abspath tb/models)/*.v $(abspath cells)/*.v; } > $(1)/files.f
+	$(call run-bench-files,$(1),$(2),$(1)/files.f,)
+endef
+
+# simulator: bench runs on a file list; $(1) build folder, $(2) run names,
+# $(3) file list, $(4) plusargs of every run
+define run-bench-files
 	@passed=0; failed=0; seed=1; \
 	for name in $(2); do \
-	  $(SIM_EXE) sim -f $(1)/files.f --top jtx_tb --seed $$seed --threads 2 $(foreach name,$(JTX_DEFINES),-D $(name)) \
-	    +test=$$name +period_ns=$(PERIOD_NS) > $(1)/$$name.log 2>&1; status=$$?; \
+	  $(SIM_EXE) sim -f $(3) --top jtx_tb --seed $$seed --threads 2 $(foreach name,$(JTX_DEFINES),-D $(name)) \
+	    +test=$$name $(4) +period_ns=$(PERIOD_NS) > $(1)/$$name.log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(1)/$$name.log)" = "BENCH PASS" ]; then \
 	    passed=$$((passed + 1)); echo "PASS $$name $$(grep '^FIGURE' $(1)/$$name.log | cut -d' ' -f2- | paste -sd' ')"; \
 	  else \
@@ -87,12 +93,38 @@ define run-bench
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 endef
 
+# simulator: runs of the carry-on bench, judged later from their logs; $(1)
+# build folder, $(2) run names, $(3) file list, $(4) plusargs of every run,
+# $(5) "gates" where the list holds a netlist with the kit's cell models.
+# Prints each run's last line.
+define run-bench-carry-on
+	rm -rf $(1) && mkdir -p $(1)
+	@seed=1; \
+	for name in $(2); do \
+	  $(SIM_EXE) sim -f $(3) --top jtx_tb --seed $$seed --threads 2 $(if $(5),-nospecify) \
+	    $(foreach name,$(JTX_DEFINES),-D $(name)) +test=$$name $(4) +period_ns=$(PERIOD_NS) > $(1)/$$name.log 2>&1; \
+	  echo "$$name: $$(tail -n 1 $(1)/$$name.log)"; \
+	  seed=$$((seed + 1)); \
+	done
+endef
+
 # four-state reset check: $(1) build folder, $(2) bench file
 define run-reset-check
 	mkdir -p $(1)
 	{ ls $(abspath rtl)/*.v; echo $(abspath $(2)); ls $(abspath tb/models)/*.v $(abspath cells)/*.v; } > $(1)/reset.f
 	$(SIM_EXE) sim -f $(1)/reset.f --top reset_x_tb --seed 1 $(foreach name,$(JTX_DEFINES),-D $(name)) > $(1)/reset.log 2>&1; status=$$?; \
 	  tail -n 2 $(1)/reset.log; test $$status -eq 0 && grep -q '^RESET CHECK PASS' $(1)/reset.log
+endef
+
+# four-state reset check on a file list of its own: $(1) build folder, $(2)
+# file list, $(3) defines of the bench (NAME=VALUE), $(4) "gates" where the
+# list holds a netlist with the kit's cell models
+define run-reset-check-files
+	mkdir -p $(1)
+	$(SIM_EXE) sim -f $(2) --top reset_x_tb --seed 1 $(if $(4),-nospecify --threads 3) \
+	  $(foreach name,$(JTX_DEFINES) $(3),-D $(name)) > $(1)/reset.log 2>&1; status=$$?; \
+	  grep -E '^(seen_start|unknown|read of)|RESET CHECK|rror' $(1)/reset.log | tail -n 8; \
+	  test $$status -eq 0 && grep -q '^RESET CHECK PASS' $(1)/reset.log
 endef
 
 # Scan shift of a layout netlist through every chain: $(1) build folder,

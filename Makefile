@@ -5,6 +5,7 @@ THREADS ?= 8
 
 include flow/flow.mk
 include flow/handoff.mk
+include flow/rev1.mk
 
 RUNS := workload banks loop drops extremes core_reset apb_reset apb_core_reset
 SIM_BUILD := build/sim/$(GRADE)
@@ -69,6 +70,14 @@ CI_GRADE := sim reset-check function place place-check place-check-selftest regi
 ci: tool-names tool-names-selftest model-test vectors-check phasor-table-check
 	$(MAKE) --no-print-directory GRADE=jtx $(CI_GRADE)
 	$(MAKE) --no-print-directory GRADE=jtx_1g2 $(CI_GRADE) check-dropin check-dropin-selftest DROPIN_REFERENCE=$(DROPIN_PLACED)
+	$(MAKE) --no-print-directory rev1-source rev1-model-test rev1-vectors-check
+	$(MAKE) --no-print-directory GRADE=jtx rev1-sim rev1-function
+	$(MAKE) --no-print-directory GRADE=jtx_1g2 rev1-sim rev1-function
+
+# metal revision 1: the patched sources' design and bench in sign-off
+.PHONY: rev1-function
+rev1-function: rev1-source
+	signoff run signoff/$(GRADE)_rev1.toml --only lock,design,bench -j 4 --out $(CI_BUILD)/rev1-function
 
 # the whole layout of both grades, then each grade's sign-off run, one whole
 # sign-off at a time, while the project's own checks of what sign-off does

@@ -55,11 +55,11 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Each stage reruns when the content of its inputs changes, not their dates:
 # the stamp of $(1) files and $(2) settings is rewritten only when its hash
-# changes.
+# changes; two makes may check one stamp at once.
 define content-hash
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; { sha256sum $(1); echo '$(2)'; } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 FLOW_SETTINGS = SITES=$(SITES) CHAINS=$(CHAINS) DONT_USE=$(DONT_USE) GRADE=$(GRADE) PERIOD=$(JTX_CORE_PERIOD) DEFINES=$(JTX_DEFINES)
 

@@ -34,7 +34,7 @@ eco-stage:
 	python3 scripts/eco.py compare $(ECO_START) $(ECO_DIR)/jtx.def $(ECO_LIST) --lef $(ECO_LEFS) \
 	  > $(ECO_DIR)/compare.log; status=$$?; cat $(ECO_DIR)/compare.log; exit $$status
 
-	ECO_DEF=$(ECO_DIR)/jtx.def ECO_DRC_REPORT=$(ECO_DIR)/drc.rpt ECO_NETLIST=$(ECO_DIR)/jtx.v \
+	ECO_DEF=$(ECO_DIR)/jtx.def ECO_DRC_REPORT=$(ECO_DIR)/drc.rpt ECO_NETLIST=$(ECO_DIR)/jtx.v ECO_EQUIV_NETLIST=$(ECO_DIR)/jtx_equiv.v \
 	ECO_WIRING_TCL=$(TOOLS_DIR)/eco_wiring.tcl PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	$(call run-layout-script,$(FLOW_DIR)/eco_check.tcl,$(ECO_DIR)/check.log)
 	@grep -E '^(PASS|FAIL)' $(ECO_DIR)/check.log
@@ -127,3 +127,18 @@ base-check-selftest: $(BASE_DEF)
 	grep '^FAIL' $(BASE_SELFTEST)/wire.log
 	test "$$(grep -c '^FAIL' $(BASE_SELFTEST)/wire.log)" -eq 1 && grep -q '^FAIL base nets' $(BASE_SELFTEST)/wire.log
 	@echo "PASS base-check-selftest: the digest fails on a moved cell and on a moved wire, each in its own section"
+
+# The stage must fail when a register on a rerouted clock net ends below the
+# start's worst hold: the result's fast-corner log with one such register
+# lowered to 0 ps, for a list that touches a clock net.
+.PHONY: eco-sinks-selftest
+eco-sinks-selftest:
+	@grep -q '^timing fast sink ' $(ECO_DIR)/timing_eco_fast.log \
+	  || { echo "FAIL eco-sinks-selftest: $(ECO) touches no clock net in $(ECO_DIR)"; exit 1; }
+	rm -rf $(ECO_SELFTEST)/sinks && mkdir -p $(ECO_SELFTEST)/sinks
+	awk '!done && /^timing fast sink / { sub(/hold [^ ]+ ps/, "hold 0.0 ps"); done = 1 } { print }' \
+	  $(ECO_DIR)/timing_eco_fast.log > $(ECO_SELFTEST)/sinks/timing_eco_fast.log
+	! python3 scripts/eco.py timing $(ECO_DIR)/timing_start_slow.log $(ECO_DIR)/timing_start_fast.log \
+	  $(ECO_DIR)/timing_eco_slow.log $(ECO_SELFTEST)/sinks/timing_eco_fast.log > $(ECO_SELFTEST)/sinks/timing.rpt
+	grep '^FAIL eco clock sinks' $(ECO_SELFTEST)/sinks/timing.rpt
+	@echo "PASS eco-sinks-selftest: the stage fails on a clock sink below the start's worst hold"

@@ -30,4 +30,13 @@ if {$violations > 0} {
 }
 
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(ECO_NETLIST)
+
+# the equivalence check holds scan_en at 0, so its netlist has no scan outputs
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_out\[*\]} [$bterm getName]]} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(ECO_EQUIV_NETLIST)
 exit $status

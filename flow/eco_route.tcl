@@ -76,15 +76,21 @@ dict for {name net} $touched {
 
   # a net left with one pin (a tie whose loads all moved) gets no wiring
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  # The pin's own M1 shapes, not its bounding box: the box of an output such
+  # as a NAND2's Y spans the cell and holds the vias of its inputs.
   foreach iterm [$net getITerms] {
     set found 0
-    set box [$iterm getBBox]
+    set rects [pin_rects $iterm M1]
     foreach via $base_vias {
       lassign $via x y
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        lappend net_vias $via
-        dict set kept_vias "$x $y" $name
-        set found 1
+      foreach rect $rects {
+        lassign $rect x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+          lappend net_vias $via
+          dict set kept_vias "$x $y" $name
+          set found 1
+          break
+        }
       }
     }
     if {!$found} {

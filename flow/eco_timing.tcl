@@ -57,3 +57,27 @@ foreach name $names {
   }
   puts "timing $corner net $name: setup [lindex $slacks 0] ps, hold [lindex $slacks 1] ps"
 }
+
+# A touched clock net is routed anew from its driver, so every register on
+# it gets its clock arrival and its worst hold over the data inputs
+foreach name $names {
+  set net [get_nets -quiet $name]
+  if {[llength $net] == 0} continue
+  set sinks [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set clocked [lsearch -all -inline [lmap pin $sinks { get_property $pin lib_pin_name }] CLK]
+  if {[llength $clocked] == 0} continue
+  foreach pin $sinks {
+    if {[get_property $pin lib_pin_name] ne "CLK"} continue
+    set cell [get_cells -of_objects $pin]
+    set hold 1e30
+    foreach data [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $data lib_pin_name] eq "CLK"} continue
+      set paths [find_timing_paths -to $data -path_delay min -group_path_count 1]
+      if {[llength $paths] > 0} {
+        set hold [expr {min($hold, [get_property [lindex $paths 0] slack])}]
+      }
+    }
+    puts [format "timing %s sink %s %s: arrival %s ps, hold %s ps" $corner $name [get_full_name $cell] \
+      [slack_ps [get_property $pin arrival_max_rise]] [slack_ps $hold]]
+  }
+}

@@ -34,7 +34,7 @@ $(REV1_SYNTH_DIR)/jtx.v: RTL_FILES = $(REV1_RTL)
 $(REV1_SYNTH_DIR)/jtx.v: $(FLOW_BUILD)/rev1/synth.hash
 	$(call run-synthesis,$(REV1_SYNTH_DIR))
 
-.PHONY: rev1-synth rev1-equiv
+.PHONY: rev1 rev1-synth rev1-equiv
 rev1-synth: $(REV1_SYNTH_DIR)/jtx.v
 
 # the grade's revision-1 layout proved equal to the patched RTL
@@ -51,3 +51,21 @@ rev1-equiv: $(REV1_EQUIV)/final.pass
 
 include flow/rev1_bench.mk
 include flow/rev1_checks.mk
+
+# DRC windows of the grade's revision-1 layout that sign-off's draws have
+# checked, and whether every window with wiring of a touched net is among
+# them (DRC_RUNS: the run folders, named on the command line)
+.PHONY: rev1-drc-coverage
+rev1-drc-coverage:
+	python3 scripts/drc_windows.py $(REV1_LAYOUT)/jtx.def $(DRC_RUNS) --nets $(REV1_LAYOUT)/touched.txt
+
+# the grade's revision-1 layout from a clean build: the base and its digest,
+# the change list through the stage and its self-tests, the patched sources,
+# their synthesis and the layout's equivalence with them
+rev1:
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory base-check base-check-selftest
+	$(MAKE) --no-print-directory eco-stage ECO=$(REV1_ECO)
+	$(MAKE) --no-print-directory eco-selftest eco-sinks-selftest ECO=$(REV1_ECO)
+	$(MAKE) --no-print-directory rev1-source
+	$(MAKE) --no-print-directory rev1-equiv

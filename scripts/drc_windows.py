@@ -58,12 +58,45 @@ def window_of(path, pitch_x, pitch_y, columns, rows):
     return column, row
 
 
+def net_windows(def_file, names, pitch_x, pitch_y):
+    """Windows that hold wiring of the named nets: each wire's extent and each via."""
+    wanted = {name.replace("\\", "") for name in names}
+    found = {}
+    windows = set()
+    units = 1000
+    with open(def_file) as handle:
+        text = handle.read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    section = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    for entry in section.split(";"):
+        head = re.match(r"\s*- (\S+)", entry)
+        if not head or head.group(1).replace("\\", "") not in wanted:
+            continue
+        name = head.group(1).replace("\\", "")
+        found[name] = 0
+        for statement in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
+            points = []
+            x = y = None
+            for px, py in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", statement):
+                x = x if px == "*" else int(px) / units
+                y = y if py == "*" else int(py) / units
+                points.append((x, y))
+            for first, second in zip(points, points[1:] or points):
+                for column in range(int(min(first[0], second[0]) // pitch_x), int(max(first[0], second[0]) // pitch_x) + 1):
+                    for row in range(int(min(first[1], second[1]) // pitch_y), int(max(first[1], second[1]) // pitch_y) + 1):
+                        windows.add((column, row))
+                found[name] += 1
+    missing = sorted(wanted - set(found))
+    return windows, found, missing
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("runs", nargs="+", help="sign-off run folders")
     parser.add_argument("--columns", type=int, help="default: one a 10 um of the die's width")
     parser.add_argument("--rows", type=int, help="default: one a 10 um of the die's height")
+    parser.add_argument("--nets", help="a file of net names, one a line: every window with their wiring must be checked")
     args = parser.parse_args()
 
     width, height = die_size(args.def_file)
@@ -99,6 +132,25 @@ def main():
                   if (column, row) not in checked)
     print(f"checked {len(checked)} of {total} windows of {pitch_x:.2f} x {pitch_y:.2f} um")
     print(f"unchecked {len(left)}:", " ".join(f"c{column}r{row}" for row, column in left))
+
+    if args.nets:
+        with open(args.nets) as handle:
+            names = [line.strip() for line in handle if line.strip()]
+        windows, found, missing = net_windows(args.def_file, names, pitch_x, pitch_y)
+        if missing:
+            print(f"FAIL drc windows: {len(missing)} listed nets not in {args.def_file}: {' '.join(missing[:5])}")
+            failed = True
+        unwired = sorted(name for name, count in found.items() if count == 0)
+        drawn = sorted((row, column) for column, row in windows if (column, row) in checked)
+        open_windows = sorted((row, column) for column, row in windows if (column, row) not in checked)
+        print(f"wiring of {len(found) - len(unwired)} nets ({len(unwired)} listed nets have none) lies in {len(windows)} windows")
+        print(f"drawn {len(drawn)}:", " ".join(f"c{column}r{row} ({checked[(column, row)]})" for row, column in drawn))
+        if open_windows:
+            print(f"FAIL drc windows: {len(open_windows)} windows with wiring of the listed nets not drawn:",
+                  " ".join(f"c{column}r{row}" for row, column in open_windows))
+            failed = True
+        else:
+            print(f"PASS drc windows: every window with wiring of the listed nets is drawn")
     return 1 if failed else 0
 
 

@@ -436,9 +436,10 @@ def compare(args):
 
 TIMING_LINE = re.compile(r'^timing (slow|fast): setup (\S+) ps, hold (\S+) ps')
 NET_LINE = re.compile(r'^timing (slow|fast) net (\S+): setup (\S+) ps, hold (\S+) ps')
+SINK_LINE = re.compile(r'^timing (slow|fast) sink (\S+) (\S+): arrival (\S+) ps, hold (\S+) ps')
 
 
-def read_timing(path):
+def read_timing(path, sinks=None):
     block = {}
     nets = {}
     with open(path) as text:
@@ -449,9 +450,56 @@ def read_timing(path):
             found = NET_LINE.match(line)
             if found:
                 nets[found.group(2)] = {'setup': found.group(3), 'hold': found.group(4)}
+            found = SINK_LINE.match(line)
+            if found and sinks is not None:
+                sinks[found.group(3)] = {'net': found.group(2), 'arrival': found.group(4), 'hold': found.group(5)}
     if not block:
         raise ChangeError(f'{path}: no timing line')
     return block, nets
+
+
+def clock_sinks(start_log, final_log):
+    """Registers on a rerouted clock net at the fast corner: none may end with
+    less hold than the block's worst at the start."""
+    before, after = {}, {}
+    start_block, _ = read_timing(start_log, before)
+    read_timing(final_log, after)
+    if start_block['hold'] == 'none':
+        raise ChangeError(f'{start_log}: no worst hold of the block')
+    floor = float(start_block['hold'])
+    failed = []
+    rows = []
+    # A spare flop's clock pin moves from its island's tie net onto a clock
+    # net, so registers are matched by name and a tie net's sinks are new.
+    for register in sorted(after):
+        new = after[register]
+        old = before.get(register, {'arrival': 'new', 'hold': 'new'})
+        if old['hold'] == 'none' and old['arrival'] == 'none':
+            old = {'arrival': 'new', 'hold': 'new'}
+        low = new['hold'] != 'none' and float(new['hold']) < floor
+        if low:
+            failed.append(register)
+        rows.append((new['net'], register, old['arrival'], new['arrival'], old['hold'], new['hold'],
+                     'FAIL' if low else ''))
+    for register in before:
+        if register not in after:
+            failed.append(register)
+            rows.append((before[register]['net'], register, before[register]['arrival'], 'gone',
+                         before[register]['hold'], 'gone', 'FAIL'))
+    if not rows:
+        print('clock sinks: no touched net reaches a clock pin')
+        return 0
+    width = max(len(row[1]) for row in rows)
+    print(f'{"fast corner (ps)":28} {"register":{width}} {"arrival":>8} {"eco":>8} {"hold":>8} {"eco":>8}')
+    for net, register, arrival, arrival_eco, hold, hold_eco, mark in rows:
+        print(f'{net:28} {register:{width}} {arrival:>8} {arrival_eco:>8} {hold:>8} {hold_eco:>8} {mark}'.rstrip())
+    if failed:
+        print(f'FAIL eco clock sinks: {len(failed)} registers below the start\'s worst hold of {floor:.1f} ps '
+              f'or gone: {" ".join(failed[:10])}')
+        return 1
+    print(f'PASS eco clock sinks: {len(after)} registers on rerouted clock nets keep at least the start\'s '
+          f'worst hold of {floor:.1f} ps')
+    return 0
 
 
 def timing(args):
@@ -474,11 +522,12 @@ def timing(args):
     print(f'{"slack (ps)":12} {"path through":{width}} {"start":>8} {"eco":>8}')
     for corner, name, before, after, mark in rows:
         print(f'{corner:12} {name:{width}} {before:>8} {after:>8} {mark}'.rstrip())
+    sinks_failed = clock_sinks(args.start_fast, args.final_fast)
     if failed:
         print(f'FAIL eco timing: {failed} worst slacks negative and worse than the start')
         return 1
     print('PASS eco timing: no worst slack of the block went negative')
-    return 0
+    return sinks_failed
 
 
 def main():

@@ -60,12 +60,21 @@ rev1-drc-coverage:
 	python3 scripts/drc_windows.py $(REV1_LAYOUT)/jtx.def $(DRC_RUNS) --nets $(REV1_LAYOUT)/touched.txt
 
 # the grade's revision-1 layout from a clean build: the base and its digest,
-# the change list through the stage and its self-tests, the patched sources,
-# their synthesis and the layout's equivalence with them
+# the change list through the stage and its self-tests, the patched sources
+# and their synthesis (the layout's equivalence with them is an own check)
 rev1:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory base-check base-check-selftest
 	$(MAKE) --no-print-directory eco-stage ECO=$(REV1_ECO)
 	$(MAKE) --no-print-directory eco-selftest eco-sinks-selftest ECO=$(REV1_ECO)
 	$(MAKE) --no-print-directory rev1-source
-	$(MAKE) --no-print-directory rev1-equiv
+	$(MAKE) --no-print-directory rev1-synth
+
+# short excerpt of the stage's reports for runs/excerpts
+.PHONY: rev1-eco-excerpt
+rev1-eco-excerpt:
+	{ echo "# written by make rev1-eco-excerpt GRADE=$(GRADE) from $(REV1_LAYOUT): compare.log, route.log, timing.rpt"; \
+	  grep -E '^(PASS|FAIL) eco (cells|untouched|special)|^eco compare|^rerouted' $(REV1_LAYOUT)/compare.log; \
+	  grep -E '^(pin vias|new pin vias|PASS|FAIL)' $(REV1_LAYOUT)/route.log; \
+	  grep -E '^(PASS|FAIL)' $(REV1_LAYOUT)/check.log; \
+	  grep -v ' none *none' $(REV1_LAYOUT)/timing.rpt; } > runs/excerpts/eco-$(REV1_ECO).txt

@@ -486,6 +486,81 @@ if {"chains" in $checks} {
       "[dict get $trace chains] chains of [tcl::mathfunc::min {*}$counts] to [tcl::mathfunc::max {*}$counts] flops (at most 400),\
  $stitched of $scan_flops scan flops stitched[examples $bad]"
   }
+
+  # Registers off the chains: the reset synchronizers and synchronizer
+  # stages, the spare flops on their island's tie-low, and a spare flop that a
+  # metal change list (ECO_CHANGES) clocks, which is then functional but not
+  # tested by scan. Any other register without a scan flop fails.
+  check off_chain {
+    set change_list [expr {[info exists ::env(ECO_CHANGES)] ? $::env(ECO_CHANGES) : ""}]
+    set listed {}
+    set outputs {}
+    if {$change_list ne ""} {
+      set file [open $change_list]
+      set lines [split [read $file] "\n"]
+      close $file
+      set number 0
+      foreach line $lines {
+        incr number
+        set line [string trim [regsub {#.*$} $line {}]]
+        if {$line eq ""} continue
+        set words [regexp -all -inline {\S+} $line]
+        set verb [lindex $words 0]
+        if {$verb in {create create_net} && [llength $words] == 2} continue
+        if {$verb eq "revision" && [llength $words] == 3} continue
+        if {$verb eq "disconnect" && [llength $words] == 2} continue
+        if {$verb ne "connect" || [llength $words] != 3 || ![regexp {^(.+)/([^/]+)$} [lindex $words 1] -> inst pin]} {
+          error "$change_list line $number not understood: $line"
+        }
+        set inst [string map {\\ {}} $inst]
+        if {![regexp {^spare_\w+_dff\d+$} $inst]} continue
+        if {$pin eq "CLK"} { dict set listed $inst [string map {\\ {}} [lindex $words 2]] }
+        if {$pin eq "QN"} { dict set outputs $inst [string map {\\ {}} [lindex $words 2]] }
+      }
+    }
+
+    set synchronizers [synchronizer_stages $block]
+    set stages 0
+    set tied 0
+    set used {}
+    set other {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(DFF|DHL|DLL)} $master]} continue
+      set name [string map {\\ {}} [$inst getName]]
+      if {[regexp {^DFFASR} $master] || [dict exists $synchronizers [$inst getName]]} {
+        incr stages
+        continue
+      }
+      set clock [pin_net $inst CLK]
+      set clock_name [expr {$clock eq "NULL" ? "" : [string map {\\ {}} [$clock getName]]}]
+      if {[dict exists $listed $name]} {
+        set root [clock_root $inst]
+        if {$clock_name ne [dict get $listed $name] || $root eq ""} {
+          lappend other "$name clocked by '$clock_name', listed on [dict get $listed $name]"
+          continue
+        }
+        set function [expr {[dict exists $outputs $name] ? [dict get $outputs $name] : "QN unlisted"}]
+        puts "INFO off_chain: $name ($function), used by $change_list, clocked by $root on $clock_name"
+        lappend used $name
+        continue
+      }
+      if {[regexp {^spare_(\w+)_dff\d+$} $name -> island] && $clock_name eq "spare_${island}_lo"} {
+        incr tied
+        continue
+      }
+      set root [clock_root $inst]
+      lappend other "$name clocked by [expr {$root eq "" ? "'$clock_name'" : $root}]"
+    }
+    foreach name [dict keys $listed] {
+      if {[$block findInst $name] eq "NULL"} { lappend other "$name listed but not in the layout" }
+    }
+    set source [expr {$change_list eq "" ? "a change list (none given)" : $change_list}]
+    result off_chain [expr {[llength $other] == 0}] \
+      "registers on no chain: $stages synchronizer stages, $tied spare flops on their tie-low,\
+ [llength $used] used by $source[expr {[llength $used] > 0 ? " ([join $used { }])" : ""}],\
+ [llength $other] unexpected[examples $other]"
+  }
 }
 
 finish

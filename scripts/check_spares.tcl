@@ -425,4 +425,32 @@ check spare_connections {
   }
 }
 
+# used and left, by kind
+check spare_count {
+  set used_names {}
+  set left {}
+  set total {}
+  set inv0_left 0
+  dict for {island members} $found {
+    dict for {cell inst} $members {
+      set name [$inst getName]
+      set master [regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {}]
+      dict incr total $master
+      if {[dict exists $used $name]} {
+        lappend used_names "$name ([join [lsort [dict keys [dict get $used $name]]] { }])"
+        continue
+      }
+      dict incr left $master
+      if {$cell eq "inv0"} { incr inv0_left }
+    }
+  }
+  puts "INFO spare_used: [llength $used_names] spares[expr {[llength $used_names] > 0 ? ": [join [lsort $used_names] {, }]" : ""}]"
+  set kinds [lmap master [lsort [dict keys $total]] {
+    set count [expr {[dict exists $left $master] ? [dict get $left $master] : 0}]
+    set note [expr {$master eq "INVx1" ? " ($inv0_left of them inv0 beside the tie)" : ""}]
+    format "%s %d of %d%s" $master $count [dict get $total $master] $note
+  }]
+  puts "INFO spare_left: [join $kinds {, }]"
+}
+
 finish

@@ -101,6 +101,24 @@ module reset_x_tb;
     end
   end
 
+`ifdef SEEN_START
+  // Revision 1's register that gates VEC_DROPS, given by its path in the RTL
+  // or by its net in a netlist (SEEN_START_FLOP names the netlist's flop).
+  // No vector arrives, so it must read 0 throughout.
+  always @(negedge clk_core) begin
+    if (checking && `SEEN_START !== 1'b0) begin
+      $display("seen_start is %b, not cleared, at %0t ns", `SEEN_START, $time);
+      failures = failures + 1;
+    end
+`ifdef SEEN_START_FLOP
+    if (checking && `SEEN_START_FLOP.QN !== 1'b0) begin
+      $display("seen_start flop QN is %b, not cleared, at %0t ns", `SEEN_START_FLOP.QN, $time);
+      failures = failures + 1;
+    end
+`endif
+  end
+`endif
+
   task read_register(input [11:0] address);
     integer wait_cycles;
     begin
@@ -147,6 +165,12 @@ module reset_x_tb;
     read_register(12'h040);
 
     repeat (10) @(posedge clk_apb);
+`ifdef SEEN_START
+    $display("seen_start after reset: %b", `SEEN_START);
+`ifdef SEEN_START_FLOP
+    $display("seen_start flop QN after reset: %b", `SEEN_START_FLOP.QN);
+`endif
+`endif
     if (failures == 0) begin
       $display("RESET CHECK PASS");
     end else begin

@@ -60,3 +60,16 @@ expect_failure() {
 literal() {
   printf '%s' "$1" | sed -E 's/[][\\.^$*+?(){}|]/\\&/g'
 }
+
+# A copy of a DEF with one instance pin moved between nets: $1 DEF, $2 copy,
+# $3 "INSTANCE PIN", $4 the net it leaves (empty: whichever holds it), $5 the
+# net it joins. Fails where the pin or a net is not found.
+move_pin() {
+  awk -v pin="( $3 ) " -v from="$4" -v to="$5" '/^NETS/ { inside = 1 } /^END NETS/ { inside = 0 }
+    inside && !taken && (from == "" || ($1 == "-" && $2 == from)) && (at = index($0, pin)) {
+      $0 = substr($0, 1, at - 1) substr($0, at + length(pin)); taken = 1 }
+    inside && !added && $1 == "-" && $2 == to && (at = index($0, " ) ")) {
+      $0 = substr($0, 1, at + 2) pin substr($0, at + 3); added = 1 }
+    { print }
+    END { if (!taken || !added) exit 1 }' "$1" > "$2"
+}

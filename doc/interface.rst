@@ -9,6 +9,11 @@ Cycle numbers count ``clk_core`` cycles. A port's cycle 0 is the cycle in which
 its transfer is on the port, and a register written at the end of cycle ``c``
 shows its value in cycle ``c+1``.
 
+The block exists in two metal revisions: revision 0 (release 1.3) and
+revision 1 (release 1.4). They differ only in ``INFO`` and in which dropped
+layer vectors ``VEC_DROPS`` counts, and this document gives both wherever they
+differ.
+
 Ports
 =====
 
@@ -230,10 +235,19 @@ A vector is on the port in each cycle with ``lyr_valid`` high. There is no
 back-pressure. The block accepts at most one vector every 10 cycles. A vector
 that arrives fewer than 10 cycles after the last accepted one, or beyond the
 3,312th subcarrier of a symbol, or before the first symbol start after reset,
-is dropped and counted in ``VEC_DROPS``. Its ``lyr_sym_start`` and
-``lyr_slot_start`` still act, and it still advances the subcarrier count and
-the angles. ``lyr_data``, ``lyr_sym_start`` and ``lyr_slot_start`` are ignored
-in cycles with ``lyr_valid`` low.
+is dropped. Its ``lyr_sym_start`` and ``lyr_slot_start`` still act, and it
+still advances the subcarrier count and the angles. ``lyr_data``,
+``lyr_sym_start`` and ``lyr_slot_start`` are ignored in cycles with
+``lyr_valid`` low.
+
+In revision 0 every dropped vector is counted in ``VEC_DROPS``. In revision 1
+a dropped vector is counted when a vector with ``lyr_sym_start`` or
+``lyr_slot_start`` high has arrived since the last core reset, or when the
+dropped vector carries such a start itself. The vectors before the first start
+after a core reset are therefore dropped without being counted, while drops for
+spacing or overrun after that start are counted as in revision 0. After a
+later core reset the same holds from its own first start. An APB reset alone
+does not change which drops are counted.
 
 Samples
 -------
@@ -322,8 +336,9 @@ sites ``SITES`` and above are unmapped.
    * - 0x008
      - ``INFO``
      - RO
-     - ``SITES``
-     - [3:0] number of sites, [7:4] metal revision (0 in release 1.3)
+     - ``SITES`` (revision 0), 0x10 + ``SITES`` (revision 1)
+     - [3:0] number of sites, [7:4] metal revision. At four sites ``INFO``
+       reads 0x4 in revision 0 and 0x14 in revision 1, in both grades
    * - 0x010 + 4s
      - ``GAIN``\ s
      - RW
@@ -333,7 +348,10 @@ sites ``SITES`` and above are unmapped.
      - ``VEC_DROPS``
      - WC
      - 0x0
-     - [15:0] layer vectors dropped for spacing, overrun or before the first symbol start
+     - [15:0] dropped layer vectors. Revision 0 counts every drop, for
+       spacing, overrun or before the first symbol start. Revision 1 counts the
+       same drops except those before the first symbol or slot start after a
+       core reset (section Layer input)
    * - 0x044
      - ``LOAD_DROPS``
      - WC
@@ -387,10 +405,10 @@ value. All registers are in the ``clk_core`` domain and are read and written
 there, once, when the core takes the request.
 
 The metal revision in ``INFO[7:4]`` is wired from tie cells, not held in a
-flop, so a reset does not change it. It reads 0 in release 1.3, and ``INFO``
-then reads ``SITES`` as in earlier releases. Only a metal-only change of a
-later release sets it (Merapi-JTX specification, section Spare cells and the
-metal revision).
+flop, so a reset does not change it. It reads 0 in revision 0, where ``INFO``
+reads ``SITES`` as in releases before 1.3, and 1 in revision 1 (Merapi-JTX
+specification, sections Spare cells and the metal revision, and Metal
+revision 1).
 
 Where requests meet
 ===================
@@ -442,7 +460,8 @@ Resets
    * - ``rst_core_n`` low
      - From the third ``clk_core`` edge that samples it low, all core logic is
        in reset: counts, flags, roles, loop state, registers and counters
-       return to their reset values, samples in flight are lost, and
+       return to their reset values (in revision 1 this includes the record
+       that a start has arrived), samples in flight are lost, and
        ``smp_valid`` and ``ul_out_valid`` are 0. The SRAM contents are kept but
        unusable, since no bank has swapped. The layer, weight and pilot ports
        accept nothing. The APB bridge sees the core-in-reset status and ends

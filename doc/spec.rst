@@ -75,8 +75,10 @@ A vector is accepted when all three hold:
 - the core is out of reset.
 
 A vector that fails the first or second test is dropped: it gives no samples,
-and the dropped-vector counter increments. Its symbol and slot flags still act.
-A dropped slot start makes the swap decision exactly as an accepted one.
+and the dropped-vector counter increments, except in metal revision 1 for the
+vectors before the first start after a core reset (section Metal revision 1).
+Its symbol and slot flags still act. A dropped slot start makes the swap
+decision exactly as an accepted one.
 
 Every accepted subcarrier gives exactly ``2*SITES`` samples, unless the global
 enable was 0 when it was accepted, in which case it gives none.
@@ -638,10 +640,10 @@ Spare cells and the metal revision
 
 From release 1.3 the base layout of both grades can take a functional change
 made in metal alone, of up to about 30 gates and 4 flip-flops, so that a block
-taped out from this release can be mended without new base masks. The function
-is that of release 1.2, and the bench is unchanged. Both grades keep the
-outline, core and pin places of release 1.2 (243.765 by 162.518 um), and the
-spare cells take sites inside that core.
+taped out from this release can be mended without new base masks. The
+function of release 1.3 is that of release 1.2, and its bench is unchanged.
+Both grades keep the outline, core and pin places of release 1.2 (243.765 by
+162.518 um), and the spare cells take sites inside that core.
 
 Islands
 -------
@@ -695,6 +697,11 @@ is on one of these two nets, with the flop's clock and data on
 ``spare_<island>_lo``, and no tie drives more than 14 inputs. Every output of
 the 13 logic cells is left unconnected, and no spare pin connects to any other
 net. No spare output therefore toggles, and the spare flop is never clocked.
+
+In the base of release 1.3 ``inv0`` abuts the island's tie-low, and its input
+via lies one site from the tie's output via on the same M2 track, so the
+router cannot put the two on separate nets. ``inv0`` therefore cannot be used,
+and an island has 14 usable cells.
 
 Grid and units
 --------------
@@ -803,8 +810,9 @@ Registers). Each bit is driven by a pair of tie cells in ``u_metal_rev``.
      - ``u_metal_rev.bitN_hi`` (``TIEHIx1_ASAP7_75t_L``, pin ``H``)
 
 A metal change sets bit 4+N of ``INFO`` by moving the loads of
-``bitN_lo/L`` onto ``bitN_hi/H``. The revision is 0 in release 1.3, so ``INFO`` reads as in
-release 1.2.
+``bitN_lo/L`` onto ``bitN_hi/H``. In the base of release 1.3 every bit is
+driven by its tie-low, so revision 0 reads 0 and ``INFO`` reads as in release
+1.2. Revision 1 (release 1.4) moves bit 0 to its tie-high and reads 1.
 
 The RTL instantiates the eight tie cells, because a constant would be folded
 away by synthesis and leave nothing to rewire. Their simulation models are
@@ -865,3 +873,79 @@ change that keeps the function, in which a few nets of the output stage are
 moved behind spare buffers or inverter pairs as a timing ECO would do, and
 ``logic`` is kept as well. The trial is rebuilt by ``make eco-trial`` for each
 grade and signed off in its own run, and it is not released.
+
+Metal revision 1
+================
+
+Release 1.4 is metal revision 1 of both grades, a functional change made in
+metal alone on the base of release 1.3. It changes the counting of dropped
+layer vectors and sets ``INFO[7:4]`` to 1, so ``INFO`` reads 0x14 at four
+sites, against 0x4 in revision 0 (release 1.3). Every other register, output
+and cycle is that of release 1.3.
+
+Dropped vectors before the first start
+--------------------------------------
+
+After a core reset the subcarrier count rests at 3,312, so every vector is
+dropped until the first symbol or slot start. The layer stream runs before the
+framer has aligned to a symbol, so in revision 0 the dropped-vector counter
+reads non-zero after every reset, and software cannot use it to flag a spacing
+fault. In revision 1 the vectors before that first start are still dropped and
+their flags act as before, but they are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dropped vector
+     - revision 0
+     - revision 1
+   * - arrives before the first symbol or slot start after a core reset
+     - counted
+     - not counted
+   * - carries a symbol or slot start itself
+     - counted
+     - counted
+   * - arrives after the first start since the last core reset (spacing or
+       overrun beyond the 3,312th subcarrier)
+     - counted
+     - counted
+
+The first start after a core reset always passes the spacing test, because no
+vector before it was accepted, so the second row matters only for later starts.
+
+The input unit holds the state in one register, ``seen_start``. The core reset
+clears it, and a valid vector with ``lyr_sym_start`` or ``lyr_slot_start`` high
+sets it at the end of the vector's cycle 1. A drop is counted when
+``seen_start`` is set or when the dropped vector carries the start. The
+subcarrier count cannot serve in its place, because it rests at 3,312 both
+after a reset and after an overrun.
+
+``seen_start`` is in the ``clk_core`` domain, with the input unit and the
+counters. A core reset clears it, in the middle of a symbol as well, and the
+vectors up to the next start are then not counted. An APB reset alone leaves
+it as it is, as it leaves the counters.
+
+Change in metal
+---------------
+
+The change uses spare cells of the input unit's island or of a grid island
+near it: one spare flop for ``seen_start`` and a few spare gates that qualify
+the drop event before the counter. The loads of ``u_metal_rev.bit0_lo/L`` move
+to ``u_metal_rev.bit0_hi/H``. Each grade has its own change list, because the
+netlists of the grades differ, and the list names every cell, net and pin that
+the change touches.
+
+The flop is clocked from a leaf of the ungated ``clk_core`` tree, which the
+change list names. Most leaves near the input unit are behind
+``u_input_gate``, whose enable is ``lyr_valid`` or the reset. A flop on such a
+leaf gets an edge at the end of a start vector's cycle 1 only when another
+vector follows at once, so with vectors 10 cycles apart it would never set.
+The ECO stage routes a touched clock net anew from its driver, so the leaf is
+chosen with internal registers that have hold margin at FF as its other sinks,
+and not the port registers of the west strip, which have the least.
+
+The used flop stays off the scan chains (section Placement), so the chains
+and scan ports are those of release 1.3. Revision 1 is signed off as the trial
+of release 1.3 was, with the grade's whole run and a ``[frozen]`` table from
+the checked base, except that ``logic`` is not kept, because the function
+changes.

@@ -271,8 +271,11 @@ leaves to the SoC top.
 
 From release 1.3 the run of record is `make signoff SIGNOFF_FLAGS=--release`,
 so each grade's whole run is its release run. Releases 1.0 to 1.2 stay
-buildable from their commits; releases 1.0 and 1.1 (release 1.1 was
-built again from 78ef64f on this release's machine, `runs/14-signoff-1g2.rst`).
+buildable from their commits. Of the older releases only release 1.1 has been
+built again: its layout, from a clone of 78ef64f on the machine of release
+1.2, came out with the routed DEF and netlist of its hand-off
+(`runs/14-signoff-1g2.rst`), and release 1.0 has not been rebuilt since it was
+released.
 
 ## Documents
 

@@ -1,23 +1,7 @@
-# libraries of one corner
-set platform $::env(PLATFORM_DIR)
+# libraries of one corner and the layout
 set corner $::env(ECO_CORNER)
 set process [dict get {slow SS fast FF} $corner]
-set lib_dir $platform/lib/NLDM
-foreach flavour {LVT RVT SLVT} {
-  foreach name [list AO_${flavour}_${process}_nldm_211120.lib.gz INVBUF_${flavour}_${process}_nldm_220122.lib.gz \
-                  OA_${flavour}_${process}_nldm_211120.lib.gz SEQ_${flavour}_${process}_nldm_220123.lib \
-                  SIMPLE_${flavour}_${process}_nldm_211120.lib.gz] {
-    read_liberty $lib_dir/asap7sc7p5t_$name
-  }
-}
-read_liberty $lib_dir/fakeram_256x128.lib
-
-# layout
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x128.lef
+source [file join [file dirname [info script]] read_platform.tcl]
 read_def $::env(ECO_DEF)
 set_thread_count $::env(THREADS)
 

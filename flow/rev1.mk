@@ -78,3 +78,4 @@ rev1-eco-excerpt:
 	  grep -E '^(pin vias|new pin vias|PASS|FAIL)' $(REV1_LAYOUT)/route.log; \
 	  grep -E '^(PASS|FAIL)' $(REV1_LAYOUT)/check.log; \
 	  grep -v ' none *none' $(REV1_LAYOUT)/timing.rpt; } > runs/excerpts/eco-$(REV1_ECO).txt
+include flow/rev1_handoff.mk

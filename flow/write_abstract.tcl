@@ -1,15 +1,7 @@
 # libraries of one corner
 set corner $::env(VIEW_CORNER)
 set process [dict get {slow SS typical TT fast FF} $corner]
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach flavour {LVT RVT SLVT} {
-  foreach name [list AO_${flavour}_${process}_nldm_211120.lib.gz INVBUF_${flavour}_${process}_nldm_220122.lib.gz \
-                  OA_${flavour}_${process}_nldm_211120.lib.gz SEQ_${flavour}_${process}_nldm_220123.lib \
-                  SIMPLE_${flavour}_${process}_nldm_211120.lib.gz] {
-    read_liberty $lib_dir/asap7sc7p5t_$name
-  }
-}
-read_liberty $lib_dir/fakeram_256x128.lib
+source [file join [file dirname [info script]] read_libraries.tcl]
 
 # routed design
 read_db $::env(DB_FILE)

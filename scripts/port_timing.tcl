@@ -23,14 +23,8 @@ proc run_checked {label body} {
 
 # libraries of one corner
 set process [dict get {slow SS typical TT fast FF} $corner]
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach flavour {LVT RVT SLVT} {
-  foreach name [list AO_${flavour}_${process}_nldm_211120.lib.gz INVBUF_${flavour}_${process}_nldm_220122.lib.gz \
-                  OA_${flavour}_${process}_nldm_211120.lib.gz SEQ_${flavour}_${process}_nldm_220123.lib \
-                  SIMPLE_${flavour}_${process}_nldm_211120.lib.gz] {
-    read_liberty $lib_dir/asap7sc7p5t_$name
-  }
-}
+set macro_liberty 0
+source flow/read_libraries.tcl
 
 # design
 # The view side times a top that holds the view alone, with the ports of the

@@ -514,3 +514,139 @@ rules, so the stage's rule against antenna diodes costs nothing in this kit.
 The locked bench compares ``INFO`` with ``SITES``, which holds at revision 0,
 and changing that comparison is left to the later functional ECO that sets the
 revision.
+
+Release 1.3
+===========
+
+Release 1.3 (commit f0d3904, runs of record full13 and g-full4, trial ECOs
+eco2 and g-eco2) was read without a flow run. F1 and G1 to G5 stood closed by
+their records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - ``inv0`` of every island abuts the island's tie-low, and its input via
+       lies one site from the tie's output via on the same M2 track, so the
+       two cannot be kept apart once they are on two nets. An island has 14
+       usable cells, and a unit island one usable inverter besides the
+       multiplexer's.
+     - low
+     - The specification and the integration notes give the usable mix, and
+       the change lists of revision 1 leave ``inv0`` alone. The next base
+       puts a site between the ties and the logic cells.
+     - The revision-1 change lists (``eco/jtx_rev1.eco``,
+       ``eco/jtx_1g2_rev1.eco``), which route clean without ``inv0``. The
+       next base's stage self-test, which is to connect an ``inv0``, is not
+       written yet.
+   * - H2
+     - The drop of ``jtx_1g2`` rose to 10.13 of its 10.5 mV with its power
+       nearly unchanged. A change that adds clock load in the SRAM channel
+       between sites 1 and 2 can fail the grade.
+     - medium
+     - Traced from the runs' own results (``runs/22-ir-channel.rst``): the
+       channel's second-level clock buffer ``clkbuf_5_4__f_clk_core`` draws
+       29.2 uW at the far end of a VSS rail that has one via stack to M9,
+       6.7 um away, since the strap at x 124.7 um carries stacks on 54 of
+       the 156 rails. The next base keeps buffers above the leaf level out
+       of the SRAM channels and puts stacks on every rail. Revision 1 adds
+       no clock load in that channel.
+     - The records h2-ir and h2-g-ir, and the revision-1 sign-off's IR check
+       of ``jtx_1g2``.
+   * - H3
+     - The DRC draws of the 1.3 layouts reached 307 and 305 of the 425
+       windows, with the last draws still adding windows.
+     - medium
+     - Listed as open. A metal change's draws must cover every window that
+       holds its wiring (``make rev1-drc-coverage``).
+     - The revision-1 draws, with the windows of the touched nets named.
+   * - H4
+     - The README's release paragraph ended without saying which releases
+       were rebuilt where.
+     - low
+     - One sentence names the release rebuilt (1.1, on release 1.2's
+       machine) and the run that shows it.
+     - The README, section Releases.
+
+Metal revision 1
+================
+
+The plan for release 1.4 (section Metal revision 1 of the specification) was
+read against the requirements, the RTL of the input unit, the ECO stage, the
+bench and sign-off's frozen check. The reading followed a clean rebuild, the
+input stream after each kind of reset, the touched clock net at FF, the
+revision edit and the bench comparison.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - Every make target synthesizes ``rtl/``, so with ``seen_start`` in the
+       tree a clean checkout gives one more register, a new layout and a
+       failed digest, and the ECO never starts.
+     - high
+     - ``rtl/``, ``model/``, ``tb/``, the cases and the flow stay those of
+       release 1.3. Revision 1's changes are patches in ``eco/rev1/`` that
+       ``make rev1-source`` applies to a copy in the build folder, and each
+       grade's revision-1 configuration points its design, bench and
+       ``files.synth`` at the copy.
+     - ``make signoff`` from a fresh clone, which matches both bases to their
+       digests before the stage runs. CI applies the patches and runs the
+       patched bench at both grades.
+   * - J2
+     - The input unit's data and flag registers sit behind ``u_input_gate``
+       (enable ``lyr_valid | rst``). A flop on that leaf samples a start
+       vector's flags only if the next cycle has a vector too, so with
+       vectors 10 cycles apart it never sets.
+     - high
+     - The flop takes a leaf of the ungated ``clk_core`` tree, named in the
+       change list (``clknet_leaf_119_clk_core`` in ``jtx``,
+       ``clknet_leaf_43_clk_core`` in ``jtx_1g2``).
+     - The revision-1 bench at gate level in sign-off's gatesim, whose
+       prestart run has vectors 10 cycles apart after each reset, and the
+       equiv and rtl checks of the revision-1 runs.
+   * - J3
+     - The stage routes a touched clock net anew from its driver, and the
+       leaves near the input unit clock the west strip's port registers,
+       whose hold at FF has 8 to 10 ps.
+     - high
+     - The leaf is chosen from the base's timing so that its other sinks are
+       internal registers with hold to spare. The stage reports each
+       register of a rerouted clock net (arrival and hold at FF, before and
+       after) and fails below the start's worst hold
+       (``make eco-sinks-selftest`` shows it failing).
+     - The stage's report in ``runs/21-rev1-change-lists.rst`` and the hold
+       check of the revision-1 sign-off runs.
+   * - J4
+     - Moving a revision bit's loads gives the tie-high's pin a new VIA12 and
+       leaves the tie-low's net without wiring, and ``[frozen]`` counts
+       either as a change of M1.
+     - medium
+     - The two tie nets are excepted by name with their reason, and the
+       revision edit alone went through the stage and ``[frozen]`` before
+       the functional list was written.
+     - The runs rev-frozen and g-rev-frozen (``frozen`` 9 of 9 on both
+       grades, two nets rerouted each), ``runs/21-rev1-change-lists.rst``.
+   * - J5
+     - The bench ends at its first failing check, and the first ``INFO``
+       read fails at once on the other revision, so "exactly these checks"
+       is never shown.
+     - medium
+     - A carry-on patch (``eco/compare/carry_on.patch``) logs each failing
+       check and goes on, and ``make rev1-bench-compare`` holds the list of
+       mismatches to the ``INFO`` checks and the ``VEC_DROPS`` checks whose
+       expected value differs between the two case sets.
+     - The comparison's record in ``runs/21-rev1-change-lists.rst`` (29 and
+       38 checks at both grades, exactly the expected ones).

@@ -662,8 +662,7 @@ the block, as in section Pins, and each island lies within 6 um of its point.
      - 9
 
 Each island holds the same cells, all LVT, with their inputs tied so that no
-output toggles and their outputs left open. An ECO can use these in every
-island:
+output toggles and their outputs left open. Every island holds these cells:
 
 .. list-table::
    :header-rows: 1
@@ -693,7 +692,8 @@ island:
 The names of the cells and nets, the rules of placement and the rules of the
 ECO stage are given in the specification, section Spare cells and the metal
 revision. A spare flop that an ECO puts to use is on no scan chain, and that
-ECO lists it as untested by scan.
+ECO lists it as untested by scan. Section Metal revision 1 gives the cells
+that an ECO can use on this base.
 
 Metal-only change
 -----------------
@@ -713,5 +713,102 @@ Reading the metal revision
 
 Software reads the metal revision of a die with an APB read of ``INFO``
 (offset 0x008). Bits [7:4] hold the revision and bits [3:0] the number of
-sites (4). The revision is 0 in release 1.3, so ``INFO`` reads 0x4 in both
-grades. A metal-only change of a later release sets it.
+sites (4). Each metal-only change sets a revision of its own, and section
+Metal revision 1 gives the values of the released revisions.
+
+Metal revision 1
+================
+
+Release 1.4 is metal revision 1 of both grades, made in metal alone on the
+base of release 1.3. ``VEC_DROPS`` no longer counts the layer vectors that
+arrive before the first symbol or slot start after a core reset. These vectors
+are still dropped and their flags still act, and drops for spacing or overrun
+after that start are counted as before. Every other register, output and
+cycle is that of release 1.3. The rule and its reason are given in the
+Merapi-JTX specification, section Metal revision 1, and the registers in the
+Merapi-JTX interface document, section Registers.
+
+Telling the revisions apart
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision 0
+     - revision 1
+   * - release
+     - 1.3
+     - 1.4
+   * - ``INFO[7:4]``
+     - 0
+     - 1
+   * - ``INFO`` at four sites, both grades
+     - 0x4
+     - 0x14
+   * - ``VEC_DROPS`` after a core reset, until the first start
+     - one count for each vector
+     - 0
+
+Software must take the number of sites from ``INFO[3:0]`` alone, because
+``INFO`` as a whole differs between the revisions.
+
+Hand-off
+--------
+
+The change is made in the signal wiring on the base of release 1.3, so the
+LEF, the pins, the outline, the supply straps and feed points, the scan chains
+and the scan ports are those of release 1.3. The top keeps its floorplan,
+routing, supply and chain description. The GDS, the netlist, the SPEF and the
+timing views are written again from the routed layout of revision 1 and
+delivered in its hand-off package.
+
+Spare cells
+-----------
+
+In the base of release 1.3, ``inv0`` of every island abuts the island's
+tie-low and cannot be used (Merapi-JTX specification, section Spare cells and
+the metal revision). The usable mix of an island is therefore 14 cells:
+``inv1``, ``buf0``, ``nand0`` and ``nand1``, ``nor0`` and ``nor1``, ``aoi0``,
+``oai0``, ``xor0``, the multiplexer's ``muxao`` and ``muxinv``, ``dff0`` and
+the two ties. A unit island, like every other, has one usable inverter
+besides the multiplexer's inverter, and a change can take ``muxinv`` as a
+second inverter only by giving up the multiplexer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``jtx``
+     - ``jtx_1g2``
+   * - spare cells used, by island and kind
+     - island ``g02_4``: ``dff0``, ``muxao``, ``nand0``, ``nand1``, ``inv1``
+     - island ``g01_3``: ``dff0``, ``muxao``, ``nand0``, ``nand1``,
+       ``inv1``, ``muxinv``
+   * - spare cells left
+     - 760 of 765: 50 flops, 50 AO22, 100 NAND2, 152 inverters (51 of them
+       ``inv0``)
+     - 759 of 765: as ``jtx``, with 151 inverters
+   * - clock leaf of the flop
+     - ``clknet_leaf_119_clk_core``
+     - ``clknet_leaf_43_clk_core``
+   * - setup slack at SS, hold slack at FF
+     - +35.2 ps, +12.0 ps
+     - +9.0 ps, +9.7 ps
+   * - static IR drop, block's share
+     - 0.82% (5.72 mV)
+     - 1.45% (10.13 mV)
+   * - run
+     - r1, with the spares from ``make rev1-check-spares``
+     - g-r1, the same
+
+Scan and test
+-------------
+
+The spare flop that holds ``seen_start`` is on no scan chain. Apart from the
+synchronizers, it is the one functional register of the block off the chains,
+so ATPG sees it as a non-scan flop. It powers up unknown and is cleared by the
+core reset, which acts on it directly in capture with ``test_mode`` at 1. It
+gates the event of the ``VEC_DROPS`` counter, so patterns made from the
+netlist of release 1.3 can fail on revision 1 and are made again from its own
+netlist.

@@ -262,6 +262,56 @@ do not have. Area is the standard-cell area without fill.
      - 0
      - 11,770
      - ``18-eco-trial.rst``
+   * - revision 1 of ``jtx``, attempt 1
+     - 963c109 and the list
+     - ECO stage, FAIL: 10 router violations
+     - -
+     - -
+     - -
+     - -
+     - 10
+     - -
+     - ``21-rev1-change-lists.rst``
+   * - revision 1 of ``jtx``, attempt 2
+     - 963c109 and the list
+     - ECO stage, FAIL: 2 router violations
+     - -
+     - -
+     - -
+     - -
+     - 2
+     - -
+     - ``21-rev1-change-lists.rst``
+   * - revision 1 of ``jtx_1g2``, attempt 2
+     - 963c109 and the list
+     - ECO stage, FAIL: 3 router violations
+     - -
+     - -
+     - -
+     - -
+     - 3
+     - -
+     - ``21-rev1-change-lists.rst``
+   * - revision 1 of ``jtx``, attempt 3 (r1)
+     - dc759b8
+     - sign-off, FAIL on record alone (excepted endpoints 4,188 against 4,186)
+     - +35.2
+     - 0
+     - +12.0
+     - -
+     - 0
+     - 11,209
+     - ``21-rev1-change-lists.rst``
+   * - revision 1 of ``jtx_1g2``, attempt 3 (g-r1)
+     - 997f9dc
+     - sign-off, FAIL on record alone (excepted endpoints 4,190 against 4,188)
+     - +9.0
+     - 0
+     - +9.7
+     - -
+     - 0
+     - 11,770
+     - ``21-rev1-change-lists.rst``
    * - router's register copies, copies out of the RTL
      - da0d246
      - routed, own checks
@@ -297,7 +347,9 @@ window coverage, are in ``08-drc-coverage.rst``.
 ``signoff.csv`` is written by sign-off itself (``signoff run
 signoff/jtx.toml --record``) and holds, under the name ``jtx``, the figures
 of full12 and under ``jtx_1g2`` those of g-full3, the first whole runs on
-the layouts with spare cells. Those of earlier releases are in its
+the layouts with spare cells, except the count of excepted endpoints, which
+r1-record and g-r1-record (``--only exceptions --record`` on the revision-1
+layouts) renewed for revision 1. Those of earlier releases are in its
 history. The short summaries of whole runs
 are in ``excerpts/``.
 

@@ -250,6 +250,29 @@ against the digest committed in `flow/base/`, and applies a change list from
 any other net's wiring changed (`eco/README.rst`). The specification,
 section Spare cells and the metal revision, gives the rules.
 
+## Metal revision 1
+
+Release 1.4 is the first functional change made in metal alone, on release
+1.3's base of both grades: `VEC_DROPS` no longer counts the layer vectors
+that arrive before the first symbol or slot start after a core reset, and
+`INFO[7:4]` reads 1 (`INFO` reads 0x14). The vectors are still dropped and
+their flags act as before. The specification, section Metal revision 1,
+gives the rule and its reason.
+
+The released sources (`rtl/`, `model/`, `tb/`, the cases and the flow) stay
+those of release 1.3, so that make rebuilds the base to its committed
+digest. Revision 1's RTL, model, cases and bench are patches in `eco/rev1/`,
+which `make rev1-source` applies to a copy in `build/rev1/src`, and each
+grade's change list (`eco/jtx_rev1.eco`, `eco/jtx_1g2_rev1.eco`) adds the
+register `seen_start` from one spare island's flop and gates, clocked from
+a leaf of the ungated `clk_core` tree, and sets the revision bit. `make rev1
+GRADE=...` builds a grade's revision-1 layout from a clean build folder, and
+`signoff/jtx_rev1.toml` and `signoff/jtx_1g2_rev1.toml` sign it off with
+`[frozen]` starting from the checked base. `make rev1-bench-compare` runs
+each revision's bench on the other's routed netlist and holds the
+mismatches to exactly the `INFO` and pre-start `VEC_DROPS` checks
+(`runs/21-rev1-change-lists.rst`).
+
 ## Releases
 
 A release is named by its commit. Its run of record is `make signoff` on a
@@ -307,7 +330,11 @@ that this check fails on a broken DEF), checks the spare islands and revision
 pairs of the placed design, and sees the placed-design check fail on a
 register whose clock is tied low like a spare flop's and on a missing spare
 flop; for `jtx_1g2` it also compares the
-placed outline and pins with those of `jtx` (and sees that comparison fail on a moved pin). On a clean
+placed outline and pins with those of `jtx` (and sees that comparison fail on a moved pin). Last, it
+applies revision 1's patches to a copy (failing where one does not apply),
+runs the patched model's tests, regenerates the patched cases and compares
+them, and for each grade runs the patched bench in the simulator and
+sign-off's lock, design and bench checks on the patched sources. On a clean
 checkout of commit 1675653, with an empty `HOME`, `.ci/run` passed in 13.9
 minutes on eight threads for both grades, with nothing else running on the
 machine but a DRC coverage count in its first two minutes (commit 95e9861,
@@ -319,8 +346,13 @@ lower priority beside the run of record and a partial sign-off run. CI's own run
 passed in 25.7 minutes (1,541 s).
 
 Other targets: `make sim` (bench runs), `make place`, `make final` (routed
-layout and GDS), `make equiv-final` (the routed netlist against the RTL), `make views` (LEF and Liberty), `make signoff` (both layouts,
-the whole sign-off run of each grade and the own checks), `make own-checks`
+layout and GDS), `make equiv-final` (the routed netlist against the RTL), `make views` (LEF and Liberty), `make signoff` (both grades'
+revision-1 layouts from their bases, the whole sign-off run of each and the
+own checks), `make rev1` (one grade's revision-1 layout), `make
+rev1-own-checks`, `make rev1-equiv`, `make rev1-bench-compare`, `make
+rev1-handoff`, `make rev1-views-compare`, `make rev1-lef-check`, `make
+rev1-drc-coverage` (revision 1's checks, section Metal revision 1), `make
+signoff-base-run` (one grade's release 1.3 base alone), `make own-checks`
 (one grade's own checks on its routed layout), `make check-spares`, `make
 eco-trial` (the ECO stage's trial of a grade), `make base-check` (the routed
 base against its committed digest), `make handoff` (the hand-off

@@ -4,7 +4,7 @@ jtx,bench_subcarrier_cycles,10
 jtx,cell_area_um2,11209.5
 jtx,core_area_um2,38509
 jtx,die_area_um2,39616.2
-jtx,excepted_endpoints,4186
+jtx,excepted_endpoints,4188
 jtx,exceptions,12
 jtx,hold_slack_ns,0.011964
 jtx,max_delays_ns,11
@@ -19,7 +19,7 @@ jtx_1g2,bench_subcarrier_cycles,10
 jtx_1g2,cell_area_um2,11769.9
 jtx_1g2,core_area_um2,38509
 jtx_1g2,die_area_um2,39616.2
-jtx_1g2,excepted_endpoints,4188
+jtx_1g2,excepted_endpoints,4190
 jtx_1g2,exceptions,12
 jtx_1g2,hold_slack_ns,0.00971
 jtx_1g2,max_delays_ns,10.833

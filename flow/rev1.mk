@@ -42,9 +42,15 @@ REV1_ECO := $(GRADE)_rev1
 REV1_LAYOUT := $(FLOW_BUILD)/eco/$(REV1_ECO)
 REV1_EQUIV := $(FLOW_BUILD)/rev1/equiv
 
+# The used spare flop holds the complement of seen_start, so the job sees it
+# under the register's synthesized name between two inverters.
+REV1_REGISTER := u_input.seen_start
 $(REV1_EQUIV)/final.pass: RTL_FILES = $(REV1_RTL)
-$(REV1_EQUIV)/final.pass: $(REV1_LAYOUT)/jtx_equiv.v $(REV1_SYNTH_DIR)/jtx.v $(EQUIV_FILES)
-	$(call run-equivalence,$(REV1_EQUIV)/final,$(REV1_LAYOUT)/jtx_equiv.v,$(REV1_SYNTH_DIR))
+$(REV1_EQUIV)/final.pass: $(REV1_LAYOUT)/jtx_equiv.v $(REV1_SYNTH_DIR)/jtx.v $(EQUIV_FILES) scripts/equiv_spare.py
+	mkdir -p $(REV1_EQUIV)
+	python3 scripts/equiv_spare.py $(REV1_LAYOUT)/jtx_equiv.v $(REV1_EQUIV)/jtx_equiv.v eco/$(REV1_ECO).eco \
+	  $(REV1_SYNTH_DIR)/jtx.v $(REV1_REGISTER)
+	$(call run-equivalence,$(REV1_EQUIV)/final,$(REV1_EQUIV)/jtx_equiv.v,$(REV1_SYNTH_DIR))
 	touch $@
 
 rev1-equiv: $(REV1_EQUIV)/final.pass

@@ -236,12 +236,26 @@ frozen 9 of 9 ("frozen.except allows 8 changes"), gatesim 18 of 18, setup
 +9.0 ps (release 1.3: +7.2), hold +9.7 ps, shift +5.59 ns, IR 1.45%
 (10.13 mV, at the same buffer as in release 1.3), 57.81 mW.
 
+Equivalence with the patched RTL
+--------------------------------
+
+The own equivalence job of the revision-1 layouts (``make rev1-equiv``) at
+first ran past 33 minutes with its search open, on the loaded machine, and
+again for 37 minutes in the first attempt at the run of record (commit
+2e822da), which was then stopped. The base's job of the same kind passes in
+about two minutes. The used spare flop holds the complement of
+``seen_start`` under a name that the synthesized reference does not have,
+so the search had no register to pair it with. ``scripts/equiv_spare.py``
+now gives the job, in its copy of the layout netlist only, the same flop
+under the register's synthesized name between two inverters, which holds
+the register's own state and has the same outputs. Both jobs then proved
+the layouts equal to the patched RTL in about a minute a grade (both jobs
+EQUIVALENT, exit 0, in ``jtx`` and ``jtx_1g2``). The script fails on a change list that
+clocks no spare flop and on a register name that the synthesis lacks.
+
 Not run or open
 ---------------
 
-The own equivalence of the revision-1 layouts with the patched RTL
-(``make rev1-equiv``) was stopped after 33 minutes on a loaded machine with
-the search still open, and is taken up in the run of record. The first
-attempt of ``jtx_1g2`` left no result. The reset checks hold the ports idle,
-so they show ``seen_start`` cleared and known after reset, and the bench
-shows it set.
+The first attempt of ``jtx_1g2`` left no result. The reset checks hold the
+ports idle, so they show ``seen_start`` cleared and known after reset, and
+the bench shows it set.

@@ -614,9 +614,10 @@ revision edit and the bench comparison.
      - The flop takes a leaf of the ungated ``clk_core`` tree, named in the
        change list (``clknet_leaf_119_clk_core`` in ``jtx``,
        ``clknet_leaf_43_clk_core`` in ``jtx_1g2``).
-     - The revision-1 bench at gate level in sign-off's gatesim, whose
-       prestart run has vectors 10 cycles apart after each reset, and the
-       equiv and rtl checks of the revision-1 runs.
+     - The revision-1 bench at gate level in sign-off's gatesim (jtx_rev1,
+       jtx_1g2_rev1), whose drops and prestart runs read ``VEC_DROPS`` after
+       spacing drops that follow a start, and the equiv and rtl checks of
+       the same runs.
    * - J3
      - The stage routes a touched clock net anew from its driver, and the
        leaves near the input unit clock the west strip's port registers,

@@ -799,8 +799,9 @@ second inverter only by giving up the multiplexer.
      - 0.82% (5.72 mV)
      - 1.45% (10.13 mV)
    * - run
-     - r1, with the spares from ``make rev1-check-spares``
-     - g-r1, the same
+     - jtx_rev1, the release run of release 1.4, with the spares from
+       ``make rev1-check-spares``
+     - jtx_1g2_rev1, the same
 
 Scan and test
 -------------

@@ -312,6 +312,26 @@ do not have. Area is the standard-cell area without fill.
      - 0
      - 11,770
      - ``21-rev1-change-lists.rst``
+   * - run of record of release 1.4, ``jtx`` (jtx_rev1)
+     - 798968a
+     - sign-off, PASS, release bars
+     - +35.2
+     - 0
+     - +12.0
+     - -
+     - 0
+     - 11,209
+     - ``24-run-of-record-1.4.rst``
+   * - run of record of release 1.4, ``jtx_1g2`` (jtx_1g2_rev1)
+     - 798968a
+     - sign-off, PASS, release bars
+     - +9.0
+     - 0
+     - +9.7
+     - -
+     - 0
+     - 11,770
+     - ``24-run-of-record-1.4.rst``
    * - router's register copies, copies out of the RTL
      - da0d246
      - routed, own checks

@@ -22,7 +22,9 @@ the east SRAM pairs. The framed white squares are the 51 islands of spare
 cells, on a 25 um grid over the logic and in the channels and beside nine
 units, and the red squares near the registers are the four metal revision
 pairs (both enlarged). It is drawn from the routed DEF by
-`scripts/floorplan_picture.py` (`make picture`). The routed metals are drawn
+`scripts/floorplan_picture.py` (`make picture`). Release 1.4 (metal
+revision 1) changes the signal wiring alone, so the cells and their places
+are those shown. The routed metals are drawn
 in `doc/images/layout.png` by `scripts/layout_picture.py`.
 
 ## Targets and results
@@ -32,65 +34,71 @@ outline, functions, modes and bench: `jtx`, the 1.0 GHz block of the
 requirements, and `jtx_1g2`, the same block at 1.2 GHz (section Speed grade
 1.2 GHz below). From release 1.3 both carry spare cells and a metal revision
 field in their base (section Spare cells and the metal revision below).
-Figures come from full12 (`jtx`) and g-full3 (`jtx_1g2`), the whole
-sign-off runs on the layouts of 418d2ef (`runs/17-spares-base.rst`), which
-the run of record of release 1.3 rebuilt byte for byte from a fresh clone of
-f0d3904 and signed off again with `--release` as full13 and g-full4
-(`runs/19-run-of-record-1.3.rst`). "checks" are the own checks on the same
-layouts (`make own-checks`: feed points, routed checks, placed fanout, scan
+Figures come from jtx_rev1 and jtx_1g2_rev1, the whole sign-off runs with
+the release bars of the revision-1 layouts of release 1.4, made by the run
+of record on a fresh clone of 798968a (`runs/24-run-of-record-1.4.rst`).
+They equal those of release 1.3's layouts (full12, g-full3) but where a row
+says otherwise. "checks" are the own checks on the same layouts (`make
+own-checks` on each base: feed points, routed checks, placed fanout, scan
 shift, the bad inputs of the routed checks, reset check, floorplan, routed
 equivalence, spares and revision pairs, base digest, and the drop-in for
-`jtx_1g2`), "bench" the testbench runs inside sign-off. Limits are those of
-both grades unless a row says otherwise.
+`jtx_1g2`; and `make rev1-own-checks rev1-equiv` on revision 1: spares used
+and left, chains with the used flop off them, scan shift, reset check on
+the patched RTL and the routed netlist, equivalence with the patched RTL),
+"bench" the runs of the revision-1 testbench inside sign-off. Limits are
+those of both grades unless a row says otherwise.
 
 | target | limit | `jtx` (1.0 GHz) | run | `jtx_1g2` (1.2 GHz) | run |
 |---|---|---|---|---|---|
-| verdict of the whole sign-off | SIGNOFF PASS | SIGNOFF PASS | full12 | SIGNOFF PASS | g-full3 |
-| functional clock, setup slack at SS | 1.0 GHz (`jtx`), 1.2 GHz (`jtx_1g2`), slack >= 0 | +35.2 ps | full12 | +7.2 ps | g-full3 |
-| hold slack at FF | >= 0 | +12.0 ps | full12 | +9.7 ps | g-full3 |
-| scan shift clock, setup slack at SS | 100 MHz, slack >= 0 | +5.68 ns | full12 | +5.59 ns | g-full3 |
+| verdict of the whole sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars | jtx_rev1 | SIGNOFF PASS, release bars | jtx_1g2_rev1 |
+| functional clock, setup slack at SS | 1.0 GHz (`jtx`), 1.2 GHz (`jtx_1g2`), slack >= 0 | +35.2 ps | jtx_rev1 | +9.0 ps (release 1.3: +7.2) | jtx_1g2_rev1 |
+| hold slack at FF | >= 0 | +12.0 ps | jtx_rev1 | +9.7 ps | jtx_1g2_rev1 |
+| scan shift clock, setup slack at SS | 100 MHz, slack >= 0 | +5.68 ns | jtx_rev1 | +5.59 ns | jtx_1g2_rev1 |
 | latency, `lyr_valid` to last `smp_valid` | at most 24 cycles | 20 cycles | bench | 20 cycles | bench |
 | subcarrier rate | one every 10 cycles | 10 cycles | bench | 10 cycles | bench |
-| die area (goal) | at most 42,500 um2 | 39,616 um2 (243.8 x 162.5 um) | full12 | 39,616 um2, the same outline | g-full3 |
-| outline and pins of release 1.2 | kept | equal, 1,018 of 1,018 pins (placed, against release 1.2's placed design) | `runs/17-spares-base.rst` | equal to `jtx`'s LEF, 1,018 of 1,018 pins | checks |
-| static IR drop, block's share | at most 1.5% (10.5 mV) | 0.82% (5.72 mV) | full12 | 1.45% (10.13 mV) | g-full3 |
-| clock pin slew at TT | at most 60 ps | 29.6 ps | full12 | 27.3 ps | g-full3 |
-| port register skew | at most 30 ps | 13.8 ps | full12 | 13.2 ps | g-full3 |
-| clock skew, latency | none given | 22.8 ps, 316 ps | full12 | 25.9 ps, 308 ps | g-full3 |
-| cells after synthesis | at most 104,000 (about 52,000 planned) | 60,864 | full12 | 61,213 | g-full3 |
-| spare cells, revision pairs | about 50 islands, 750 cells, under 0.5% of the core | 51 islands, 765 cells, 79.6 um2 (0.21%); 4 pairs, revision 0 | checks | the same | checks |
+| die area (goal) | at most 42,500 um2 | 39,616 um2 (243.8 x 162.5 um) | jtx_rev1 | 39,616 um2, the same outline | jtx_1g2_rev1 |
+| outline and pins of release 1.2 | kept | equal, 1,018 of 1,018 pins (placed, against release 1.2's placed design); revision 1's LEF equal to release 1.3's | `runs/17-spares-base.rst`, `runs/23-handoff-rev1.rst` | equal to `jtx`'s LEF, 1,018 of 1,018 pins; the same | checks, `runs/23-handoff-rev1.rst` |
+| static IR drop, block's share | at most 1.5% (10.5 mV) | 0.82% (5.72 mV) | jtx_rev1 | 1.45% (10.13 mV) | jtx_1g2_rev1 |
+| clock pin slew at TT | at most 60 ps | 29.6 ps | jtx_rev1 | 27.3 ps | jtx_1g2_rev1 |
+| port register skew | at most 30 ps | 13.8 ps | jtx_rev1 | 13.2 ps | jtx_1g2_rev1 |
+| clock skew, latency | none given | 22.8 ps, 316 ps | jtx_rev1 | 26.2 ps, 308 ps | jtx_1g2_rev1 |
+| cells after synthesis | at most 104,000 (about 52,000 planned) | 60,929 of the patched RTL (release 1.3: 60,864) | jtx_rev1 | 61,234 (61,213) | jtx_1g2_rev1 |
+| spare cells, revision pairs | about 50 islands, 750 cells, under 0.5% of the core | 51 islands, 765 cells, 79.6 um2 (0.21%); 5 used, 760 left; 4 pairs, revision 1 | checks | 6 used, 759 left; revision 1 | checks |
 | SLVT share | at most 32% | 4.9% | checks | 17.0% | checks |
 | datapath register fanout after placement | at most 24 loads, copies from placement | 21, from the copy stage | checks | 21 placed, 21 routed | checks |
 | lane and rotator worst stages | within 200 ps | 878.5 to 890.1 ps, 11.7 apart | checks | 666.4 to 711.3 ps, 44.8 apart | checks |
-| scan chains | at most 400 flops, one clock | 34 chains, 47 to 289 flops, 9,555 scan flops | checks | 34 chains, 47 to 338 flops, 11,188 | checks |
+| scan chains | at most 400 flops, one clock | 34 chains, 47 to 289 flops, 9,555 scan flops; the used spare flop the one functional register off them | checks | 34 chains, 47 to 338 flops, 11,188; the same | checks |
 | scan shift through every chain | passes | passes | checks | passes | checks |
-| routed netlist equal to the RTL | proved | proved, copies starting as their sources | checks | proved, the same way | checks |
-| routing layers | signals M2-M7, clocks M4-M7, supplies M8-M9 | as limited | checks, full12 | as limited | checks, g-full3 |
-| outline, utilization | 1.5:1, 52% at floorplan (release 1.1's outline) | 1.500, 58.9% routed | checks, full12 | 1.500, 60.3% routed | checks, g-full3 |
-| DRC beyond a stock block, router violations | 0 | 0, 0 (85 of 425 windows a run) | full12 | 0, 0 (85 of 425 windows a run) | g-full3 |
-| line and branch coverage | at least 90% | 100%, 99.0% | full12 | 100%, 99.0% | g-full3 |
-| mutants caught | all | 100% | full12 | 100% | g-full3 |
-| power (workload, TT), leakage | none given | 49.5 mW, 1.08 mW | full12 | 57.8 mW, 1.15 mW | g-full3 |
+| routed netlist equal to the RTL | proved | proved against the patched RTL, copies starting as their sources | checks, jtx_rev1 | proved, the same way | checks, jtx_1g2_rev1 |
+| routing layers | signals M2-M7, clocks M4-M7, supplies M8-M9 | as limited | checks, jtx_rev1 | as limited | checks, jtx_1g2_rev1 |
+| outline, utilization | 1.5:1, 52% at floorplan (release 1.1's outline) | 1.500, 58.9% routed | checks, jtx_rev1 | 1.500, 60.3% routed | checks, jtx_1g2_rev1 |
+| DRC beyond a stock block, router violations | 0 | 0, 0 (85 of 425 windows a run) | jtx_rev1 | 0, 0 (85 of 425 windows a run) | jtx_1g2_rev1 |
+| line and branch coverage | at least 90% | 100%, 99.0% of the patched RTL | jtx_rev1 | 100%, 99.0% | jtx_1g2_rev1 |
+| mutants caught | all | 100% | jtx_rev1 | 100% | jtx_1g2_rev1 |
+| power (workload, TT), leakage | none given | 49.5 mW, 1.08 mW | jtx_rev1 | 57.8 mW, 1.15 mW | jtx_1g2_rev1 |
 
 ## Status
 
-Release 1.3 (commit f0d3904) carries spare cells and a metal revision field
-in the base of both grades. Its run of record, `make signoff
+Release 1.4 (commit 798968a) is metal revision 1 of both grades: `VEC_DROPS`
+no longer counts the drops before the first start after a core reset, and
+`INFO[7:4]` reads 1, made in the signal wiring alone on release 1.3's bases
+(section Metal revision 1 below). Its run of record, `make signoff
 SIGNOFF_FLAGS=--release` on a fresh clone with an empty build folder and an
-empty `HOME`, rebuilt both layouts byte for byte equal to those of full12
-and g-full3 and to the committed base digests, and ended SIGNOFF PASS for `jtx` (full13) and `jtx_1g2` (g-full4) with the
-release bars and nothing pending, with every own check of both grades
-passing (`runs/19-run-of-record-1.3.rst`). The ECO stage is proven on a trial of
-each grade: eco2 (`jtx`) and g-eco2 (`jtx_1g2`), whole sign-off runs of the
-trial layouts under the grade names with `[frozen]` starting from the base
-checked against its committed digest, both ended SIGNOFF PASS with the files
-of 64b8bea (`runs/18-eco-trial.rst`). The RTL was frozen at commit f82d5ec and changed three
-times since: at eb3e856, where the register copies left the RTL for the
-copy stage of the flow (review case D1), at a62cee6, where the grade's
-stage cuts came in behind the define `JTX_1G2` (`runs/13-trial-1g2.rst`),
-and at 81f792b, where `INFO[7:4]` came to read the metal revision from four
-tie-cell pairs (the plan for release 1.3 and review case G1). An RTL change
-needs a reason from a report, a review finding or a failing test.
+empty `HOME`, rebuilt both bases to their committed digests, applied the
+patches and the change lists, and ended SIGNOFF PASS with the release bars
+and nothing pending for both revision-1 layouts, jtx_rev1 and
+jtx_1g2_rev1, with `[frozen]` keeping the base layers (9 of 9 items), and
+every own check of the bases and of revision 1 passing
+(`runs/24-run-of-record-1.4.rst`). Release 1.3 (commit f0d3904) stays
+buildable as the base (`make signoff-base-run`). The RTL was frozen at
+commit f82d5ec and changed three times since: at eb3e856, where the
+register copies left the RTL for the copy stage of the flow (review case
+D1), at a62cee6, where the grade's stage cuts came in behind the define
+`JTX_1G2` (`runs/13-trial-1g2.rst`), and at 81f792b, where `INFO[7:4]` came
+to read the metal revision from four tie-cell pairs (review case G1).
+Revision 1 leaves `rtl/` as it is, its RTL change being a patch in
+`eco/rev1/` (review case J1). An RTL change needs a reason from a report, a
+review finding or a failing test.
 
 Closed: the RTL at full size with its testbench, mutants and coverage, at
 both grades; the routed layouts and the hand-off packages (`make handoff`,
@@ -98,40 +106,52 @@ read back in a fresh timing session); every sign-off check and every own
 check of both grades; the register copies from the placement
 (`runs/11-copies-from-placement.rst`); the spare islands and revision pairs
 in both bases, with their own check (`runs/17-spares-base.rst`); the ECO
-stage and the base digests (`runs/18-eco-trial.rst`); the findings of the
-reviews, listed in `doc/design_review.rst`.
+stage and the base digests (`runs/18-eco-trial.rst`); metal revision 1 of
+both grades with its change lists, stage reports and bench comparison
+(`runs/21-rev1-change-lists.rst`), its hand-off and views
+(`runs/23-handoff-rev1.rst`) and the tracing of the drop of `jtx_1g2`
+(`runs/22-ir-channel.rst`); the findings of the reviews, listed in
+`doc/design_review.rst`.
 
 Open or partial, although sign-off passes:
 
-- The trials of the ECO stage allow the new VIA12 of each net that a spare
-  output drives in `frozen`'s M1 comparison (`except = ["eco_*"]`, with its
-  reason), since sign-off counts a via on M1 as a change of M1, although
-  the drawn M1 is unchanged (`runs/18-eco-trial.rst`).
-- The spare `inv0` of each island abuts the tie-low, and the router could
-  not keep their input vias apart once on two nets, so an ECO uses `inv1`
-  and `muxinv` (`runs/18-eco-trial.rst`).
+- The frozen check of revision 1 allows, in its M1 comparison, the new
+  VIA12 of each net that a spare output drives (`eco_*`) and those of the
+  two revision-bit nets, each with its reason, since sign-off counts a via
+  on M1 as a change of M1 although the drawn M1 is unchanged
+  (`runs/21-rev1-change-lists.rst`).
+- The spare `inv0` of each island abuts the tie-low and cannot be used
+  (review case H1): an island has 14 usable cells. The next base is to put a
+  site between the ties and the logic cells, and the stage's self-test that
+  connects an `inv0` waits for it.
+- The spare flop of revision 1 is on no scan chain, so ATPG sees it as a
+  non-scan flop, and patterns of release 1.3 must be made again from the
+  revision-1 netlist (integration notes, section Metal revision 1).
 - The chains' lengths are not those of release 1.2: the copy stage works
   on the first placement, which the revision read logic moved, and made 11
   more copies in `jtx` and 5 in `jtx_1g2`. The chain count and scan ports
   are unchanged (`runs/17-spares-base.rst`).
-- The IR drop of `jtx_1g2` rose to 10.13 mV of its 10.5 mV limit (7.72 in
-  release 1.2) with its power almost unchanged, and its setup slack fell to
-  +7.2 ps. The drop map of g-full3 puts both rails' worst points in the
-  channels between the sites' SRAMs: VSS at 10.13 mV at the east end of a
-  row in the channel between sites 1 and 2, beside a second-level clock
-  buffer (`clkbuf_5_4__f_clk_core`, BUFx12f, 29 uW, the fourth-largest
-  standard-cell power), and VDD at 9.38 mV in the channel between sites 2
-  and 3; in `jtx` the same channels read at most 5.29 and 4.80 mV
-  (`runs/20-layouts-1.3.rst`). Why they drop more in this grade was
-  not traced, and a fix would change the base; none is made in this
-  release.
+- The IR drop of `jtx_1g2` stays at 10.13 mV of its 10.5 mV limit in
+  revision 1. Its cause is traced (`runs/22-ir-channel.rst`, runs h2-ir
+  and h2-g-ir): the second-level clock buffer `clkbuf_5_4__f_clk_core`
+  draws 29.2 uW at the far end of a VSS rail that has one via stack to M9,
+  6.7 um away, in the SRAM channel between sites 1 and 2, where the strap at
+  x 124.7 um has stacks on 54 of the 156 rails. The fix (buffers above the
+  leaf level kept out of the SRAM channels, stacks on every rail) changes
+  the base and waits for the next one; revision 1 adds no clock load there.
+- DRC draws of the revision-1 layouts (`runs/24-run-of-record-1.4.rst`,
+  `runs/excerpts/drc-rev1.txt`): in `jtx` every one of the 24 windows with
+  wiring of a touched net is drawn (the default draw and seeds 1 to 9, 277
+  of the 425 windows in all); in `jtx_1g2` 16 of its 20 such windows are
+  drawn (the default draw and seeds 1 to 10 and 17, 285 of 425), and c3r7,
+  c7r7, c8r7 and c8r8, in the rows just above the SRAMs, are not. All 22
+  draws found no marker beyond the stock rules. The windows left are listed
+  in the excerpt.
 - DRC draws of the layouts of release 1.3: the default draw and 19 further
   seeds on `jtx` checked 307 of the 425 windows, and 18 seeds on `jtx_1g2`
   305, all with no marker beyond the stock rules
-  (`runs/20-layouts-1.3.rst`). 26 and 27 of the 45 seeds of each grade
-  planned for this release were not run, for time; 118 and 120 windows are
-  unchecked on these layouts, most over the SRAM row, and the last draws
-  still added windows.
+  (`runs/20-layouts-1.3.rst`); 118 and 120 windows stay unchecked there,
+  most over the SRAM row (review case H3).
 - Sign-off's DRC draws 85 of the 425 windows of the die at each run. Before
   the spares, on the layout of `jtx` (release 1.1), draws of 45 further seeds together checked 347
   windows with no marker beyond the stock rules (`runs/08-drc-coverage.rst`).
@@ -155,6 +175,11 @@ Open or partial, although sign-off passes:
   cycles.
 - SRAM timing and power are estimates: the SRAM has a typical-only timing
   view, and sign-off counts each SRAM at its Liberty power plus 1.5 mW.
+- On the revision-1 layouts the hand-off reads back as release 1.3's, and
+  every `func` line of the views comparison equals release 1.3's to 0.1 ps,
+  with the same FAIL lines (runs rev1-handoff-jtx, rev1-handoff-jtx_1g2,
+  rev1-views-jtx, rev1-views-jtx_1g2, `runs/23-handoff-rev1.rst`); the
+  revision-1 LEF equals release 1.3's but for the order of the supply pins.
 - On the layouts of release 1.3 the Liberty views of `jtx` agree with flat
   timing of the routed block within 7.9 ps in `func` at both corners, but
   for `scan_in` (12.6 ps at SS, the port wire behind the pin, which the
@@ -280,7 +305,8 @@ fresh clone of that commit with an empty build folder, and its release run is
 `signoff run signoff/jtx.toml --release` on the same clone (from release
 1.2, also `signoff run signoff/jtx_1g2.toml --release`). The hand-off
 package is built by `make handoff` (and `make handoff GRADE=jtx_1g2`) from
-that layout: GDS, LEF, Liberty at SS,
+that layout, and from release 1.4 by `make rev1-handoff` from the revision-1
+layout: GDS, LEF, Liberty at SS,
 TT and FF, the flat netlist, SPEF, and an SDC for `func` and `shift`, with a
 MANIFEST of checksums. `doc/integration.rst` describes each view and what it
 leaves to the SoC top.
@@ -291,10 +317,12 @@ leaves to the SoC top.
 | 1.1 | 78ef64f | full10, SIGNOFF PASS (`runs/12-run-of-record-1.1.rst`) | release2, SIGNOFF PASS, nothing pending | register copies from the placement, not the RTL (7,826 registers and 1,736 copies, was 12,373); die 39,616 um2 (was 42,438); views written with the tree built and compared with flat timing; DRC windows drawn on the new layout |
 | 1.2 | e1dbdaa | full11 (`jtx`) and g-full2 (`jtx_1g2`), both SIGNOFF PASS (`runs/15-run-of-record-1.2.rst`) | release3 (`jtx`) and g-release1 (`jtx_1g2`), SIGNOFF PASS, nothing pending | the speed grade `jtx_1g2` at 833 ps beside `jtx`, a drop-in with the same outline, pins, latency and chains (stage cuts behind `JTX_1G2`, `runs/13-trial-1g2.rst`); `jtx` unchanged, its layout byte for byte release 1.1's; the routed check bounds the grade's rounding stage |
 | 1.3 | f0d3904 | full13 (`jtx`) and g-full4 (`jtx_1g2`), both SIGNOFF PASS with the release bars (`runs/19-run-of-record-1.3.rst`) | the same runs, made with `--release` | 51 islands of spare cells and four metal revision pairs in both bases, `INFO[7:4]` reads the revision (0); the outline fixed by DIE_AREA for both grades; the ECO stage and the committed base digests; the own checks know the spares |
+| 1.4 | 798968a | jtx_rev1 (`jtx`) and jtx_1g2_rev1 (`jtx_1g2`), both SIGNOFF PASS with the release bars (`runs/24-run-of-record-1.4.rst`) | the same runs, made with `--release` | metal revision 1, in metal layers only on release 1.3's base of both grades: `VEC_DROPS` leaves out the drops before the first start after a core reset, `INFO[7:4]` reads 1; patches in `eco/rev1/` and one change list a grade, five and six spare cells |
 
 From release 1.3 the run of record is `make signoff SIGNOFF_FLAGS=--release`,
-so each grade's whole run is its release run. Releases 1.0 to 1.2 stay
-buildable from their commits. Of the older releases only release 1.1 has been
+so each grade's whole run is its release run, and from release 1.4 it signs
+off the revision-1 layouts. Releases 1.0 to 1.3 stay buildable from their
+commits. Of the older releases only release 1.1 has been
 built again: its layout, from a clone of 78ef64f on the machine of release
 1.2, came out with the routed DEF and netlist of its hand-off
 (`runs/14-signoff-1g2.rst`), and release 1.0 has not been rebuilt since it was
@@ -309,7 +337,7 @@ released.
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `doc/verification.rst` | reference model, bench cases and runs |
 | `doc/integration.rst` | the speed grades side by side; hand-off views, pins, budgets, clocks, resets, supply, scan and power for the SoC top |
-| `runs/` | the runs table and a record of each run that decided something (`13-trial-1g2.rst`: the 1.2 GHz grade's placed trials; `14-signoff-1g2.rst`: its layout and sign-off; `15-run-of-record-1.2.rst`: release 1.2; `16-drc-coverage-1g2.rst`: its DRC draws; `17-spares-base.rst`: the bases with spares; `18-eco-trial.rst`: the ECO trials; `19-run-of-record-1.3.rst`: release 1.3; `20-layouts-1.3.rst`: its DRC draws, views and drop map) |
+| `runs/` | the runs table and a record of each run that decided something (`13-trial-1g2.rst`: the 1.2 GHz grade's placed trials; `14-signoff-1g2.rst`: its layout and sign-off; `15-run-of-record-1.2.rst`: release 1.2; `16-drc-coverage-1g2.rst`: its DRC draws; `17-spares-base.rst`: the bases with spares; `18-eco-trial.rst`: the ECO trials; `19-run-of-record-1.3.rst`: release 1.3; `20-layouts-1.3.rst`: its DRC draws, views and drop map; `21-rev1-change-lists.rst`: metal revision 1's change lists, stage and bench comparison; `22-ir-channel.rst`: the drop of `jtx_1g2`; `23-handoff-rev1.rst`: revision 1's hand-off and views; `24-run-of-record-1.4.rst`: release 1.4 and its DRC draws) |
 
 ## Building and testing
 
@@ -343,7 +371,9 @@ checkout of commit 7edf57e passed `.ci/run` in 24.0 minutes with an empty
 `HOME` and nothing else running. A clean checkout of f0d3904 (release 1.3,
 with the spare checks) passed in 29.0 minutes with an empty `HOME`, at a
 lower priority beside the run of record and a partial sign-off run. CI's own run on the landed commit 64b8bea
-passed in 25.7 minutes (1,541 s).
+passed in 25.7 minutes (1,541 s). A clean checkout of 798968a (release 1.4,
+with the revision-1 steps) passed `.ci/run` in 18.5 minutes (1,112 s) with
+an empty `HOME`, at a lower priority beside the run of record.
 
 Other targets: `make sim` (bench runs), `make place`, `make final` (routed
 layout and GDS), `make equiv-final` (the routed netlist against the RTL), `make views` (LEF and Liberty), `make signoff` (both grades'

@@ -360,6 +360,53 @@ it (``make check-routed-faults``, ``make check-floorplan-selftest``,
      - ``reset-check``
      - a patch that removes the active bank's reset
 
+Metal revision 1
+================
+
+Revision 1 (specification, section Metal revision 1) is verified from
+patches on the released sources, which stay as they are so that the base
+rebuilds to its digest. ``make rev1-source`` applies ``eco/rev1/`` to a copy
+in ``build/rev1/src``: the model counts a drop only once a start has arrived
+since the last core reset and reads revision 1, the generator writes a ninth
+case, ``prestart``, and the bench takes its site count from ``INFO[3:0]``,
+checks ``INFO[7:4]`` against 1 and reads its cases from ``+cases=DIR``.
+
+``prestart`` drives vectors before the first start after both resets, after
+an APB reset alone, after a core reset alone while idle, and after a core
+reset in the middle of a symbol, and reads ``VEC_DROPS`` at each step, with
+spacing and overrun drops after the start still counted. Every other check
+of the bench is that of release 1.3, with the expected values of the cases
+from the patched model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it shows
+   * - ``rev1-model-test``, ``rev1-vectors-check``
+     - the patched model's tests, and the patched cases equal to those that
+       the patched generator writes
+   * - ``rev1-sim``
+     - the nine runs of the patched bench on the patched RTL, at the grade's
+       period
+   * - ``rev1-bench-compare``
+     - release 1.3's bench and cases on the revision-1 routed netlist, and
+       the revision-1 bench and cases on the base's routed netlist, with a
+       patch that logs each failing check and goes on; the mismatches must
+       be exactly the ``INFO`` checks and the ``VEC_DROPS`` checks whose
+       expected value differs between the two case sets
+   * - ``rev1-bench-compare-selftest``
+     - the comparison failing on an RTL with ``LOAD_DROPS`` stuck, a base
+       netlist with only the revision bit moved, a case set with one entry
+       removed and a cut log
+   * - ``rev1-own-checks``, ``rev1-equiv``
+     - the spares, chains, scan shift and four-state reset check of the
+       revision-1 layouts, and their equivalence with the patched RTL
+
+Sign-off runs the patched bench, coverage and mutants on the patched RTL and
+the bench at gate level on both netlists of each grade's revision 1
+(``signoff/jtx_rev1.toml``, ``signoff/jtx_1g2_rev1.toml``).
+
 Not covered
 ===========
 

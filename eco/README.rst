@@ -47,6 +47,12 @@ spare cell that abuts the island's tie cell may be too close to the tie's via
 to leave the tie net (``inv0`` of every island), so the trials use ``inv1``
 and ``muxinv`` as their inverter pair.
 
+A touched net that reaches a clock pin is routed anew from its driver. The
+stage reports each register on such a net, its clock arrival and its worst
+hold at the fast corner before and after, and fails where one ends below
+the worst hold of the block at the start (``make eco-sinks-selftest`` lowers
+one and sees the stage fail).
+
 The stage then checks the result against its base. It fails when a cell or its
 place, a pin, the special nets or any net outside the list differs, when a
 touched net has other pins than the list gives, or when opens, design rule
@@ -70,6 +76,9 @@ Command                                    Result
 ``make base-check GRADE=jtx``              the routed base against its committed digest
 ``make base-check-selftest``               the digest check on a base with a moved cell
                                            and one with a moved wire
+``make rev1 GRADE=jtx``                    routed base, digest check, ``jtx_rev1.eco``
+                                           through the stage and its self-tests, the
+                                           patched sources and their synthesis
 ``make eco-selftest ECO=NAME``             the comparison on a result with a moved wire
                                            and a moved cell, and the refusal of a new cell
                                            and of a floating input
@@ -80,3 +89,16 @@ pins, blockages, special nets, nets, and the wiring of M1, M8 and M9), so a
 failure names the section that differs. The trials of both grades are signed
 off with ``signoff/jtx_trial.toml`` and ``signoff/jtx_1g2_trial.toml``, whose
 frozen start is the grade's checked base.
+
+Revision 1
+----------
+
+``jtx_rev1.eco`` and ``jtx_1g2_rev1.eco`` are metal revision 1 of each grade
+(specification, section Metal revision 1), and ``rev1_revision.eco`` is its
+revision edit alone, which went through the stage and the frozen check
+first. ``rev1/`` holds the patches of the RTL, the model, the cases and the
+bench, and the design files of both grades that point at the patched copy.
+``compare/carry_on.patch`` gives either bench a mode that logs each failing
+check and goes on, for the comparison of the two revisions. A pin's via is
+matched to the pin's own M1 shapes, since the bounding box of an output such
+as a NAND2's Y holds the vias of its inputs.

@@ -75,13 +75,13 @@ names those with wiring of a touched net (the nets the stage rerouted):
      - touched-net windows drawn
      - not drawn
    * - ``jtx``
-     - r1 (default) and seeds 1 to 9
-     - 277 of 425
+     - r1 (default) and seeds 1 to 11
+     - 283 of 425
      - 24 of 24
      - none
    * - ``jtx_1g2``
-     - g-r1 (default) and seeds 1 to 10 and 17
-     - 285 of 425
+     - g-r1 (default) and seeds 1 to 12, 17 to 21 and 23
+     - 308 of 425
      - 16 of 20
      - c3r7, c7r7, c8r7, c8r8
 
@@ -90,4 +90,9 @@ south. The windows of the touched nets, each with the draw that first
 checked it, and the windows left unchecked are in
 ``excerpts/drc-rev1.txt``. In ``jtx_1g2`` the four left lie in the rows just
 above the SRAM row, where the draw, which favours windows that hold more
-wiring, falls less often. They stay open, and review case H3 with them.
+wiring, falls less often: the last nine draws (seeds 9 to 12, 18 to 21 and
+23) added none of them. They stay open, and review case H3 with them. The
+stage's own router check (``PASS eco drc: no violations`` on each whole
+revision-1 layout) covers the router's rules there, not the kit's deck.
+Three further draws (seeds 13, 22 and 24) were stopped unfinished for time
+and are not counted.

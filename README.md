@@ -141,12 +141,14 @@ Open or partial, although sign-off passes:
   the base and waits for the next one; revision 1 adds no clock load there.
 - DRC draws of the revision-1 layouts (`runs/24-run-of-record-1.4.rst`,
   `runs/excerpts/drc-rev1.txt`): in `jtx` every one of the 24 windows with
-  wiring of a touched net is drawn (the default draw and seeds 1 to 9, 277
+  wiring of a touched net is drawn (the default draw and seeds 1 to 11, 283
   of the 425 windows in all); in `jtx_1g2` 16 of its 20 such windows are
-  drawn (the default draw and seeds 1 to 10 and 17, 285 of 425), and c3r7,
-  c7r7, c8r7 and c8r8, in the rows just above the SRAMs, are not. All 22
-  draws found no marker beyond the stock rules. The windows left are listed
-  in the excerpt.
+  drawn (the default draw and seeds 1 to 12, 17 to 21 and 23, 308 of 425),
+  and c3r7, c7r7, c8r7 and c8r8, in the rows just above the SRAMs, are not:
+  the last nine draws added none of them. All 31 draws found no marker
+  beyond the stock rules. The stage's own router check found no violation on
+  either whole revision-1 layout, which is not the kit's deck. The windows
+  left on each layout are listed in the excerpt (review case H3 stays open).
 - DRC draws of the layouts of release 1.3: the default draw and 19 further
   seeds on `jtx` checked 307 of the 425 windows, and 18 seeds on `jtx_1g2`
   305, all with no marker beyond the stock rules
@@ -226,7 +228,7 @@ gives the 1.0 GHz block. Every make target takes `GRADE=jtx` (the default) or
 ![floorplan of jtx_1g2](doc/images/floorplan_jtx_1g2.png)
 
 The picture shows the placed cells of the grade's routed block (the layout
-of g-full3 and of release 1.3), drawn as the 1.0 GHz block's picture is
+of g-full3 and of release 1.3, whose cells revision 1 keeps), drawn as the 1.0 GHz block's picture is
 (`make picture GRADE=jtx_1g2`). The floorplan is that of `jtx`: the lanes
 are larger (43.2% of each lane region against 39.5%), since the vector copy
 holds the Booth digits and stage 1 holds a third row.

@@ -102,6 +102,19 @@ module jtx_input #(
     end
   end
 
+  // first start after reset
+  // Vectors ahead of the first symbol or slot start are still dropped, but
+  // they are not counted, since the framer has not aligned to a symbol yet.
+  reg seen_start;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      seen_start <= 1'b0;
+    end else if (valid_in && restart) begin
+      seen_start <= 1'b1;
+    end
+  end
+
   // enables at acceptance
   reg [SITES-1:0] site_enable_held;
 
@@ -121,6 +134,6 @@ module jtx_input #(
   assign group = group_now;
   assign vector = data_in;
   assign site_enable_accepted = site_enable_held;
-  assign vec_drop = valid_in & ~accept;
+  assign vec_drop = valid_in & ~accept & (seen_start | restart);
 
 endmodule

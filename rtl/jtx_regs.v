@@ -52,6 +52,9 @@ module jtx_regs #(
   localparam integer BANK_STATUS = 'h030;
   localparam integer LOOP_STATE = 'h040;
 
+  // INFO[11:8]: the base revision, 1 from base B (release 1.5) on
+  localparam [3:0] BASE_REVISION = 4'd1;
+
   localparam COUNTERS = 3 + 2 * SITES;
 
   // write data as the bridge holds it: bits 11:8 above the low field
@@ -131,6 +134,7 @@ module jtx_regs #(
         mapped = 1'b1;
         read_value[3:0] = SITES[3:0];
         read_value[7:4] = metal_revision;
+        read_value[11:8] = BASE_REVISION;
       end
       VEC_DROPS[9:0]: begin
         mapped = 1'b1;

@@ -5,7 +5,6 @@ THREADS ?= 8
 
 include flow/flow.mk
 include flow/handoff.mk
-include flow/rev1.mk
 
 RUNS := workload banks loop drops extremes core_reset apb_reset apb_core_reset
 SIM_BUILD := build/sim/$(GRADE)
@@ -13,14 +12,14 @@ CI_BUILD := build/ci/$(GRADE)
 SIGNOFF := signoff run signoff/$(GRADE).toml
 
 .PHONY: help vectors vectors-check model-test phasor-table-check phasor-timing unit-timing sim reset-check
-.PHONY: function early place-check place-check-selftest ci signoff signoff-grade signoff-run own-checks rev1
+.PHONY: function early place-check place-check-selftest ci signoff signoff-grade signoff-run own-checks
 
 help:
 	@echo "make ci         the checks of continuous integration"
 	@echo "make sim        every bench run in the simulator"
 	@echo "make place      synthesis, floorplan and global placement (SITES=$(SITES))"
 	@echo "make final      the routed layout and its GDS"
-	@echo "make signoff    both grades' revision-1 layouts from their bases, and their whole sign-off runs"
+	@echo "make signoff    both grades' layouts and their whole sign-off runs, with the own checks"
 	@echo "make picture    the floorplan picture, from the routed layout as it stands"
 	@echo "make handoff    the hand-off package of the routed block, read back as the top reads it"
 	@echo "make pin-table  the integration notes' pin table, from the routed layout as it stands"
@@ -70,14 +69,6 @@ CI_GRADE := sim reset-check function place place-check place-check-selftest regi
 ci: tool-names tool-names-selftest model-test vectors-check phasor-table-check
 	$(MAKE) --no-print-directory GRADE=jtx $(CI_GRADE)
 	$(MAKE) --no-print-directory GRADE=jtx_1g2 $(CI_GRADE) check-dropin check-dropin-selftest DROPIN_REFERENCE=$(DROPIN_PLACED)
-	$(MAKE) --no-print-directory rev1-source rev1-model-test rev1-vectors-check
-	$(MAKE) --no-print-directory GRADE=jtx rev1-sim rev1-function
-	$(MAKE) --no-print-directory GRADE=jtx_1g2 rev1-sim rev1-function
-
-# metal revision 1: the patched sources' design and bench in sign-off
-.PHONY: rev1-function
-rev1-function: rev1-source
-	signoff run signoff/$(GRADE)_rev1.toml --only lock,design,bench -j 4 --out $(CI_BUILD)/rev1-function
 
 # the whole layout of both grades, then each grade's sign-off run, one whole
 # sign-off at a time, while the project's own checks of what sign-off does
@@ -87,17 +78,11 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := feed-check check-routed check-fanout-placed scan-shift check-routed-faults reset-check \
   check-floorplan equiv-final check-spares base-check
 OWN_CHECKS_LOG := build/checks/own_checks.log
-# The released layout is revision 1 of each grade: its base is rebuilt and
-# held to its digest, then the change list and the patched sources follow
-# (make rev1). The base's own checks and revision 1's run beside the
-# sign-off runs.
 signoff:
-	@for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade rev1 || exit 1; done
+	@for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade final || exit 1; done
 	@mkdir -p $(dir $(OWN_CHECKS_LOG))
 	@{ status=0; for grade in $(GRADES); do \
 	    echo "own checks of $$grade"; $(MAKE) --no-print-directory GRADE=$$grade own-checks || status=1; \
-	    echo "own checks of $$grade revision 1"; $(MAKE) -k --no-print-directory GRADE=$$grade rev1-own-checks rev1-equiv \
-	      || status=1; \
 	  done; echo "own checks exit $$status"; exit $$status; } > $(OWN_CHECKS_LOG) 2>&1 & checks=$$!; \
 	status=0; \
 	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff-run || status=1; done; \
@@ -105,8 +90,8 @@ signoff:
 	grep -E '^(own checks|PASS|FAIL|[a-z ]+ check:|SCAN SHIFT|RESET CHECK|[0-9]+ passed|base digest)' $(OWN_CHECKS_LOG); \
 	exit $$status
 
-signoff-run:
-	signoff run signoff/$(GRADE)_rev1.toml -j 8 --out build/signoff/$(GRADE)_rev1 $(SIGNOFF_FLAGS)
+signoff-run: final
+	$(SIGNOFF) -j 8 --out build/signoff/$(GRADE) $(SIGNOFF_FLAGS)
 
 # one grade: jtx_1g2 also checks its outline and pins against the 1.0 GHz
 # block's LEF, which its own make views writes
@@ -115,17 +100,11 @@ SIGNOFF_GRADE_CHECKS_jtx_1g2 := check-dropin
 own-checks: final
 	@$(MAKE) -k --no-print-directory $(OWN_CHECKS) $(SIGNOFF_GRADE_CHECKS_$(GRADE))
 
-signoff-grade: rev1
+signoff-grade: final
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) -k --no-print-directory rev1-own-checks rev1-equiv || status=1; \
 	exit $$status
-
-# the grade's base layout of release 1.3 alone
-.PHONY: signoff-base-run
-signoff-base-run: final
-	$(SIGNOFF) -j 8 $(SIGNOFF_FLAGS)
 
 # drop-in: the grade's routed (else placed) outline and pins against the
 # 1.0 GHz block's LEF (DROPIN_REFERENCE; CI gives jtx's placed DEF)

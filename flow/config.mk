@@ -31,7 +31,10 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export POST_TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export MESH_PITCH = 7.2
+# release 1.4 and earlier: MESH_PITCH 7.2, MESH_SHIFT -0.6, SRAM_GRID_HALO 2.0
+export MESH_PITCH = 5.76
+export MESH_SHIFT = 0
+export SRAM_GRID_HALO = 1.0
 export REMOVE_ABC_BUFFERS = 1
 
 # placement

@@ -6,9 +6,12 @@ proc dbu {um} { expr {round($um * $::dbu)} }
 proc um {value} { expr {double($value) / $::dbu} }
 
 # island rows: lower row west to east, then upper row
-set lower_row {dff0 DFFHQNx1 xor0 XOR2x1 aoi0 AOI22x1 tielo TIELOx1 inv0 INVx1 inv1 INVx1}
+# An empty site parts each tie from the logic cells beside it: where a tie
+# abuts an inverter, the inverter's input via and the tie's output via share
+# an M2 track one site apart, and the router can't put them on two nets.
+set lower_row {dff0 DFFHQNx1 xor0 XOR2x1 aoi0 AOI22x1 {} gap tielo TIELOx1 {} gap inv0 INVx1 inv1 INVx1}
 set upper_row {oai0 OAI22x1 muxao AO22x1 muxinv INVx1 buf0 BUFx4 nand0 NAND2x1 nand1 NAND2x1 \
-  nor0 NOR2x1 nor1 NOR2x1 tiehi TIEHIx1}
+  nor0 NOR2x1 nor1 NOR2x1 {} gap tiehi TIEHIx1}
 
 # every input of an island on one of its ties, about half on each
 set tied_low {dff0/CLK dff0/D inv0/A inv1/A muxinv/A buf0/A nand0/A nand0/B nand1/A nand1/B \
@@ -23,12 +26,15 @@ proc master {kind} {
 }
 proc row_width {cells} {
   set width 0
-  foreach {name kind} $cells { incr width [[master $kind] getWidth] }
+  foreach {name kind} $cells {
+    if {$kind eq "gap"} {
+      incr width $::site_width
+    } else {
+      incr width [[master $kind] getWidth]
+    }
+  }
   return $width
 }
-set lower_width [row_width $lower_row]
-set upper_width [row_width $upper_row]
-set island_width [expr {max($lower_width, $upper_width)}]
 
 # rows by height, and what is already fixed in them
 set row_height 0
@@ -40,6 +46,10 @@ foreach row [$block getRows] {
   set row_height [expr {[$box yMax] - [$box yMin]}]
   set site_width [[$row getSite] getWidth]
 }
+set lower_width [row_width $lower_row]
+set upper_width [row_width $upper_row]
+set island_width [expr {max($lower_width, $upper_width)}]
+
 set taken {}
 proc take {y x0 x1} {
   dict lappend ::taken $y [list $x0 $x1]
@@ -116,6 +126,10 @@ proc find_place {point_x point_y widths} {
 proc place_row {cells prefix x y} {
   set orient [row_orient $y $x]
   foreach {name kind} $cells {
+    if {$kind eq "gap"} {
+      incr x $::site_width
+      continue
+    }
     set inst [$::block findInst ${prefix}$name]
     if {$inst eq "NULL"} {
       set inst [odb::dbInst_create $::block [master $kind] ${prefix}$name]

@@ -76,6 +76,144 @@ dict for {name old_net} $::sram_clock_nets {
 }
 global_connect
 
+# Clock buffers in the SRAM row's channels. A channel's rails are fed only
+# by the stacks under the M9 straps over it, so a buffer above the leaf level
+# leaves the channel for the row's north edge, and a leaf or SRAM clock
+# buffer moves, in its own row, to the gap between the closest VSS and VDD
+# straps, where it stands within about 1 um of a stack of each net. The
+# latter are FIRM, so that later legalization leaves them there.
+global row_top channels rows held
+set dbu [$block getDbUnitsPerMicron]
+set srams [lsort -integer -index 0 [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  list [$box xMin] [$box xMax] [$box yMax]
+}]]
+set row_top [expr {[tcl::mathfunc::max {*}[lmap sram $srams { lindex $sram 2 }]] + 2 * $dbu}]
+set channels {}
+foreach west [lrange $srams 0 end-1] east [lrange $srams 1 end] {
+  lappend channels [list [lindex $west 1] [lindex $east 0]]
+}
+proc channel_of {x y} {
+  if {$y >= $::row_top} { return "" }
+  foreach channel $::channels {
+    lassign $channel x0 x1
+    if {$x >= $x0 && $x < $x1} { return $channel }
+  }
+  return ""
+}
+
+set straps {VDD {} VSS {}}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      dict lappend straps $net_name [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+# gaps between a VSS and a VDD strap, at most 2.5 um apart, by channel
+set gaps {}
+foreach channel $channels {
+  lassign $channel x0 x1
+  foreach vss [dict get $straps VSS] {
+    foreach vdd [dict get $straps VDD] {
+      set left [expr {min([lindex $vss 1], [lindex $vdd 1])}]
+      set right [expr {max([lindex $vss 0], [lindex $vdd 0])}]
+      if {$right < $left || $right - $left > 2.5 * $dbu} continue
+      set middle [expr {($left + $right) / 2}]
+      if {$middle > $x0 && $middle < $x1} { dict lappend gaps $channel $middle }
+    }
+  }
+}
+
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  set row_height [expr {[$box yMax] - [$box yMin]}]
+  set site_width [[$row getSite] getWidth]
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED} || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend held [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc spot_free {y x0 x1} {
+  if {![dict exists $::rows $y]} { return "" }
+  set orient ""
+  foreach span [dict get $::rows $y] {
+    lassign $span row_x0 row_x1 row_orient
+    if {$x0 >= $row_x0 && $x1 <= $row_x1} { set orient $row_orient }
+  }
+  if {$orient eq "" || ![dict exists $::held $y]} { return $orient }
+  foreach span [dict get $::held $y] {
+    if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} { return "" }
+  }
+  return $orient
+}
+
+set moved_out 0
+set moved_in 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^(BUF|INV|CKINV)} [$master getName]]} continue
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+  }
+  if {$output eq "NULL" || $output eq ""} continue
+  if {[$output getSigType] ne "CLOCK" && ![string match clk* [$output getName]]} continue
+  set box [$inst getBBox]
+  set channel [channel_of [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+  if {$channel eq ""} continue
+
+  set above_leaf 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      set above_leaf 1
+    }
+  }
+  if {$above_leaf} {
+    $inst setLocation [$box xMin] [expr {$row_top + 2 * $row_height}]
+    incr moved_out
+    continue
+  }
+
+  if {![dict exists $gaps $channel]} {
+    utl::error FLW 946 "[$inst getName]: no strap gap over its channel"
+  }
+  set width [$master getWidth]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set middles [lsort -command [list apply {{centre a b} {
+    expr {abs($a - $centre) < abs($b - $centre) ? -1 : 1}
+  }} $centre] [dict get $gaps $channel]]
+  set placed 0
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+    set y [expr {[$box yMin] + $step * $row_height}]
+    foreach middle $middles {
+      set x [expr {$middle - $width / 2}]
+      set x [expr {$x - ($x % $site_width)}]
+      set orient [spot_free $y $x [expr {$x + $width}]]
+      if {$orient eq ""} continue
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      dict lappend held $y [list $x [expr {$x + $width}]]
+      set placed 1
+      break
+    }
+    if {$placed} break
+  }
+  if {!$placed} {
+    utl::error FLW 947 "[$inst getName]: no free place between the straps of its channel"
+  }
+  incr moved_in
+}
+detailed_placement
+utl::info FLW 948 "channel clock buffers: $moved_out moved north of the SRAM row, $moved_in beside the stacks"
+
 # Port budgets follow the built tree, so the constraints are read again with
 # the clock latencies known, and timing is repaired against them.
 set ::clock_tree_built 1

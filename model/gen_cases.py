@@ -903,6 +903,88 @@ def run_apb_core_reset(case_file):
         case_file.read(VEC_DROPS)
 
 
+def run_prestart(case_file):
+    rng = case_file.rng
+    sites = case_file.sites
+    power_up(case_file)
+
+    case_file.comment('vectors before the first start after both resets, some closer than 10 cycles')
+    schedule = Schedule()
+    for at in (0, 10, 13, 23, 24, 34):
+        schedule.vector(at, rng.getrandbits(128))
+    case_file.play(schedule)
+    case_file.read(VEC_DROPS)
+
+    case_file.comment('symbol start, then drops for spacing')
+    schedule = Schedule()
+    schedule.vector(0, rng.getrandbits(128), symbol=1)
+    for at in (3, 10, 19, 20, 21, 30):
+        schedule.vector(at, rng.getrandbits(128))
+    case_file.play(schedule)
+    case_file.read(VEC_DROPS)
+
+    case_file.comment('APB reset alone keeps the start')
+    case_file.apb_reset(3)
+    case_file.read(VEC_DROPS)
+    schedule = Schedule()
+    for at in (0, 4, 10):
+        schedule.vector(at, rng.getrandbits(128))
+    case_file.play(schedule)
+    case_file.read(VEC_DROPS)
+    case_file.write(VEC_DROPS, 0)
+    case_file.read(VEC_DROPS)
+
+    case_file.comment('core reset alone while idle, vectors before the first start')
+    schedule = Schedule()
+    schedule.hold_reset(0, 4)
+    for at in (10, 11, 20, 30, 35, 45):
+        schedule.vector(at, rng.getrandbits(128))
+    case_file.play(schedule)
+    case_file.read(VEC_DROPS)
+    case_file.read(refused(0))
+
+    # the first start is a slot start with no bank loaded, so every site refuses
+    case_file.comment('slot start, then a vector in every cycle past the end of the symbol')
+    schedule = Schedule()
+    for index in range(3330):
+        data = rng.getrandbits(128) if index % 10 == 0 or index % 41 == 0 else 0
+        schedule.vector(index, data, slot=int(index == 0))
+    schedule.vector(3340, rng.getrandbits(128))
+    case_file.play(schedule)
+    case_file.read(VEC_DROPS)
+    case_file.read(refused(0))
+    case_file.write(VEC_DROPS, 0)
+    case_file.read(VEC_DROPS)
+
+    case_file.comment('symbol in progress, one drop for spacing')
+    schedule = Schedule()
+    schedule.vector(0, rng.getrandbits(128), symbol=1)
+    for index in range(1, 6):
+        schedule.vector(10 * index, rng.getrandbits(128))
+    schedule.vector(55, rng.getrandbits(128))
+    case_file.play(schedule)
+    case_file.read(VEC_DROPS)
+
+    case_file.comment('core reset in the middle of the symbol, vectors go on without a start')
+    schedule = Schedule()
+    for index in range(12):
+        schedule.vector(10 * index, rng.getrandbits(128))
+    schedule.vector(62, rng.getrandbits(128))
+    schedule.hold_reset(44, 3)
+    case_file.play(schedule)
+    case_file.read(VEC_DROPS)
+
+    case_file.comment('symbol start after the reset, then drops for spacing and overrun count again')
+    schedule = Schedule()
+    schedule.vector(0, rng.getrandbits(128), symbol=1)
+    schedule.vector(1, rng.getrandbits(128))
+    schedule.vector(10, rng.getrandbits(128))
+    case_file.play(schedule)
+    case_file.read(VEC_DROPS)
+    for site in range(sites):
+        case_file.read(refused(site))
+
+
 RUNS = {
     'workload': (run_workload, 101),
     'banks': (run_banks, 102),
@@ -912,6 +994,7 @@ RUNS = {
     'core_reset': (run_core_reset, 106),
     'apb_reset': (run_apb_reset, 107),
     'apb_core_reset': (run_apb_core_reset, 108),
+    'prestart': (run_prestart, 109),
 }
 
 

@@ -152,6 +152,7 @@ class Jtx:
         assert 3 <= sites <= 5
         self.sites = sites
         self.metal_revision = 0
+        self.base_revision = 1
         self.line = 0
         self.hits = Counter()
 
@@ -175,6 +176,7 @@ class Jtx:
         self.count = SYMBOL_LENGTH
         self.theta = [0] * sites
         self.last_accept = None
+        self.seen_start = False
         self.read_banks = {}
         self.in_flight = []
 
@@ -342,6 +344,7 @@ class Jtx:
         line = vector['line']
         if vector['symbol'] or vector['slot']:
             self.count = 0
+            self.seen_start = True
         else:
             self.count = min(self.count + 1, SYMBOL_LENGTH)
         spaced = self.last_accept is None or line - self.last_accept >= SPACING
@@ -370,8 +373,12 @@ class Jtx:
             else:
                 self.theta[site] = (self.theta[site] + self.slope_active[site]) & ANGLE_MASK
 
+        # a drop before the first start after a core reset is not counted
         if not accepted:
-            self.vec_drops = min(self.vec_drops + 1, COUNTER_MAX)
+            if self.seen_start:
+                self.vec_drops = min(self.vec_drops + 1, COUNTER_MAX)
+            else:
+                self.hits['vector', 'before_start'] += 1
             if self.count >= SYMBOL_LENGTH:
                 self.hits['vector', 'overrun'] += 1
             if not spaced:
@@ -448,7 +455,7 @@ class Jtx:
         values = {
             'CTRL': lambda: self.enable,
             'SITE_EN': lambda: self.site_enable,
-            'INFO': lambda: self.sites | self.metal_revision << 4,
+            'INFO': lambda: self.sites | self.metal_revision << 4 | self.base_revision << 8,
             'GAIN': lambda: self.phase_gain[site] | self.slope_gain[site] << 8,
             'VEC_DROPS': lambda: self.vec_drops,
             'LOAD_DROPS': lambda: self.load_drops,

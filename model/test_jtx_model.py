@@ -109,7 +109,7 @@ class Schedule(unittest.TestCase):
     def test_spacing_and_count(self):
         model = powered()
         play(model, {0: vector(), 5: vector(symbol=1), 14: vector(), 15: vector(), 24: vector()}, 30)
-        self.assertEqual(model.vec_drops, 3)
+        self.assertEqual(model.vec_drops, 2)
         self.assertEqual(model.count, 3)
 
     def test_overrun(self):
@@ -158,6 +158,56 @@ class Resets(unittest.TestCase):
         outputs = play(model, {at: {'uv': at & 1, 'udata': at} for at in range(10)}, 12)
         self.assertEqual(outputs[5]['uplink'], (1, 3))
         self.assertEqual(outputs[6]['uplink'], (0, 4))
+
+
+class FirstStart(unittest.TestCase):
+    def test_drops_before_the_first_start(self):
+        model = powered()
+        play(model, {0: vector(), 3: vector(), 10: vector(), 20: vector(symbol=1), 25: vector()}, 30)
+        self.assertEqual(model.vec_drops, 1)
+        self.assertEqual(model.hits['vector', 'before_start'], 3)
+        self.assertEqual(model.last_accept, model.line - 10)
+
+    def test_core_reset_clears_the_start(self):
+        model = powered()
+        play(model, {0: vector(symbol=1), 4: vector()}, 10)
+        self.assertEqual(model.vec_drops, 1)
+        events = {at: {'rstn': 0} for at in range(3)}
+        events.update({10: vector(), 12: vector(), 20: vector()})
+        play(model, events, 30)
+        self.assertEqual(model.vec_drops, 0)
+        self.assertEqual(model.refused, [0] * 4)
+
+        # the first start may be a slot start, whose decision still acts
+        play(model, {0: vector(slot=1), 6: vector(), 10: vector()}, 15)
+        self.assertEqual(model.vec_drops, 1)
+        self.assertEqual(model.refused, [1] * 4)
+
+    def test_both_resets_clear_the_start(self):
+        model = powered()
+        play(model, {0: vector(symbol=1)}, 10)
+        model.full_reset()
+        play(model, {0: vector(), 1: vector(), 12: vector(symbol=1), 13: vector()}, 20)
+        self.assertEqual(model.vec_drops, 1)
+
+    def test_overrun_after_the_start(self):
+        model = powered()
+        events = {at: vector(symbol=int(at == 0)) for at in range(3320)}
+        play(model, events, 3325)
+        self.assertEqual(model.vec_drops, 3320 - 332)
+
+    # No vector is accepted between a reset and its first start, so a start
+    # vector dropped for spacing needs the last acceptance set by hand.
+    def test_start_vector_dropped_for_spacing(self):
+        model = powered()
+        model.last_accept = model.line - 4
+        play(model, {0: vector(symbol=1)}, 5)
+        self.assertTrue(model.seen_start)
+        self.assertEqual(model.vec_drops, 1)
+
+    def test_revisions(self):
+        model = powered(sites=5)
+        self.assertEqual(model.apb_read(0x008), (0x105, 0))
 
 
 class Banks(unittest.TestCase):
@@ -223,7 +273,7 @@ class Loop(unittest.TestCase):
 class Registers(unittest.TestCase):
     def test_map(self):
         model = powered(sites=4)
-        self.assertEqual(model.apb_read(0x008), (4, 0))
+        self.assertEqual(model.apb_read(0x008), (0x104, 0))
         self.assertEqual(model.apb_read(0x020), (0, 1))
         self.assertEqual(model.apb_read(0x13C), (0, 0))
         self.assertEqual(model.apb_read(0x140), (0, 1))

@@ -6,7 +6,7 @@ THREADS ?= 8
 include flow/flow.mk
 include flow/handoff.mk
 
-RUNS := workload banks loop drops extremes core_reset apb_reset apb_core_reset
+RUNS := workload banks loop drops extremes core_reset apb_reset apb_core_reset prestart
 SIM_BUILD := build/sim/$(GRADE)
 CI_BUILD := build/ci/$(GRADE)
 SIGNOFF := signoff run signoff/$(GRADE).toml

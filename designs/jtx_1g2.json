@@ -63,7 +63,8 @@
       "+test=extremes",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=apb_core_reset"
+      "+test=apb_core_reset",
+      "+test=prestart"
     ]
   },
   "spec": "doc/spec.rst",

@@ -5,6 +5,7 @@ THREADS ?= 8
 
 include flow/flow.mk
 include flow/handoff.mk
+include flow/bench_compare.mk
 
 RUNS := workload banks loop drops extremes core_reset apb_reset apb_core_reset prestart
 SIM_BUILD := build/sim/$(GRADE)

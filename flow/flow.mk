@@ -212,25 +212,39 @@ $(VIEW_FILES) &: $(FLOW_BUILD)/views.hash
 
 views: $(VIEW_FILES)
 
-# floorplan check on the placed design, and on a broken copy that must fail
+# floorplan check on the placed design, and on broken copies that must fail
+PLACED_DEF ?= $(FLOW_BUILD)/jtx_place.def
 define run-check
 	DEF_FILE=$(1) FLOW_CONFIG=$(FLOW_DIR)/config.mk PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl > $(2) 2>&1
 endef
 
-check-floorplan: $(FLOW_BUILD)/jtx_place.def
-	$(call run-check,$<,$(FLOW_BUILD)/check_floorplan.log); status=$$?; \
-	  grep -E '^(PASS|FAIL|floorplan check)' $(FLOW_BUILD)/check_floorplan.log; exit $$status
+check-floorplan: $(PLACED_DEF)
+	@mkdir -p $(CHECKS_BUILD)
+	@$(call run-check,$<,$(CHECKS_BUILD)/check_floorplan.log); status=$$?; \
+	  grep -E '^(PASS|FAIL|floorplan check)' $(CHECKS_BUILD)/check_floorplan.log; exit $$status
 
-# The copy turns site 0's east SRAM from MX to R0, so its pins face away
-# from the channel; the check must fail on that orientation.
-check-floorplan-selftest: $(FLOW_BUILD)/jtx_place.def
+# The first copy turns site 0's east SRAM from MX to R0, so its pins face
+# away from the channel. The second is the grid step run again on this
+# floorplan with release 1.3's grid settings, which leave 102 VSS rails of
+# the channel between sites 1 and 2 without a stack under the strap at x
+# 124.739 um.
+GRID_1_3 := MESH_PITCH=7.2 MESH_SHIFT=-0.6 SRAM_GRID_HALO=2.0
+check-floorplan-selftest: $(PLACED_DEF) $(FLOW_RESULTS)/2_3_floorplan_tapcell.odb
+	@mkdir -p $(CHECKS_BUILD)
 	sed -E 's/^( *- site\\\[0\\\]\.u_bank\.u_sram1\.u_ram fakeram_256x128 .*\)) FS ;/\1 N ;/' $< \
-	  > $(FLOW_BUILD)/jtx_place_broken.def
-	! cmp -s $< $(FLOW_BUILD)/jtx_place_broken.def
-	$(call run-check,$(FLOW_BUILD)/jtx_place_broken.def,$(FLOW_BUILD)/check_floorplan_broken.log); \
-	  status=$$?; grep '^FAIL' $(FLOW_BUILD)/check_floorplan_broken.log; \
-	  test $$status -ne 0 && grep -q '^FAIL orientation_0' $(FLOW_BUILD)/check_floorplan_broken.log
+	  > $(CHECKS_BUILD)/floorplan_turned.def
+	! cmp -s $< $(CHECKS_BUILD)/floorplan_turned.def
+	$(call run-check,$(CHECKS_BUILD)/floorplan_turned.def,$(CHECKS_BUILD)/floorplan_turned.log); \
+	  status=$$?; grep '^FAIL' $(CHECKS_BUILD)/floorplan_turned.log; \
+	  test $$status -ne 0 && grep -q '^FAIL orientation_0' $(CHECKS_BUILD)/floorplan_turned.log
+	DB_FILE=$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb PDN_TCL=$(FLOW_DIR)/pdn.tcl \
+	  BAD_DEF=$(CHECKS_BUILD)/floorplan_grid_1_3.def $(GRID_1_3) \
+	  $(call run-layout-script,tests/faults/grid_rerun.tcl,$(CHECKS_BUILD)/floorplan_grid_1_3_build.log)
+	$(call run-check,$(CHECKS_BUILD)/floorplan_grid_1_3.def,$(CHECKS_BUILD)/floorplan_grid_1_3.log); \
+	  status=$$?; grep '^FAIL rail_stacks' $(CHECKS_BUILD)/floorplan_grid_1_3.log; \
+	  test $$status -ne 0 && grep -Eq '^FAIL rail_stacks: .*VSS [0-9]+ rails, [0-9]+ straps over rails, [0-9]+ stacks, 102 rails short .*no stack under the strap at 124\.739' \
+	    $(CHECKS_BUILD)/floorplan_grid_1_3.log
 
 # metal-only ECO stage and the digest of the routed base
 include $(FLOW_DIR)/eco.mk

@@ -1,6 +1,7 @@
 # openroad -exit scripts/check_floorplan.tcl, with DEF_FILE, FLOW_CONFIG and PLATFORM_DIR set
 set failures 0
 source [file dirname [info script]]/check_lib.tcl
+source [file dirname [info script]]/supply_lib.tcl
 
 # flow settings, as config.mk sets them
 set settings {}
@@ -143,6 +144,59 @@ check keepouts {
   result keepouts [expr {$rows_in == 0 && $covered == [llength $macros]}] \
     "$rows_in rows within ${halo} um of an SRAM, $covered of [llength $macros] SRAMs under a blockage with that margin"
   puts "INFO keepouts: $cells_on cell centres on an SRAM before legalization"
+}
+
+# rail stacks: one from M2 to M9 under each strap of the rail's own net that
+# covers the rail by at least a stack's width
+check rail_stacks {
+  set stack_width [expr {round(0.168 * $dbu)}]
+  set totals {}
+  set short {}
+  foreach net_name {VDD VSS} {
+    set grid [supply_grid $block $net_name]
+    set stacks [dict get $grid stacks]
+    lassign {0 0 0 0} rails covered found short_rails
+    set rails_by_y [dict get $grid rails]
+    foreach y [lsort -integer [dict keys $rails_by_y]] {
+      foreach span [dict get $rails_by_y $y] {
+        lassign $span x0 x1
+        incr rails
+        set missing {}
+        set over 0
+        foreach strap [dict get $grid straps] {
+          lassign $strap strap_x0 strap_x1 strap_y0 strap_y1
+          set left [expr {max($x0, $strap_x0)}]
+          set right [expr {min($x1, $strap_x1)}]
+          if {$right - $left < $stack_width || $y < $strap_y0 || $y > $strap_y1} continue
+          incr over
+          set stacked 0
+          if {[dict exists $stacks $y]} {
+            foreach stack [dict get $stacks $y] {
+              set middle [expr {([lindex $stack 0] + [lindex $stack 1]) / 2}]
+              if {$middle >= $left && $middle <= $right} { set stacked 1 }
+            }
+          }
+          if {$stacked} {
+            incr found
+          } else {
+            lappend missing [format %.3f [microns [expr {($strap_x0 + $strap_x1) / 2}]]]
+          }
+        }
+        incr covered $over
+        if {$over == 0 || [llength $missing] > 0} {
+          incr short_rails
+          lappend short [format "%s y %.3f x %.3f-%.3f: %s" $net_name [microns $y] [microns $x0] [microns $x1] \
+            [expr {$over == 0 ? "no strap over it" : "no stack under the strap at [join $missing {, }]"}]]
+        }
+      }
+    }
+    lappend totals "$net_name $rails rails, $covered straps over rails, $found stacks, $short_rails rails short"
+  }
+  set first ""
+  if {[llength $short] > 0} {
+    set first " ([join [lrange $short 0 4] {; }][expr {[llength $short] > 5 ? "; ..." : ""}])"
+  }
+  result rail_stacks [expr {[llength $short] == 0}] "[join $totals {; }]$first"
 }
 
 # each lane's column over its pair: cell area over free area

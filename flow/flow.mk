@@ -248,3 +248,4 @@ check-floorplan-selftest: $(PLACED_DEF) $(FLOW_RESULTS)/2_3_floorplan_tapcell.od
 
 # metal-only ECO stage and the digest of the routed base
 include $(FLOW_DIR)/eco.mk
+include $(FLOW_DIR)/checks_channels.mk

@@ -12,14 +12,37 @@ SPARE_LOG ?= $(CHECKS_BUILD)/spares_$(SPARE_LAYOUT).log
 ECO_CHANGES ?=
 SPARE_REVISION ?=
 
-.PHONY: check-spares place-check-spares-selftest
+.PHONY: check-spares check-spares-selftest place-check-spares-selftest
+
+define run-spare-check
+	DEF_FILE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) ECO_CHANGES=$(ECO_CHANGES) EXPECTED_REVISION=$(SPARE_REVISION) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_spares.tcl > $(2) 2>&1
+endef
 
 check-spares: $(SPARE_DEF) $(ECO_CHANGES)
 	@mkdir -p $(dir $(SPARE_LOG))
-	@DEF_FILE=$(SPARE_DEF) PLATFORM_DIR=$(PLATFORM_DIR) ECO_CHANGES=$(ECO_CHANGES) EXPECTED_REVISION=$(SPARE_REVISION) \
-	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_spares.tcl > $(SPARE_LOG) 2>&1; \
+	@$(call run-spare-check,$(SPARE_DEF),$(SPARE_LOG)); \
 	  status=$$?; grep -E '^(PASS|FAIL|INFO|spare check)' $(SPARE_LOG); \
 	  test $$status -eq 0 && grep -q '^spare check: all passed' $(SPARE_LOG)
+
+# The check must fail on a copy in which island g05_3's inv0 has moved one
+# site (54 nm) west, onto the gap beside its tie-low.
+SPARE_GAP_SELFTEST = $(CHECKS_BUILD)/spare_gap_$(SPARE_LAYOUT)
+
+check-spares-selftest: $(SPARE_DEF)
+	@mkdir -p $(SPARE_GAP_SELFTEST)
+	@awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && $$2 == "spare_g05_3_inv0" && $$6 == "(" { $$7 = $$7 - 54; $$0 = "    " $$0 } { print }' \
+	  $< > $(SPARE_GAP_SELFTEST)/jtx.def
+	@! cmp -s $< $(SPARE_GAP_SELFTEST)/jtx.def
+	@$(call run-spare-check,$(SPARE_GAP_SELFTEST)/jtx.def,$(SPARE_GAP_SELFTEST)/check.log); \
+	  status=$$?; grep '^FAIL' $(SPARE_GAP_SELFTEST)/check.log | cut -c1-300; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL spare_gaps: .*spare_g05_3_tielo abuts spare_g05_3_inv0' $(SPARE_GAP_SELFTEST)/check.log \
+	      && grep -q '^FAIL spare_rows: .*g05_3 row at y [0-9.]* has a gap of 0\.054 um' $(SPARE_GAP_SELFTEST)/check.log; then \
+	    echo "PASS check-spares-selftest: the spare check fails on an inv0 moved onto its tie's gap"; \
+	  else \
+	    echo "FAIL check-spares-selftest: the spare check did not fail on an inv0 moved onto its tie's gap"; exit 1; \
+	  fi
 
 # The placed-design check must fail on a register whose clock is tied low
 # like a spare flop's, and on a spare flop too few. Each bad database is the

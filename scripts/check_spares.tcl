@@ -175,7 +175,7 @@ check spare_rows {
     dict for {cell inst} $members {
       if {![$inst isFixed]} { lappend loose "[$inst getName] [$inst getPlacementStatus]" }
       set box [$inst getBBox]
-      dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax]]
+      dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $cell]
     }
     set ys [lsort -integer [dict keys $by_row]]
     set height [[[dict get $members [lindex [dict keys $members] 0]] getMaster] getHeight]
@@ -187,7 +187,9 @@ check spare_rows {
       if {![dict exists $row_starts $y]} { lappend bad_rows [format "%s off the rows at y %.3f" $island [microns $y]] }
       set spans [lsort -integer -index 0 [dict get $by_row $y]]
       for {set index 1} {$index < [llength $spans]} {incr index} {
-        set gap [expr {[lindex $spans $index 0] - [lindex $spans [expr {$index - 1}] 1]}]
+        set previous [lindex $spans [expr {$index - 1}]]
+        if {[lindex $previous 2] in {tielo tiehi} || [lindex $spans $index 2] in {tielo tiehi}} continue
+        set gap [expr {[lindex $spans $index 0] - [lindex $previous 1]}]
         if {$gap != 0} {
           lappend bad_rows [format "%s row at y %.3f has a gap of %.3f um" $island [microns $y] [microns $gap]]
           break
@@ -198,7 +200,56 @@ check spare_rows {
   result spare_status [expr {[llength $loose] == 0 && [dict size $found] > 0}] \
     "[llength $loose] spares not FIXED[examples $loose]"
   result spare_rows [expr {[llength $bad_rows] == 0 && [dict size $found] > 0}] \
-    "[dict size $found] islands, [llength $bad_rows] not on two adjacent rows of abutting cells[examples $bad_rows]"
+    "[dict size $found] islands, [llength $bad_rows] not on two adjacent rows with their logic cells\
+ abutting[examples $bad_rows]"
+}
+
+# tie gaps: one site between each tie and the logic cell beside it, empty
+# or holding filler alone
+check spare_gaps {
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set gaps {}
+  set faults {}
+  dict for {island members} $found {
+    foreach {west east} {aoi0 tielo tielo inv0 nor1 tiehi} {
+      if {![dict exists $members $west] || ![dict exists $members $east]} continue
+      set west_box [[dict get $members $west] getBBox]
+      set east_box [[dict get $members $east] getBBox]
+      set gap [expr {[$east_box xMin] - [$west_box xMax]}]
+      if {[$west_box yMin] != [$east_box yMin]} {
+        lappend faults "spare_${island}_$west and spare_${island}_$east on two rows"
+      } elseif {$gap == 0} {
+        lappend faults "spare_${island}_$west abuts spare_${island}_$east"
+      } elseif {$gap != $site_width} {
+        lappend faults [format "spare_%s_%s %.3f um from spare_%s_%s" $island $west [microns $gap] $island $east]
+      } else {
+        dict lappend gaps [$west_box yMin] [list [$west_box xMax] [$east_box xMin] "$island $west|$east"]
+      }
+    }
+  }
+  set filled {}
+  set occupied {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![dict exists $gaps [$box yMin]]} continue
+    foreach gap [dict get $gaps [$box yMin]] {
+      lassign $gap x0 x1 name
+      if {[$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+      if {[regexp {^FILLER} [[$inst getMaster] getName]]} {
+        dict set filled $name 1
+      } else {
+        dict lappend occupied $name [$inst getName]
+      }
+    }
+  }
+  set count [tcl::mathop::+ 0 {*}[lmap y [dict keys $gaps] { llength [dict get $gaps $y] }]]
+  set filler_alone [llength [lmap name [dict keys $filled] { if {[dict exists $occupied $name]} continue; set name }]]
+  set held [dict values [dict map {name cells} $occupied { set cells "$name holds [join $cells {, }]" }]]
+  result spare_gaps [expr {[llength $faults] == 0 && [dict size $occupied] == 0 && $count > 0}] \
+    [format "%d gaps of one site (%.3f um) between ties and logic cells, %d empty, %d with filler alone,\
+ %d with another cell%s; %d ties abutting a logic cell or apart by another width%s" \
+      $count [microns $site_width] [expr {$count - $filler_alone - [dict size $occupied]}] $filler_alone \
+      [dict size $occupied] [examples $held] [llength $faults] [examples $faults]]
 }
 
 # island places

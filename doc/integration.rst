@@ -712,9 +712,10 @@ Reading the metal revision
 --------------------------
 
 Software reads the metal revision of a die with an APB read of ``INFO``
-(offset 0x008). Bits [7:4] hold the revision and bits [3:0] the number of
-sites (4). Each metal-only change sets a revision of its own, and section
-Metal revision 1 gives the values of the released revisions.
+(offset 0x008). Bits [7:4] hold the revision, bits [11:8] the base revision
+and bits [3:0] the number of sites (4). Each metal-only change sets a
+revision of its own, and section Base B gives the values of the released
+dies.
 
 Metal revision 1
 ================
@@ -813,3 +814,52 @@ core reset, which acts on it directly in capture with ``test_mode`` at 1. It
 gates the event of the ``VEC_DROPS`` counter, so patterns made from the
 netlist of release 1.3 can fail on revision 1 and are made again from its own
 netlist.
+
+Base B
+======
+
+Release 1.5 is base B of both grades, a new base made from all layers. Its
+RTL counts dropped layer vectors as metal revision 1 does, in a register on a
+scan chain, and ``INFO[11:8]`` reads its base revision, 1. The metal revision
+is 0 again. Every other register, output and cycle is that of revision 1
+(Merapi-JTX specification, section Base B).
+
+Telling the dies apart
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+     - release 1.5
+   * - base, metal revision
+     - base of release 1.3, 0
+     - base of release 1.3, 1
+     - base B, 0
+   * - ``INFO`` at four sites, both grades
+     - 0x004
+     - 0x014
+     - 0x104
+   * - ``VEC_DROPS`` after a core reset, until the first start
+     - one count for each vector
+     - 0
+     - 0
+   * - ``seen_start``
+     - none
+     - spare flop, not on a scan chain
+     - scan flop on a ``clk_core`` chain
+
+Software must take the number of sites from ``INFO[3:0]`` alone and tell the
+dies apart by ``INFO[11:4]``. A driver that handles ``VEC_DROPS`` after a reset
+sees the same counts on releases 1.4 and 1.5.
+
+Scan and test of base B
+-----------------------
+
+``seen_start`` is on a scan chain in base B, so no functional register is off
+the chains and ATPG sees it as any other scan flop. The netlist and the chains'
+contents differ from those of releases 1.3 and 1.4, so scan patterns must be
+made anew from base B's netlist of each grade. Patterns of release 1.4 do not
+serve, because they take the flop as non-scan.

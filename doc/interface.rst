@@ -9,10 +9,12 @@ Cycle numbers count ``clk_core`` cycles. A port's cycle 0 is the cycle in which
 its transfer is on the port, and a register written at the end of cycle ``c``
 shows its value in cycle ``c+1``.
 
-The block exists in two metal revisions: revision 0 (release 1.3) and
-revision 1 (release 1.4). They differ only in ``INFO`` and in which dropped
-layer vectors ``VEC_DROPS`` counts, and this document gives both wherever they
-differ.
+Three dies of the block exist. Release 1.3 is the first base with the metal
+revision field (revision 0). Release 1.4 is metal revision 1 on that base.
+Release 1.5 is a new base, base B, which has revision 1's function in its RTL
+and metal revision 0 again. The dies differ only in ``INFO`` and in which
+dropped layer vectors ``VEC_DROPS`` counts, and this document gives each
+wherever they differ.
 
 Ports
 =====
@@ -240,12 +242,12 @@ still advances the subcarrier count and the angles. ``lyr_data``,
 ``lyr_sym_start`` and ``lyr_slot_start`` are ignored in cycles with
 ``lyr_valid`` low.
 
-In revision 0 every dropped vector is counted in ``VEC_DROPS``. In revision 1
-a dropped vector is counted when a vector with ``lyr_sym_start`` or
+In release 1.3 every dropped vector is counted in ``VEC_DROPS``. In releases
+1.4 and 1.5 a dropped vector is counted when a vector with ``lyr_sym_start`` or
 ``lyr_slot_start`` high has arrived since the last core reset, or when the
 dropped vector carries such a start itself. The vectors before the first start
 after a core reset are therefore dropped without being counted, while drops for
-spacing or overrun after that start are counted as in revision 0. After a
+spacing or overrun after that start are counted as in release 1.3. After a
 later core reset the same holds from its own first start. An APB reset alone
 does not change which drops are counted.
 
@@ -336,9 +338,8 @@ sites ``SITES`` and above are unmapped.
    * - 0x008
      - ``INFO``
      - RO
-     - ``SITES`` (revision 0), 0x10 + ``SITES`` (revision 1)
-     - [3:0] number of sites, [7:4] metal revision. At four sites ``INFO``
-       reads 0x4 in revision 0 and 0x14 in revision 1, in both grades
+     - see below
+     - [3:0] number of sites, [7:4] metal revision, [11:8] base revision
    * - 0x010 + 4s
      - ``GAIN``\ s
      - RW
@@ -348,10 +349,10 @@ sites ``SITES`` and above are unmapped.
      - ``VEC_DROPS``
      - WC
      - 0x0
-     - [15:0] dropped layer vectors. Revision 0 counts every drop, for
-       spacing, overrun or before the first symbol start. Revision 1 counts the
-       same drops except those before the first symbol or slot start after a
-       core reset (section Layer input)
+     - [15:0] dropped layer vectors. Release 1.3 counts every drop, for
+       spacing, overrun or before the first symbol start. Releases 1.4 and 1.5
+       count the same drops except those before the first symbol or slot
+       start after a core reset (section Layer input)
    * - 0x044
      - ``LOAD_DROPS``
      - WC
@@ -404,11 +405,32 @@ WC counters are 16 bits, saturate at 0xFFFF, and are cleared by a write of any
 value. All registers are in the ``clk_core`` domain and are read and written
 there, once, when the core takes the request.
 
-The metal revision in ``INFO[7:4]`` is wired from tie cells, not held in a
-flop, so a reset does not change it. It reads 0 in revision 0, where ``INFO``
-reads ``SITES`` as in releases before 1.3, and 1 in revision 1 (Merapi-JTX
-specification, sections Spare cells and the metal revision, and Metal
-revision 1).
+``INFO`` holds no flop, so a reset does not change it. The metal revision in
+[7:4] is wired from tie cells, and the base revision in [11:8] is a constant
+of the RTL (Merapi-JTX specification, sections Metal revision, Metal revision 1
+and Base B). Software takes the number of sites from [3:0] alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - die
+     - base revision
+     - metal revision
+     - ``INFO`` at four sites, both grades
+   * - release 1.3
+     - 0
+     - 0
+     - 0x004
+   * - release 1.4 (metal revision 1)
+     - 0
+     - 1
+     - 0x014
+   * - release 1.5 (base B)
+     - 1
+     - 0
+     - 0x104
+
+Releases before 1.3 read ``SITES`` alone, as release 1.3 does.
 
 Where requests meet
 ===================
@@ -460,8 +482,8 @@ Resets
    * - ``rst_core_n`` low
      - From the third ``clk_core`` edge that samples it low, all core logic is
        in reset: counts, flags, roles, loop state, registers and counters
-       return to their reset values (in revision 1 this includes the record
-       that a start has arrived), samples in flight are lost, and
+       return to their reset values (in releases 1.4 and 1.5 this includes the
+       record that a start has arrived), samples in flight are lost, and
        ``smp_valid`` and ``ul_out_valid`` are 0. The SRAM contents are kept but
        unusable, since no bank has swapped. The layer, weight and pilot ports
        accept nothing. The APB bridge sees the core-in-reset status and ends

@@ -75,10 +75,10 @@ A vector is accepted when all three hold:
 - the core is out of reset.
 
 A vector that fails the first or second test is dropped: it gives no samples,
-and the dropped-vector counter increments, except in metal revision 1 for the
-vectors before the first start after a core reset (section Metal revision 1).
-Its symbol and slot flags still act. A dropped slot start makes the swap
-decision exactly as an accepted one.
+and the dropped-vector counter increments, except for the vectors before the
+first start after a core reset (section Base B, which gives the rule of each
+release). Its symbol and slot flags still act. A dropped slot start makes the
+swap decision exactly as an accepted one.
 
 Every accepted subcarrier gives exactly ``2*SITES`` samples, unless the global
 enable was 0 when it was accepted, in which case it gives none.
@@ -812,7 +812,9 @@ Registers). Each bit is driven by a pair of tie cells in ``u_metal_rev``.
 A metal change sets bit 4+N of ``INFO`` by moving the loads of
 ``bitN_lo/L`` onto ``bitN_hi/H``. In the base of release 1.3 every bit is
 driven by its tie-low, so revision 0 reads 0 and ``INFO`` reads as in release
-1.2. Revision 1 (release 1.4) moves bit 0 to its tie-high and reads 1.
+1.2. Revision 1 (release 1.4) moves bit 0 to its tie-high and reads 1. Base B
+(release 1.5) keeps the four pairs with every bit on its tie-low, so its metal
+revision is 0 again.
 
 The RTL instantiates the eight tie cells, because a constant would be folded
 away by synthesis and leave nothing to rewire. Their simulation models are
@@ -949,3 +951,54 @@ and scan ports are those of release 1.3. Revision 1 is signed off as the trial
 of release 1.3 was, with the grade's whole run and a ``[frozen]`` table from
 the checked base, except that ``logic`` is not kept, because the function
 changes.
+
+Base B
+======
+
+Release 1.5 is a new base of both grades, base B, made from all layers. Its
+RTL holds the rule of metal revision 1, so that the register that keeps it is
+on a scan chain, and ``INFO`` gets a third field, the base revision. Every
+other register, output and cycle is that of revision 1.
+
+Dropped vectors
+---------------
+
+``seen_start`` is a register of the input unit, cleared by the core reset
+with the unit's other control registers and set by a valid vector with
+``lyr_sym_start`` or ``lyr_slot_start`` high. A dropped vector is counted in
+``VEC_DROPS`` when ``seen_start`` is set or when the vector carries the start
+itself. The vectors before the first start after a core reset are still
+dropped, and their flags act as before. Drops for spacing and for overrun
+after that start are counted, and an APB reset alone leaves ``seen_start`` as
+it is. The rule is that of section Metal revision 1, which gives its reason.
+
+``INFO``
+--------
+
+``INFO[11:8]`` is the base revision, a constant of the RTL: 0 in releases
+1.0 to 1.4 and 1 in base B. ``INFO[7:4]`` is the metal revision of the tie
+pairs and ``INFO[3:0]`` the number of sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - die
+     - ``INFO`` at four sites, both grades
+     - dropped vectors before the first start after a core reset
+   * - release 1.3 (base of release 1.3, metal revision 0)
+     - 0x004
+     - counted
+   * - release 1.4 (base of release 1.3, metal revision 1)
+     - 0x014
+     - not counted
+   * - release 1.5 (base B, metal revision 0)
+     - 0x104
+     - not counted
+
+Scan
+----
+
+``seen_start`` is a scan flop on a ``clk_core`` chain like every other
+functional register, so base B has no functional register off the chains.
+Its netlist differs from that of release 1.3 and release 1.4, and scan
+patterns must be made anew from base B's own netlist.

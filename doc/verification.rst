@@ -47,7 +47,8 @@ Case files
 ==========
 
 A run reads ``tests/cases/NAME.txt`` (plusarg ``+test=NAME``), relative to the
-project root. The file is plain text with one command a line and fields
+project root. ``+cases=DIR`` reads ``DIR/NAME.txt`` instead, which the
+comparison with revision 1 uses. The file is plain text with one command a line and fields
 separated by single spaces. Numbers are hexadecimal without prefix, and leading
 zeros are dropped. The first line names the command that wrote the file.
 
@@ -290,12 +291,21 @@ The figures are for ``SITES = 4``.
        ``test_mode_access``, each followed
        by register reads at their reset values, register accesses and
        traffic.
+   * - ``prestart``
+     - 4,179
+     - Vectors before the first start after both resets, after an APB reset
+       alone, after a core reset alone while idle, and after a core reset in
+       the middle of a symbol, some closer than 10 cycles. A first start that
+       is a slot start with no bank loaded, followed by a vector in every
+       cycle past the end of the symbol. ``VEC_DROPS`` is read at each step,
+       so that drops for spacing and overrun after the start show as counted
+       and those before it as not counted.
 
 Together the runs reach each branch of the two rounding stages at least 11
-times, each octant, 63 swaps and 69 refusals (counted per site), every spacing
-from 1 to 9 cycles, the overrun, every precoding group, the loss of a flag in
-a decision cycle and the drop of a load to the bank that a subcarrier still
-reads.
+times, each octant, 67 swaps and 81 refusals (counted per site), 29 drops
+before the first start after a reset, every spacing from 1 to 9 cycles, the
+overrun, every precoding group, the loss of a flag in a decision cycle and the
+drop of a load to the bank that a subcarrier still reads.
 
 Checks of the layout
 ====================
@@ -360,52 +370,89 @@ it (``make check-routed-faults``, ``make check-floorplan-selftest``,
      - ``reset-check``
      - a patch that removes the active bank's reset
 
-Metal revision 1
-================
+Base B and revision 1
+=====================
 
-Revision 1 (specification, section Metal revision 1) is verified from
-patches on the released sources, which stay as they are so that the base
-rebuilds to its digest. ``make rev1-source`` applies ``eco/rev1/`` to a copy
-in ``build/rev1/src``: the model counts a drop only once a start has arrived
-since the last core reset and reads revision 1, the generator writes a ninth
-case, ``prestart``, and the bench takes its site count from ``INFO[3:0]``,
-checks ``INFO[7:4]`` against 1 and reads its cases from ``+cases=DIR``.
+Release 1.4 (metal revision 1) was verified from patches on the sources of
+release 1.3, which stayed as they were so that the base rebuilt to its digest.
+The patches and their make targets are kept in the commit of release 1.4
+(798968a), where ``make rev1-source`` applies them to a copy in
+``build/rev1/src``. Base B (specification, section Base B) holds the same
+function in its own sources, so the model, the cases and the testbench above
+are those of base B at both grades.
 
-``prestart`` drives vectors before the first start after both resets, after
-an APB reset alone, after a core reset alone while idle, and after a core
-reset in the middle of a symbol, and reads ``VEC_DROPS`` at each step, with
-spacing and overrun drops after the start still counted. Every other check
-of the bench is that of release 1.3, with the expected values of the cases
-from the patched model.
+The testbench of base B keeps every check of the patched bench of revision 1,
+the run ``prestart`` among them, and differs from it only in the expected
+``INFO``. Each ``INFO`` read is one check of the whole word against 0x100 +
+``SITES`` (base revision 1, metal revision 0). The first read of a run gives
+the site count, and its one check needs bits [11:4] to read 0x10 and bits
+[3:0] a site count of 3 to 5. The bench of revision 1 instead tests the
+revision field and then the whole word as a site count, so one read of a
+wrong value can fail twice there.
+
+Sign-off's bench, coverage and mutants on base B (``make function``, commit
+3f1c975) passed at both grades. Every drawn mutant was caught (30 of 30 of
+all mutants and 20 of 20 of the control logic, with 3 proved equivalent), and
+coverage was 100% of lines and 99.0% of branches (307 of 310 in ``jtx``, 309 of
+312 in ``jtx_1g2``), the three branches missed being those of the phasor
+generator at ``rtl/jtx_phasor.v`` lines 223 to 225.
+
+Comparison with revision 1
+--------------------------
+
+Each bench is run on the other's RTL, at RTL only, at each grade's period:
+the bench and cases of revision 1 on base B's RTL, and the bench and cases of
+base B on the patched RTL of revision 1. Both benches run with a patch that
+logs each failing check and goes on (``BENCH MISMATCH``), logs the value of
+every ``INFO`` read that ends without an error, and closes with the count of
+mismatches. The benches differ only in ``INFO``, so each list must be exactly
+the logged ``INFO`` reads, each counted once however many of its checks fail,
+with every read showing the other die's ``INFO``. The case sets of the two
+must differ in ``INFO`` reads alone, and each such case line must mismatch.
+Any other mismatch, a logged read without one, or a run that ends without its
+closing line fails the comparison.
 
 .. list-table::
    :header-rows: 1
 
    * - target
-     - what it shows
-   * - ``rev1-model-test``, ``rev1-vectors-check``
-     - the patched model's tests, and the patched cases equal to those that
-       the patched generator writes
-   * - ``rev1-sim``
-     - the nine runs of the patched bench on the patched RTL, at the grade's
-       period
-   * - ``rev1-bench-compare``
-     - release 1.3's bench and cases on the revision-1 routed netlist, and
-       the revision-1 bench and cases on the base's routed netlist, with a
-       patch that logs each failing check and goes on; the mismatches must
-       be exactly the ``INFO`` checks and the ``VEC_DROPS`` checks whose
-       expected value differs between the two case sets
-   * - ``rev1-bench-compare-selftest``
-     - the comparison failing on an RTL with ``LOAD_DROPS`` stuck, a base
-       netlist with only the revision bit moved, a case set with one entry
-       removed and a cut log
-   * - ``rev1-own-checks``, ``rev1-equiv``
-     - the spares, chains, scan shift and four-state reset check of the
-       revision-1 layouts, and their equivalence with the patched RTL
+     - what it does
+   * - ``bench-compare``
+     - extracts release 1.4 with ``git archive`` into
+       ``build/compare/release14``, runs its ``make rev1-source`` there, runs
+       both benches in carry-on mode and writes both lists of the grade to
+       ``build/compare/GRADE/``; it fails where the commit of release 1.4
+       is not in the clone
+   * - ``bench-compare-selftest``
+     - the comparison failing on base B's RTL with ``LOAD_DROPS`` counting
+       nothing, on case files with one ``INFO`` read taken out of the
+       expected list, and on a log cut before its closing line
 
-Sign-off runs the patched bench, coverage and mutants on the patched RTL and
-the bench at gate level on both netlists of each grade's revision 1
-(``signoff/jtx_rev1.toml``, ``signoff/jtx_1g2_rev1.toml``).
+With ``make bench-compare`` and ``make bench-compare-selftest`` at both
+grades, on commit 0fa9786 (24 December 2026), both lists of each grade held
+21 ``INFO`` reads in the nine runs and nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - list, each grade
+     - ``INFO`` reads
+     - failing checks
+     - value read
+   * - revision 1's bench on base B's RTL
+     - 21
+     - 30 (the first read of each run fails twice)
+     - 0x104
+   * - base B's bench on revision 1's RTL
+     - 21
+     - 21
+     - 0x014
+
+The 21 reads of a grade are the first read of each of the nine runs, the two
+``INFO`` lines of the ``apb_reset`` cases, the five reads of
+``apb_reset_read``, the three reads of ``core_pulse_between_edges`` that end
+without an error, and the two reads of ``test_mode_access``. The self-test
+failed the comparison on each of its three inputs at both grades.
 
 Not covered
 ===========

@@ -51,6 +51,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 15
+# Repair keeps 10 ps of setup in hand, because the router's timing read up to
+# 1.6 ps better than sign-off's on jtx_1g2's pass-through inputs, whose hold
+# buffers leave the least room.
+export SETUP_SLACK_MARGIN = 10
 export MIN_CLK_ROUTING_LAYER = M4
 
 # routing

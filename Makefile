@@ -233,8 +233,11 @@ pin-table:
 DRC_RUN_GLOB_jtx := build/signoff/[!g]*/drc
 DRC_RUN_GLOB_jtx_1g2 := build/signoff/g-*/drc
 DRC_RUNS ?= $$(ls -d $(DRC_RUN_GLOB_$(GRADE)) | xargs -n 1 dirname | sort -V)
+# DRC_START names an earlier routed DEF: every window that holds a supply
+# wire, via or clock buffer that it lacks must then be drawn.
+DRC_START ?=
 drc-coverage:
-	python3 scripts/drc_windows.py $(FINAL_DEF) $(DRC_RUNS)
+	python3 scripts/drc_windows.py $(FINAL_DEF) $(DRC_RUNS) $(if $(DRC_START),--changed $(DRC_START))
 
 # spare islands and revision pairs, on the routed layout and, in CI, on the
 # placed one

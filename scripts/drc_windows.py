@@ -90,6 +90,61 @@ def net_windows(def_file, names, pitch_x, pitch_y):
     return windows, found, missing
 
 
+def supply_shapes(text):
+    """Each wire and via of VDD and VSS: (net, layer, width, points, via)."""
+    shapes = set()
+    section = text[text.index("\nSPECIALNETS "):text.index("\nEND SPECIALNETS")]
+    for entry in section.split(";"):
+        head = re.match(r"\s*- (\S+)", entry)
+        if not head or head.group(1) not in ("VDD", "VSS"):
+            continue
+        for statement in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
+            words = re.match(r"\s*(\S+)\s+(\d+)", statement)
+            if not words:
+                continue
+            points = tuple(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement))
+            via = re.search(r"\)\s*(\w+)\s*$", statement.strip())
+            shapes.add((head.group(1), words.group(1), words.group(2), points, via.group(1) if via else ""))
+    return shapes
+
+
+def clock_buffers(text):
+    """Places of the clock tree's buffers: name to (x, y)."""
+    places = {}
+    for name, x, y in re.findall(r"^\s*- ((?:clkbuf_|sram_clock_buffer_)\S*) \S+ .*?\( (-?\d+) (-?\d+) \)", text, re.M):
+        places[name] = (int(x), int(y))
+    return places
+
+
+def changed_windows(def_file, start_def, pitch_x, pitch_y):
+    """Windows that hold a supply wire or via, or a clock buffer, that the start layout lacks."""
+    with open(def_file) as handle:
+        text = handle.read()
+    with open(start_def) as handle:
+        start = handle.read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    windows = set()
+    new_shapes = supply_shapes(text) - supply_shapes(start)
+    for net, layer, width, points, via in new_shapes:
+        half = int(width) / 2 / units
+        x = y = None
+        coordinates = []
+        for px, py in points:
+            x = x if px == "*" else int(px) / units
+            y = y if py == "*" else int(py) / units
+            coordinates.append((x, y))
+        xs = [point[0] for point in coordinates]
+        ys = [point[1] for point in coordinates]
+        for column in range(int((min(xs) - half) // pitch_x), int((max(xs) + half) // pitch_x) + 1):
+            for row in range(int((min(ys) - half) // pitch_y), int((max(ys) + half) // pitch_y) + 1):
+                windows.add((column, row))
+    start_buffers = clock_buffers(start)
+    moved = {name: place for name, place in clock_buffers(text).items() if start_buffers.get(name) != place}
+    for x, y in moved.values():
+        windows.add((int(x / units // pitch_x), int(y / units // pitch_y)))
+    return windows, len(new_shapes), len(moved)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
@@ -97,6 +152,8 @@ def main():
     parser.add_argument("--columns", type=int, help="default: one a 10 um of the die's width")
     parser.add_argument("--rows", type=int, help="default: one a 10 um of the die's height")
     parser.add_argument("--nets", help="a file of net names, one a line: every window with their wiring must be checked")
+    parser.add_argument("--changed", metavar="START_DEF",
+                        help="an earlier layout: every window with a supply wire, via or clock buffer that it lacks must be checked")
     args = parser.parse_args()
 
     width, height = die_size(args.def_file)
@@ -151,6 +208,18 @@ def main():
             failed = True
         else:
             print(f"PASS drc windows: every window with wiring of the listed nets is drawn")
+    if args.changed:
+        windows, shapes, moved = changed_windows(args.def_file, args.changed, pitch_x, pitch_y)
+        windows = {(column, row) for column, row in windows if 0 <= column < args.columns and 0 <= row < args.rows}
+        open_windows = sorted((row, column) for column, row in windows if (column, row) not in checked)
+        print(f"{shapes} supply wires and vias and {moved} clock buffers new or moved against {args.changed} "
+              f"lie in {len(windows)} windows, {len(windows) - len(open_windows)} drawn")
+        if open_windows:
+            print(f"FAIL drc windows: {len(open_windows)} changed windows not drawn:",
+                  " ".join(f"c{column}r{row}" for row, column in open_windows))
+            failed = True
+        else:
+            print("PASS drc windows: every changed window is drawn")
     return 1 if failed else 0
 
 

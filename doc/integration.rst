@@ -514,17 +514,15 @@ Supply
      - value
      - source
    * - supply pins
-     - 33 VDD and 34 VSS straps on M9, vertical, 1.2 um wide, from about
+     - 42 VDD and 42 VSS straps on M9, vertical, 1.2 um wide, from about
        y = 1.1 um to 161.2 um
      - ``jtx.lef``
    * - strap positions
-     - at a pitch of 7.2 um, VSS centred at 2.339 + 7.2k um (k = 0 to 33)
-       and VDD at 4.539 + 7.2k um (k = 0 to 32), so the VSS strap at the
-       east edge has no VDD partner
+     - at a pitch of 5.76 um, VSS centred at 2.939 + 5.76k um and VDD at
+       5.139 + 5.76k um (k = 0 to 41)
      - ``jtx.lef``
    * - feed points
-     - every strap at y = 20, 60, 100 and 140 um, 132 points for VDD and 136
-       for VSS
+     - every strap at y = 20, 60, 100 and 140 um, 168 points for each net
      - ``signoff/feed.toml``
    * - static drop limit
      - 3% a rail (21 mV of 0.7 V), of which 1.5% (10.5 mV) is the block's and
@@ -537,6 +535,11 @@ Supply
    * - current
      - about 70 mA per instance at TT (49.2 mW at 0.7 V)
      - full9
+
+Base B (release 1.5) moved the straps: releases 1.0 to 1.4 had 33 VDD and
+34 VSS straps at a pitch of 7.2 um (VSS at 2.339 + 7.2k um, VDD at
+4.539 + 7.2k um), fed at 132 and 136 points. A top that holds an earlier
+release must take the new positions from base B's LEF and feed points.
 
 The SoC must feed each strap at all four points, because sign-off of the
 block takes these points as its only sources. The grid of the SoC must keep
@@ -863,3 +866,17 @@ the chains and ATPG sees it as any other scan flop. The netlist and the chains'
 contents differ from those of releases 1.3 and 1.4, so scan patterns must be
 made anew from base B's netlist of each grade. Patterns of release 1.4 do not
 serve, because they take the flop as non-scan.
+
+Spare cells and supply of base B
+--------------------------------
+
+Each island of base B parts its ties from its logic cells by an empty site,
+so all 15 cells of an island can be used by a metal change, ``inv0`` among
+them: two inverters besides the multiplexer's in every island. The islands
+keep their points, mix and names. No spare cell is used in base B, so every
+spare flop is unclocked and off the chains, as in release 1.3.
+
+The M9 straps, which are the block's supply pins, stand at a pitch of 5.76 um
+in base B (section Supply). Signal pins, their order and the outline are those
+of release 1.4, so base B drops into the same slot, with the top's feed
+points moved to the new straps.

@@ -427,13 +427,22 @@ Power grid
 ==========
 
 Followpins run on M1 and M2. Vertical M9 straps, 1.2 um wide in VDD and VSS
-pairs at a pitch of 7.2 um, cover the core, with via stacks two cuts wide from
-M9 to the followpins. The pairs are centred on the SRAM channels, so that the
-short rows between two SRAMs and in the west strip have straps of both nets.
-M5 straps over each SRAM join its M4 supply pins to M8 straps over the SRAM
-row, and those to M9. M8 stays off the cell rows, where its straps would
-cover the rails and cut their stacks to M9, so the grid has no M8 mesh over
-the logic. The block's supply pins are its M9 straps.
+pairs 1.0 um apart, cover the core at a pitch of 5.76 um, a tenth of the
+SRAM pair pitch, with via stacks two cuts wide from M9 to the followpins.
+Each pair is centred on the channel between the two SRAMs of a site, so that
+the short rows there and in the west strip have one strap of each net, and a
+wide channel between two pairs has two straps of each net over its rows.
+Every rail has a stack under each M9 strap of its own net that covers it by a
+stack's width (0.168 um). M8 runs over the SRAMs only: M5 straps over each
+SRAM join its M4 supply pins to M8 straps over the SRAM, and those to M9. The
+SRAM grid reaches 1 um beyond each SRAM, short of the rows, which end 2 um
+from it. M8 stays off the cell rows, where its straps would cover the rails
+and cut their stacks to M9, so the rails of the channels are fed only by the
+stacks under the M9 straps over them. Releases 1.0 to 1.4 had the pairs at a
+pitch of 7.2 um, half a strap west of each channel's middle, and an SRAM grid
+reaching 2 um, which left 102 of the 156 VSS rails of the channel between
+sites 1 and 2 without a stack under the strap at x 124.7 um.
+The block's supply pins are its M9 straps.
 The requirement's 3% a rail covers the SoC's grid and the block's together,
 since their drops add. The block takes 1.5% (10.5 mV of 0.7 V) at the typical
 corner with the workload's power and 1.5 mW per SRAM, fed at the points on its
@@ -452,6 +461,12 @@ enable is ORed with its domain's synchronous reset, so that every register
 with a reset sees clock edges while the reset is asserted, and its test enable
 is ``scan_en``. ``clk_apb`` has its own small tree at the north edge. Clock
 wires use M4 to M7.
+
+No buffer above the leaf level of either tree stands in a channel of the
+SRAM row (between two SRAMs, up to 2 um above their top), since a channel's
+rails are fed only at their stacks. A leaf buffer or SRAM clock buffer there
+stands in the gap between the closest VSS and VDD straps over its channel,
+within 1 um of a stack of each net on its own rails.
 
 Scan
 ====
@@ -698,9 +713,11 @@ is on one of these two nets, with the flop's clock and data on
 the 13 logic cells is left unconnected, and no spare pin connects to any other
 net. No spare output therefore toggles, and the spare flop is never clocked.
 
-In the base of release 1.3 ``inv0`` abuts the island's tie-low, and its input
-via lies one site from the tie's output via on the same M2 track, so the
-router cannot put the two on separate nets. ``inv0`` therefore cannot be used,
+One empty site, filled as the rest of the rows are, parts each tie from the
+logic cells beside it, so that all 13 logic cells of an island can take a
+net. In the base of release 1.3 ``inv0`` abutted the island's tie-low, and its
+input via lay one site from the tie's output via on the same M2 track, so the
+router could not put the two on separate nets. There ``inv0`` cannot be used,
 and an island has 14 usable cells.
 
 Grid and units
@@ -1002,3 +1019,16 @@ Scan
 functional register, so base B has no functional register off the chains.
 Its netlist differs from that of release 1.3 and release 1.4, and scan
 patterns must be made anew from base B's own netlist.
+
+Layout
+------
+
+Base B keeps the outline, every signal pin and its order, the scan ports and
+34 chains, the 51 islands and the four revision pairs. It changes three
+things that no metal change can mend. Each island parts its ties from its
+logic cells by a site (section Islands), the M9 pairs stand at 5.76 um so that
+every wide channel has two straps of each net (section Power grid), and no
+clock buffer above the leaf level stands in a channel of the SRAM row (section
+Clock trees). The block's supply pins are its M9 straps, so they move with the
+grid: 42 straps of each net, against 34 in releases 1.0 to 1.4. The project
+aims at a worst static drop of 8.0 mV of the 10.5 mV in each grade.

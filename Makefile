@@ -77,7 +77,8 @@ ci: tool-names tool-names-selftest model-test vectors-check phasor-table-check
 # target (SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := feed-check check-routed check-fanout-placed scan-shift check-routed-faults reset-check \
-  check-floorplan equiv-final check-spares base-check
+  check-floorplan equiv-final check-spares check-spares-selftest check-channel-clock check-channel-clock-selftest \
+  base-check
 OWN_CHECKS_LOG := build/checks/own_checks.log
 signoff:
 	@for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade final || exit 1; done
@@ -244,4 +245,4 @@ drc-coverage:
 include flow/checks_spares.mk
 .PHONY: check-spares-placed
 check-spares-placed:
-	@$(MAKE) --no-print-directory check-spares SPARE_LAYOUT=placed
+	@$(MAKE) --no-print-directory check-spares check-spares-selftest SPARE_LAYOUT=placed

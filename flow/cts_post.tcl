@@ -112,7 +112,8 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-# gaps between a VSS and a VDD strap, at most 2.5 um apart, by channel
+# gaps of a strap pair, 1.0 um between its VSS and VDD straps, by channel;
+# the 2.36 um between neighbouring pairs leaves a buffer over 1 um from both
 set gaps {}
 foreach channel $channels {
   lassign $channel x0 x1
@@ -120,7 +121,7 @@ foreach channel $channels {
     foreach vdd [dict get $straps VDD] {
       set left [expr {min([lindex $vss 1], [lindex $vdd 1])}]
       set right [expr {max([lindex $vss 0], [lindex $vdd 0])}]
-      if {$right < $left || $right - $left > 2.5 * $dbu} continue
+      if {$right < $left || $right - $left > 1.5 * $dbu} continue
       set middle [expr {($left + $right) / 2}]
       if {$middle > $x0 && $middle < $x1} { dict lappend gaps $channel $middle }
     }
@@ -175,8 +176,28 @@ foreach inst [$block getInsts] {
       set above_leaf 1
     }
   }
+  set width [$master getWidth]
   if {$above_leaf} {
-    $inst setLocation [$box xMin] [expr {$row_top + 2 * $row_height}]
+    set placed 0
+    set first_row [expr {$row_top + $row_height}]
+    foreach y [lsort -integer [dict keys $rows]] {
+      if {$y < $first_row || $placed} continue
+      foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+        set x [expr {[$box xMin] + $step * $width}]
+        set x [expr {$x - ($x % $site_width)}]
+        set orient [spot_free $y $x [expr {$x + $width}]]
+        if {$orient eq ""} continue
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        dict lappend held $y [list $x [expr {$x + $width}]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      utl::error FLW 949 "[$inst getName]: no free place north of the SRAM row"
+    }
     incr moved_out
     continue
   }
@@ -184,7 +205,6 @@ foreach inst [$block getInsts] {
   if {![dict exists $gaps $channel]} {
     utl::error FLW 946 "[$inst getName]: no strap gap over its channel"
   }
-  set width [$master getWidth]
   set centre [expr {([$box xMin] + [$box xMax]) / 2}]
   set middles [lsort -command [list apply {{centre a b} {
     expr {abs($a - $centre) < abs($b - $centre) ? -1 : 1}

@@ -1,25 +1,28 @@
 # trial of the metal-only change on the 1.2 GHz base: three sample bits of
 # the output stage behind spare cells, with the function kept
 
-# smp_data[12] behind the output island's buffer
-create eco_smp_data_12
-connect spare_output_buf0/A net705
-connect output739/A eco_smp_data_12
-connect spare_output_buf0/Y eco_smp_data_12
+# smp_data[25] behind the inverter pair inv0, inv1 of grid island g09_5,
+# 2.3 um from the bit's output buffer output753
+create eco_smp_data_25_n                      # inverted bit between the pair
+create eco_smp_data_25                        # bit restored for the port buffer
+connect spare_g09_5_inv0/A net719             # sample bit moves to inv0, off the tie-low
+connect spare_g09_5_inv0/Y eco_smp_data_25_n  # first inversion
+connect spare_g09_5_inv1/A eco_smp_data_25_n  # second inversion, off the tie-low
+connect spare_g09_5_inv1/Y eco_smp_data_25    # pair's output keeps the bit's polarity
+connect output753/A eco_smp_data_25           # port buffer moves behind the pair
 
-# smp_data[20] behind an inverter pair of the grid island g09_4
-# inv0 is left alone: its input via lies one site from the tie-low's output
-# via on the same M2 track, and the two could not stay apart once on two nets.
-create eco_smp_data_20_n
-create eco_smp_data_20
-connect spare_g09_4_inv1/A net714
-connect spare_g09_4_inv1/Y eco_smp_data_20_n
-connect spare_g09_4_muxinv/A eco_smp_data_20_n
-connect spare_g09_4_muxinv/Y eco_smp_data_20
-connect output748/A eco_smp_data_20
+# smp_data[14] behind the inverter pair inv0, inv1 of the output island,
+# 5.5 um from output741
+create eco_smp_data_14_n                      # inverted bit between the pair
+create eco_smp_data_14                        # bit restored for the port buffer
+connect spare_output_inv0/A net707            # sample bit moves to inv0, off the tie-low
+connect spare_output_inv0/Y eco_smp_data_14_n # first inversion
+connect spare_output_inv1/A eco_smp_data_14_n # second inversion, off the tie-low
+connect spare_output_inv1/Y eco_smp_data_14   # pair's output keeps the bit's polarity
+connect output741/A eco_smp_data_14           # port buffer moves behind the pair
 
-# smp_data[11] behind the buffer of the grid island g09_3
-create eco_smp_data_11
-connect spare_g09_3_buf0/A net704
-connect output738/A eco_smp_data_11
-connect spare_g09_3_buf0/Y eco_smp_data_11
+# smp_data[23] behind the buffer of grid island g07_5, 6.9 um from output751
+create eco_smp_data_23                        # buffered bit for the port buffer
+connect spare_g07_5_buf0/A net717             # sample bit, off the tie-low
+connect spare_g07_5_buf0/Y eco_smp_data_23    # spare buffer drives the new net
+connect output751/A eco_smp_data_23           # port buffer moves behind the spare

@@ -651,3 +651,99 @@ revision edit and the bench comparison.
        expected value differs between the two case sets.
      - The comparison's record in ``runs/21-rev1-change-lists.rst`` (29 and
        38 checks at both grades, exactly the expected ones).
+
+Release 1.4
+===========
+
+Release 1.4 (commit 798968a, runs of record jtx_rev1 and jtx_1g2_rev1) was read
+without a flow run. H1 to H4 and J1 to J5 stood closed by their records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - Four windows of ``jtx_1g2`` that hold revision 1's wiring (c3r7,
+       c7r7, c8r7, c8r8) were never drawn in 19 draws, since sign-off
+       weights its sample by signal wiring.
+     - medium
+     - Listed as open in release 1.4, beside the router's check of the whole
+       layout. ``make drc-coverage DRC_START=DEF`` names every window that
+       holds a supply wire, via or clock buffer that an earlier layout lacks,
+       and fails while one is undrawn.
+     - The DRC draws of base B and their window list in
+       ``runs/27-run-of-record-1.5.rst``.
+   * - K2
+     - Revision 1's flop is outside scan, so a stuck fault on ``seen_start``
+       or its gates is tested only functionally.
+     - medium
+     - Base B holds ``seen_start`` in the RTL (e5b1e87), on a scan chain.
+     - The own chain check of base B, with no functional register off the
+       chains, and the scan shift run (``runs/27-run-of-record-1.5.rst``).
+   * - K3
+     - The README's CI paragraph strung six runs on four commits together,
+       with the current figure last.
+     - low
+     - The paragraph gives the current commit's time and machine first; the
+       history stands in the runs table.
+     - The README.
+
+Base B
+======
+
+The plan for base B (revision 1 in the RTL, ``INFO[11:8]``, the islands' gap
+and the SRAM channels' supply and clock tree) was read against the released
+grid and clock scripts, the IR trace, the DRC draws of release 1.4, the
+revision-1 patches and the bench comparison script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The new stacks and any moved clock buffer lie in windows that sign-off
+       seldom draws (c12r4 was never drawn in 12 and 19 draws of the 1.4
+       layouts).
+     - medium
+     - Base B's record names every changed window against release 1.3's
+       layout (all 425 in each grade, since the whole grid moved), and the
+       draws go on until each is drawn or 20 further draws a grade have run.
+     - ``runs/27-run-of-record-1.5.rst``, ``make drc-coverage DRC_START=...``.
+   * - L2
+     - A keep-out of the wide channels alone moves a fan-out buffer into a
+       pair's own channel, where a rail has one stack up to 3.3 um away.
+     - high
+     - No clock buffer above the leaf level stands in any channel of the
+       SRAM row, and each leaf or SRAM clock buffer there stands in a strap
+       pair's 1.0 um gap (``flow/cts_post.tcl``).
+     - ``make check-channel-clock`` on both grades and its self-test, which
+       fails on release 1.3's ``jtx_1g2`` and on two bad copies; sign-off's
+       ``ir`` check (b3-g-ir: 6.41 mV, ``runs/26-base-b.rst``).
+   * - L3
+     - A stack rule written for M8/M9 crossings asks for nothing in the
+       channels, whose rows no M8 covers, and would pass release 1.3's grid.
+     - high
+     - Every rail has a stack under each M9 strap of its own net that covers
+       it by a stack's width; the cause of the 102 short rails (the SRAM
+       grid's 2 um halo) is mended in ``flow/pdn.tcl``.
+     - ``rail_stacks`` of ``make check-floorplan`` on both grades, and
+       ``make check-floorplan-selftest`` on release 1.3's grid made again by
+       the same script (``runs/26-base-b.rst``).
+   * - L4
+     - Revision 1's bench tests the revision field and then range-tests the
+       whole word, so one ``INFO`` read of 0x104 gives two failures.
+     - low
+     - Base B's bench compares ``INFO`` as one check a read, and the
+       comparison counts each read once.
+     - ``make bench-compare`` at both grades: 21 reads each way
+       (``runs/26-base-b.rst``).

@@ -133,3 +133,26 @@ views-compare-selftest: $(COMPARE_DIR)/view_slow_func.txt
 	  else \
 	    echo "FAIL views-compare-selftest: the comparison did not fail on the changed arc alone"; exit 1; \
 	  fi
+
+# The grade's LEF against an earlier release's (LEF_REFERENCE): the macro and
+# every signal pin must be the same, and each difference of the supply pins
+# and obstructions is named. The self-test moves lyr_valid by 0.144 um in a
+# copy, which must fail.
+LEF_REFERENCE ?=
+LEF_SELFTEST = $(CHECKS_BUILD)/lef_compare
+.PHONY: lef-compare lef-compare-selftest
+lef-compare: $(VIEWS_DIR)/jtx.lef
+	@test -s "$(LEF_REFERENCE)" || { echo "FAIL lef-compare: no LEF_REFERENCE given or found ($(LEF_REFERENCE))"; exit 1; }
+	@python3 scripts/compare_lef.py $(VIEWS_DIR)/jtx.lef $(LEF_REFERENCE) --new-base
+
+lef-compare-selftest: $(VIEWS_DIR)/jtx.lef
+	@test -s "$(LEF_REFERENCE)" || { echo "FAIL lef-compare-selftest: no LEF_REFERENCE given or found"; exit 1; }
+	@rm -rf $(LEF_SELFTEST) && mkdir -p $(LEF_SELFTEST)
+	@python3 scripts/move_lef_pin.py $(VIEWS_DIR)/jtx.lef $(LEF_SELFTEST)/jtx.lef lyr_valid 0.144
+	@if python3 scripts/compare_lef.py $(LEF_SELFTEST)/jtx.lef $(LEF_REFERENCE) --new-base > $(LEF_SELFTEST)/check.log; then \
+	  echo "FAIL lef-compare-selftest: the comparison passed a moved signal pin"; exit 1; \
+	elif grep -q '^FAIL lef pins: lyr_valid shapes differ' $(LEF_SELFTEST)/check.log; then \
+	  echo "PASS lef-compare-selftest: the comparison fails on a moved signal pin"; \
+	else \
+	  cat $(LEF_SELFTEST)/check.log; echo "FAIL lef-compare-selftest: not the expected line"; exit 1; \
+	fi

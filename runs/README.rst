@@ -332,6 +332,66 @@ do not have. Area is the standard-cell area without fill.
      - 0
      - 11,770
      - ``24-run-of-record-1.4.rst``
+   * - base B, ``jtx``, first (b1-jtx-slack)
+     - 2261880
+     - slack and electrical only
+     - +25.1
+     - 0
+     - +12.1
+     - -
+     - -
+     - 11,397
+     - ``26-base-b.rst``
+   * - base B, ``jtx_1g2``, first (b1-g-slack)
+     - 2261880
+     - slack and electrical only, FAIL (setup)
+     - -0.4
+     - -0.4
+     - +8.8
+     - -
+     - -
+     - -
+     - ``26-base-b.rst``
+   * - base B, ``jtx``, setup margin (b2-jtx-slack)
+     - 4aad018
+     - slack and electrical only
+     - +40.9
+     - 0
+     - +2.5
+     - -
+     - -
+     - 11,403
+     - ``26-base-b.rst``
+   * - base B, ``jtx_1g2``, setup margin (b2-g-slack)
+     - 4aad018
+     - slack and electrical only
+     - +5.4
+     - 0
+     - +7.2
+     - -
+     - -
+     - 12,035
+     - ``26-base-b.rst``
+   * - base B, ``jtx`` (b3-jtx-slack, b3-ir)
+     - 3d4d56b
+     - slack, electrical, power and ir
+     - +36.8
+     - 0
+     - +11.0
+     - 1
+     - -
+     - 11,401
+     - ``26-base-b.rst``
+   * - base B, ``jtx_1g2`` (b3-g-slack, b3-g-ir)
+     - 3d4d56b
+     - slack, electrical, power and ir
+     - +6.2
+     - 0
+     - +6.8
+     - 2
+     - -
+     - 12,017
+     - ``26-base-b.rst``
    * - router's register copies, copies out of the RTL
      - da0d246
      - routed, own checks
@@ -382,3 +442,39 @@ commit. The one change since, eb3e856, takes the register copies out of the
 RTL for review case D1, in the same commit that brings in the copy stage of
 the flow.
 
+
+Continuous integration
+======================
+
+Times of ``.ci/run`` on a clean checkout with an empty ``HOME``, newest last.
+The README gives the current one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - machine, load
+     - time
+   * - 95e9861 (one grade)
+     - first machine, eight threads
+     - 4.8 min
+   * - 1675653
+     - first machine, eight threads, a DRC coverage count in the first two
+       minutes
+     - 13.9 min
+   * - 7edf57e
+     - the machine that replaced it (15 cores, 47 GB), nothing else running
+     - 24.0 min
+   * - f0d3904 (release 1.3)
+     - the same, at a lower priority beside the run of record and a partial
+       sign-off run
+     - 29.0 min
+   * - 64b8bea
+     - CI's own run on the landed commit
+     - 25.7 min (1,541 s)
+   * - 798968a (release 1.4)
+     - the same machine, at a lower priority beside the run of record
+     - 18.5 min (1,112 s)
+   * - eb1d73b
+     - CI's own run on the landed commit
+     - 12.3 min (736 s)

@@ -11,6 +11,12 @@ order, because the writer lists them in the order of its database, and a
 database read from a DEF holds the supply pins first, where the router's own
 holds them last. Prints one PASS or FAIL line a part, and the pin order as
 INFO, and fails on a file that it cannot read.
+
+    compare_lef.py LEF REFERENCE --new-base
+
+compares a new base with an earlier one: the macro and every signal pin must
+still be the same, while the supply pins, the obstructions and the text may
+differ and each difference is named as an INFO line.
 """
 
 import re
@@ -94,8 +100,11 @@ def pins_in_name_order(text):
 
 
 def main():
-    if len(sys.argv) != 3:
+    new_base = '--new-base' in sys.argv[1:]
+    arguments = [argument for argument in sys.argv[1:] if argument != '--new-base']
+    if len(arguments) != 2:
         sys.exit(__doc__)
+    sys.argv[1:] = arguments
     try:
         text, comments, macro, pins, obstructions = read_lef(sys.argv[1])
         reference_text, reference_comments, reference_macro, reference_pins, reference_obstructions = \
@@ -115,6 +124,18 @@ def main():
            f'{macro["name"]}, size {macro.get("SIZE")}' if not differing
            else ', '.join(f'{key} {macro.get(key)} against {reference_macro.get(key)}' for key in differing))
 
+    supplies = [name for name in sorted(set(pins) | set(reference_pins))
+                if 'POWER' in (pins.get(name, {}).get('use'), reference_pins.get(name, {}).get('use'))
+                or 'GROUND' in (pins.get(name, {}).get('use'), reference_pins.get(name, {}).get('use'))]
+    if new_base:
+        for name in supplies:
+            ours = pins.pop(name, {'shapes': []})['shapes']
+            theirs = reference_pins.pop(name, {'shapes': []})['shapes']
+            gone = [shape for shape in theirs if shape not in ours]
+            added = [shape for shape in ours if shape not in theirs]
+            print(f'INFO lef supply pin {name}: {len(ours)} shapes against {len(theirs)}, '
+                  f'{len(added)} new and {len(gone)} gone'
+                  + (f', first new {added[0][0]} {" ".join(str(value) for value in added[0][2])}' if added else ''))
     missing = sorted(set(reference_pins) - set(pins))
     extra = sorted(set(pins) - set(reference_pins))
     changed = sorted(name for name in set(pins) & set(reference_pins) if pins[name] != reference_pins[name])
@@ -138,6 +159,14 @@ def main():
            f'{len(pins)} pins, each with the same direction, use, layers and shapes' if not problems
            else '; '.join(problems))
 
+    if new_base:
+        layers = sorted({shape[0] for shape in obstructions} | {shape[0] for shape in reference_obstructions})
+        counts = ', '.join(f'{layer} {sum(shape[0] == layer for shape in obstructions)} against '
+                           f'{sum(shape[0] == layer for shape in reference_obstructions)}' for layer in layers)
+        same = 'the same shapes' if obstructions == reference_obstructions else 'shapes differ'
+        print(f'INFO lef obstructions: {len(obstructions)} shapes against {len(reference_obstructions)}, {same} ({counts})')
+        print('INFO lef text: not compared, since the supply pins of a new base differ')
+        return 1 if failures else 0
     result('obstructions', obstructions == reference_obstructions,
            f'{len(obstructions)} shapes on {len({shape[0] for shape in obstructions})} layers, the same'
            if obstructions == reference_obstructions

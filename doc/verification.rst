@@ -314,7 +314,8 @@ Sign-off judges the layout as a whole. The targets that it does not measure
 are held by the project's own checks on the routed and placed design. Each
 has a script that builds a bad input and passes only when the check fails on
 it (``make check-routed-faults``, ``make check-floorplan-selftest``,
-``make place-check-selftest``).
+``make place-check-selftest``, ``make check-spares-selftest``, ``make
+check-channel-clock-selftest``, ``make lef-compare-selftest``).
 
 .. list-table::
    :header-rows: 1
@@ -361,6 +362,28 @@ it (``make check-routed-faults``, ``make check-floorplan-selftest``,
        density, pin sides and bit order
      - ``check-floorplan``
      - an SRAM turned from ``MX`` to ``R0``
+   * - rail stacks
+     - a stack from M2 to M9 on every rail under each M9 strap of its net that
+       covers it by 0.168 um
+     - ``check-floorplan``
+     - release 1.3's grid, made again by the grid script with its settings
+       (102 VSS rails short)
+   * - clock buffers in the SRAM channels
+     - none above the leaf level, each leaf or SRAM clock buffer within 1.0 um
+       of a stack of each net on its rails
+     - ``check-channel-clock``
+     - a fan-out buffer moved into a wide channel, a leaf buffer moved to a
+       row's end; release 1.3's ``jtx_1g2`` fails too
+   * - spare islands
+     - mix, names, places, ties, revision pairs, and one empty site (filler
+       when routed) between each tie and its neighbours
+     - ``check-spares``
+     - an island's ``inv0`` moved one site onto its gap
+   * - LEF against an earlier release
+     - macro and every signal pin the same, supply pin and obstruction
+       differences named
+     - ``lef-compare``
+     - ``lyr_valid`` moved by 0.144 um
    * - feed points
      - sign-off's sources on the routed layout's M9 straps
      - ``feed-check``

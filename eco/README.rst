@@ -42,10 +42,14 @@ held as special wiring while the touched nets are routed on M2 to M7, and M4 to
 M7 for a net that reaches a clock pin. The vias that the base drops onto the
 M1 pins of the touched nets stay where they are, and a pin that the base
 reaches on its own M2 shape gets no new via. Only a pin without a via in the
-base, such as a spare cell's output, takes a new one. Note that an input of a
-spare cell that abuts the island's tie cell may be too close to the tie's via
-to leave the tie net (``inv0`` of every island), so the trials use ``inv1``
-and ``muxinv`` as their inverter pair.
+base, such as a spare cell's output, takes a new one.
+
+Base B parts each tie cell of an island from the logic cells beside it by one
+empty site. The input via of ``inv0`` then lies two sites from the tie-low's
+output via on their M2 track, not one, so ``inv0`` can leave the tie net like
+any other spare input, and the trials use ``inv0`` and ``inv1`` as their
+inverter pair. On release 1.3's base ``inv0`` abuts the tie-low and can't be
+used.
 
 A touched net that reaches a clock pin is routed anew from its driver. The
 stage reports each register on such a net, its clock arrival and its worst

@@ -157,6 +157,7 @@ proc spot_free {y x0 x1} {
 
 set moved_out 0
 set moved_in 0
+set collapsed 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![regexp {^(BUF|INV|CKINV)} [$master getName]]} continue
@@ -177,6 +178,39 @@ foreach inst [$block getInsts] {
     }
   }
   set width [$master getWidth]
+
+  # A gated tree's root behind a clock gate that stands in the channel would
+  # leave and come back, some 120 um of clock wire (80 ps late at SS on the
+  # bank registers, over the port skew limit). The gate, at size x4, drives
+  # the root's loads itself and the root is removed.
+  set input ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+  }
+  set gate ""
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$above_leaf && $gate ne ""} {
+    set gate_box [$gate getBBox]
+    if {[channel_of [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}] [$gate_box yMin]] ne ""} {
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      set stronger [[ord::get_db] findMaster [regsub {^ICGx\d+} [[$gate getMaster] getName] ICGx4]]
+      if {$stronger eq "NULL"} { utl::error FLW 951 "no stronger master for [$gate getName]" }
+      $gate swapMaster $stronger
+      incr collapsed
+      continue
+    }
+  }
+
   if {$above_leaf} {
     set placed 0
     set first_row [expr {$row_top + $row_height}]
@@ -232,7 +266,7 @@ foreach inst [$block getInsts] {
   incr moved_in
 }
 detailed_placement
-utl::info FLW 948 "channel clock buffers: $moved_out moved north of the SRAM row, $moved_in beside the stacks"
+utl::info FLW 948 "channel clock buffers: $moved_out moved north of the SRAM row, $moved_in beside the stacks, $collapsed gated roots taken into their gates"
 
 # Port budgets follow the built tree, so the constraints are read again with
 # the clock latencies known, and timing is repaired against them.

@@ -80,9 +80,6 @@ Command                                    Result
 ``make base-check GRADE=jtx``              the routed base against its committed digest
 ``make base-check-selftest``               the digest check on a base with a moved cell
                                            and one with a moved wire
-``make rev1 GRADE=jtx``                    routed base, digest check, ``jtx_rev1.eco``
-                                           through the stage and its self-tests, the
-                                           patched sources and their synthesis
 ``make eco-selftest ECO=NAME``             the comparison on a result with a moved wire
                                            and a moved cell, and the refusal of a new cell
                                            and of a floating input
@@ -97,12 +94,7 @@ frozen start is the grade's checked base.
 Revision 1
 ----------
 
-``jtx_rev1.eco`` and ``jtx_1g2_rev1.eco`` are metal revision 1 of each grade
-(specification, section Metal revision 1), and ``rev1_revision.eco`` is its
-revision edit alone, which went through the stage and the frozen check
-first. ``rev1/`` holds the patches of the RTL, the model, the cases and the
-bench, and the design files of both grades that point at the patched copy.
-``compare/carry_on.patch`` gives either bench a mode that logs each failing
-check and goes on, for the comparison of the two revisions. A pin's via is
-matched to the pin's own M1 shapes, since the bounding box of an output such
-as a NAND2's Y holds the vias of its inputs.
+Metal revision 1 (release 1.4) was made on release 1.3's base from change
+lists and patches that its commit, 798968a, keeps. Base B holds its rule in
+the RTL. A pin's via is matched to the pin's own M1 shapes, since the
+bounding box of an output such as a NAND2's Y holds the vias of its inputs.

@@ -11,20 +11,17 @@ top as GDS, LEF, Liberty, netlist, SPEF and SDC.
 
 ![floorplan](doc/images/floorplan.png)
 
-The picture shows the placed cells of the routed block of release 1.3
-(the layout of 418d2ef, which f0d3904 rebuilds byte for byte), coloured by
-unit: the row of eight SRAMs along the south
-edge, two for each site, the four site lanes above them from west to east,
-each site's bank logic beside its SRAM pair, the rotation loop and the phasor
-generator between the lanes of sites 0 to 2, and the rotator along the north
-edge above site 2. The pass-through registers of the uplink bus run between
-the east SRAM pairs. The framed white squares are the 51 islands of spare
-cells, on a 25 um grid over the logic and in the channels and beside nine
-units, and the red squares near the registers are the four metal revision
-pairs (both enlarged). It is drawn from the routed DEF by
-`scripts/floorplan_picture.py` (`make picture`). Release 1.4 (metal
-revision 1) changes the signal wiring alone, so the cells and their places
-are those shown. The routed metals are drawn
+The picture shows the placed cells of the routed block of base B (release
+1.5, the layout of 3d4d56b), coloured by unit: the row of eight SRAMs along
+the south edge, two for each site, the four site lanes above them from west
+to east, each site's bank logic beside its SRAM pair, the rotation loop and
+the phasor generator between the lanes of sites 0 to 2, and the rotator
+along the north edge above site 2. The pass-through registers of the uplink
+bus run between the east SRAM pairs. The framed white squares are the 51
+islands of spare cells, on a 25 um grid over the logic and in the channels
+and beside nine units, and the red squares near the registers are the four
+metal revision pairs (both enlarged). It is drawn from the routed DEF by
+`scripts/floorplan_picture.py` (`make picture`). The routed metals are drawn
 in `doc/images/layout.png` by `scripts/layout_picture.py`.
 
 ## Targets and results
@@ -34,19 +31,14 @@ outline, functions, modes and bench: `jtx`, the 1.0 GHz block of the
 requirements, and `jtx_1g2`, the same block at 1.2 GHz (section Speed grade
 1.2 GHz below). From release 1.3 both carry spare cells and a metal revision
 field in their base (section Spare cells and the metal revision below).
-Figures come from jtx_rev1 and jtx_1g2_rev1, the whole sign-off runs with
-the release bars of the revision-1 layouts of release 1.4, made by the run
-of record on a fresh clone of 798968a (`runs/24-run-of-record-1.4.rst`).
-They equal those of release 1.3's layouts (full12, g-full3) but where a row
-says otherwise. "checks" are the own checks on the same layouts (`make
-own-checks` on each base: feed points, routed checks, placed fanout, scan
-shift, the bad inputs of the routed checks, reset check, floorplan, routed
-equivalence, spares and revision pairs, base digest, and the drop-in for
-`jtx_1g2`; and `make rev1-own-checks rev1-equiv` on revision 1: spares used
-and left, chains with the used flop off them, scan shift, reset check on
-the patched RTL and the routed netlist, equivalence with the patched RTL),
-"bench" the runs of the revision-1 testbench inside sign-off. Limits are
-those of both grades unless a row says otherwise.
+The table below still gives release 1.4's figures (jtx_rev1 and
+jtx_1g2_rev1, `runs/24-run-of-record-1.4.rst`); base B's run of record
+replaces them. Before it, base B's layouts of a1f57e9 gave, in sign-off's
+partial runs: setup +39.2 ps and hold +7.1 ps in `jtx` (b4-jtx-slack),
++12.7 ps and +7.6 ps in `jtx_1g2` (b4-g-slack), both with the clocks check
+passing; a static drop of 4.26 mV and 49.27 mW in `jtx` (b3-ir) and 6.41 mV
+and 57.49 mW in `jtx_1g2` (b3-g-ir), on the same grid and clock placement
+(`runs/26-base-b.rst`).
 
 | target | limit | `jtx` (1.0 GHz) | run | `jtx_1g2` (1.2 GHz) | run |
 |---|---|---|---|---|---|
@@ -79,129 +71,78 @@ those of both grades unless a row says otherwise.
 
 ## Status
 
-Release 1.4 (commit 798968a) is metal revision 1 of both grades: `VEC_DROPS`
-no longer counts the drops before the first start after a core reset, and
-`INFO[7:4]` reads 1, made in the signal wiring alone on release 1.3's bases
-(section Metal revision 1 below). Its run of record, `make signoff
-SIGNOFF_FLAGS=--release` on a fresh clone with an empty build folder and an
-empty `HOME`, rebuilt both bases to their committed digests, applied the
-patches and the change lists, and ended SIGNOFF PASS with the release bars
-and nothing pending for both revision-1 layouts, jtx_rev1 and
-jtx_1g2_rev1, with `[frozen]` keeping the base layers (9 of 9 items), and
-every own check of the bases and of revision 1 passing
-(`runs/24-run-of-record-1.4.rst`). Release 1.3 (commit f0d3904) stays
-buildable as the base (`make signoff-base-run`). The RTL was frozen at
-commit f82d5ec and changed three times since: at eb3e856, where the
-register copies left the RTL for the copy stage of the flow (review case
-D1), at a62cee6, where the grade's stage cuts came in behind the define
-`JTX_1G2` (`runs/13-trial-1g2.rst`), and at 81f792b, where `INFO[7:4]` came
-to read the metal revision from four tie-cell pairs (review case G1).
-Revision 1 leaves `rtl/` as it is, its RTL change being a patch in
-`eco/rev1/` (review case J1). An RTL change needs a reason from a report, a
-review finding or a failing test.
+Base B (release 1.5) is a new base of both grades, made from all layers
+(section Base B below). Its RTL holds revision 1's rule, so that
+`seen_start` is a scan flop, and `INFO[11:8]` reads the base revision: `INFO`
+reads 0x104 at four sites. Its islands part their ties from the logic cells
+by a site, so `inv0` can take a net (review case H1); its M9 pairs stand at
+5.76 um with a stack on every rail under each strap of its net (H2, L3); and
+no clock buffer above the leaf level stands in a channel of the SRAM row
+(L2). The RTL was frozen at commit f82d5ec and changed four times since: at
+eb3e856 (register copies to the flow, review case D1), at a62cee6 (the
+grade's stage cuts behind `JTX_1G2`), at 81f792b (`INFO[7:4]` from the tie
+pairs, G1), and at e5b1e87, where `seen_start` and `INFO[11:8]` came in for
+review case K2 and the base revision. An RTL change needs a reason from a
+report, a review finding or a failing test. Release 1.4 (commit 798968a,
+metal revision 1 on release 1.3's base) stays buildable from its commit
+(section Metal revision 1).
 
 Closed: the RTL at full size with its testbench, mutants and coverage, at
-both grades; the routed layouts and the hand-off packages (`make handoff`,
-read back in a fresh timing session); every sign-off check and every own
-check of both grades; the register copies from the placement
-(`runs/11-copies-from-placement.rst`); the spare islands and revision pairs
-in both bases, with their own check (`runs/17-spares-base.rst`); the ECO
-stage and the base digests (`runs/18-eco-trial.rst`); metal revision 1 of
-both grades with its change lists, stage reports and bench comparison
-(`runs/21-rev1-change-lists.rst`), its hand-off and views
-(`runs/23-handoff-rev1.rst`) and the tracing of the drop of `jtx_1g2`
-(`runs/22-ir-channel.rst`); the findings of the reviews, listed in
+both grades; the bench comparison of base B with revision 1, exactly the 21
+`INFO` reads each way at both grades (`make bench-compare`,
+`runs/26-base-b.rst`); the grid's stack rule, the channel clock keep-out and
+the islands' gap, each with its own check and the check's bad input
+(`runs/26-base-b.rst`); the routed layouts and hand-off packages; every
+sign-off check and own check of both grades; the register copies from the
+placement (`runs/11-copies-from-placement.rst`); the ECO stage, the base
+digests; the findings of the reviews, listed in
 `doc/design_review.rst`.
 
 Open or partial, although sign-off passes:
 
-- The frozen check of revision 1 allows, in its M1 comparison, the new
-  VIA12 of each net that a spare output drives (`eco_*`) and those of the
-  two revision-bit nets, each with its reason, since sign-off counts a via
-  on M1 as a change of M1 although the drawn M1 is unchanged
-  (`runs/21-rev1-change-lists.rst`).
-- The spare `inv0` of each island abuts the tie-low and cannot be used
-  (review case H1): an island has 14 usable cells. The next base is to put a
-  site between the ties and the logic cells, and the stage's self-test that
-  connects an `inv0` waits for it.
-- The spare flop of revision 1 is on no scan chain, so ATPG sees it as a
-  non-scan flop, and patterns of release 1.3 must be made again from the
-  revision-1 netlist (integration notes, section Metal revision 1).
-- The chains' lengths are not those of release 1.2: the copy stage works
-  on the first placement, which the revision read logic moved, and made 11
-  more copies in `jtx` and 5 in `jtx_1g2`. The chain count and scan ports
-  are unchanged (`runs/17-spares-base.rst`).
-- The IR drop of `jtx_1g2` stays at 10.13 mV of its 10.5 mV limit in
-  revision 1. Its cause is traced (`runs/22-ir-channel.rst`, runs h2-ir
-  and h2-g-ir): the second-level clock buffer `clkbuf_5_4__f_clk_core`
-  draws 29.2 uW at the far end of a VSS rail that has one via stack to M9,
-  6.7 um away, in the SRAM channel between sites 1 and 2, where the strap at
-  x 124.7 um has stacks on 54 of the 156 rails. The fix (buffers above the
-  leaf level kept out of the SRAM channels, stacks on every rail) changes
-  the base and waits for the next one; revision 1 adds no clock load there.
-- DRC draws of the revision-1 layouts (`runs/24-run-of-record-1.4.rst`,
-  `runs/excerpts/drc-rev1.txt`): in `jtx` every one of the 24 windows with
-  wiring of a touched net is drawn (the default draw and seeds 1 to 11, 283
-  of the 425 windows in all); in `jtx_1g2` 16 of its 20 such windows are
-  drawn (the default draw and seeds 1 to 12, 17 to 21 and 23, 308 of 425),
-  and c3r7, c7r7, c8r7 and c8r8, in the rows just above the SRAMs, are not:
-  the last nine draws added none of them. All 31 draws found no marker
-  beyond the stock rules. The stage's own router check found no violation on
-  either whole revision-1 layout, which is not the kit's deck. The windows
-  left on each layout are listed in the excerpt (review case H3 stays open).
-- DRC draws of the layouts of release 1.3: the default draw and 19 further
-  seeds on `jtx` checked 307 of the 425 windows, and 18 seeds on `jtx_1g2`
-  305, all with no marker beyond the stock rules
-  (`runs/20-layouts-1.3.rst`); 118 and 120 windows stay unchecked there,
-  most over the SRAM row (review case H3).
-- Sign-off's DRC draws 85 of the 425 windows of the die at each run. Before
-  the spares, on the layout of `jtx` (release 1.1), draws of 45 further seeds together checked 347
-  windows with no marker beyond the stock rules (`runs/08-drc-coverage.rst`).
-  The 78 windows never drawn, 72 of them over the SRAM row, are listed there
-  and have not been checked by the deck; the last draws added up to four
-  windows each, three of them none. On the layout of `jtx_1g2`, the same
-  45 seeds and the default draw of g-full1 together checked 351 windows with
-  no marker beyond the stock rules (`runs/16-drc-coverage-1g2.rst`). The 74
-  windows never drawn, 66 of them over the SRAM row, are listed there and
-  have not been checked by the deck; the last draws added about 1.7 windows
-  each, four of them none.
+- DRC draws of base B: the grid moved in every window, so all 425 windows
+  of each grade hold a changed stack or strap against release 1.3's layout
+  (`make drc-coverage DRC_START=...`, review cases L1 and K1). The draws
+  made so far and the windows left are listed in
+  `runs/27-run-of-record-1.5.rst` and `runs/excerpts/drc-base-b.txt`.
+- `jtx_1g2`'s hold at FF is +6.8 ps in base B against +9.7 ps in release
+  1.4, on the pass-through inputs whose registers are now clocked from
+  fan-out buffers north of the SRAM row (b3-g-slack, `runs/26-base-b.rst`).
+- The chains' lengths are not those of release 1.2: the copy stage works on
+  the first placement and makes a few more copies in each base. The chain
+  count and scan ports are unchanged.
 - The placed and routed netlists are proved equal to the RTL for power-up
   states in which each register copy starts as its source. A copy of a
   register without a reset may power up otherwise, and then differs from its
   source until the register is first loaded, where the RTL's value is unknown
   too. Sign-off's gate-level runs of the bench on the routed netlist start
   from three random states, in which copies start unlike their sources, and
-  pass (full10). Sign-off compares the netlists with `scan_en` at 0 and leaves
+  pass. Sign-off compares the netlists with `scan_en` at 0 and leaves
   `scan_out` out; the scan shift simulation covers the chains. Sign-off's own
-  RTL check rests 20 of 31,370 compare points (the phasor terms) on random
-  cycles.
+  RTL check rests the phasor terms on random cycles.
 - SRAM timing and power are estimates: the SRAM has a typical-only timing
   view, and sign-off counts each SRAM at its Liberty power plus 1.5 mW.
-- On the revision-1 layouts the hand-off reads back as release 1.3's, and
-  every `func` line of the views comparison equals release 1.3's to 0.1 ps,
-  with the same FAIL lines (runs rev1-handoff-jtx, rev1-handoff-jtx_1g2,
-  rev1-views-jtx, rev1-views-jtx_1g2, `runs/23-handoff-rev1.rst`); the
-  revision-1 LEF equals release 1.3's but for the order of the supply pins.
-- On the layouts of release 1.3 the Liberty views of `jtx` agree with flat
-  timing of the routed block within 7.9 ps in `func` at both corners, but
-  for `scan_in` (12.6 ps at SS, the port wire behind the pin, which the
-  view holds as a lumped capacitance) and the resets (up to 49.6 ps looser,
-  since their bound ignores clock latency); those of `jtx_1g2` within 6.2
-  ps, but for `lyr_data[91]` (10.3 ps tighter at SS) and `scan_in` (11.2
-  ps), the longest port nets, and the resets (117.0 ps looser)
-  (`runs/20-layouts-1.3.rst`). In `shift` the views were not compared where
-  flat timing stops at clock gates held open (run views2,
-  `runs/10-view-comparison.rst`); `make views-compare` ends FAIL on these
-  lines in both grades.
+- The Liberty views agree with flat timing of the routed block in `func`
+  but for `scan_in`, the longest port nets and the resets, and in `shift`
+  they were not compared where flat timing stops at clock gates held open,
+  so `make views-compare` ends FAIL on these lines in both grades
+  (`runs/10-view-comparison.rst`, `runs/20-layouts-1.3.rst`; base B's in
+  `runs/27-run-of-record-1.5.rst`).
 - The hand-off SDCs name register clock pins as the budgets' reference, so
   they serve a top that times the block from its netlist and SPEF; a top that
   uses the Liberty views sets its own port constraints. The pins are chosen
   with the slow and fast corners loaded together, where sign-off chooses them
-  a corner at a time; read against the SDC of the design, slack moved by up
-  to 4.6 ps in release 1.0 (hold in `shift`, `runs/09-run-of-record.rst`). The
-  read-back of `make handoff` judges reading, linking and constraint coverage
-  at the slow corner only, and its slack uses the flow's SPEF, not sign-off's
-  extraction.
+  a corner at a time. The read-back of `make handoff` judges reading, linking
+  and constraint coverage at the slow corner only, and its slack uses the
+  flow's SPEF, not sign-off's extraction.
+- The trial ECOs of base B (`eco/jtx_trial.eco`, `eco/jtx_1g2_trial.eco`,
+  `inv0` in two islands each) passed the stage with only their 11 nets
+  rerouted on the layouts of 3d4d56b, but their whole sign-off runs there
+  failed on port skew, a fault of that base which a1f57e9 mends, and
+  `jtx_1g2`'s also on rtl and record (`runs/25-eco-trial-base-b.rst`). They
+  are to be run again on the final base.
+- `make bench-compare` builds release 1.4's patched sources from its commit,
+  so it needs a clone with history; CI does not run it.
 
 Departures from the plan:
 
@@ -269,36 +210,52 @@ NOR2, an AOI22, an OAI22, an XOR2, an AO22 and an inverter for a 2:1 mux, a
 flip-flop without scan, a tie-high and a tie-low), with every input tied and
 every output open; 42 islands lie on a 25 um grid and 9 beside units. They
 are made after the main global placement and FIXED (`flow/spares.tcl`), and
-`make check-spares` checks them. `INFO[7:4]` reads the metal revision, 0
-here, from four tie-low cells with a tie-high beside each
-(`rtl/jtx_metal_rev.v`). `make eco-trial` rebuilds a grade's base, checks it
-against the digest committed in `flow/base/`, and applies a change list from
-`eco/` by the ECO stage, which routes only the touched nets and fails where
-any other net's wiring changed (`eco/README.rst`). The specification,
-section Spare cells and the metal revision, gives the rules.
+`make check-spares` checks them. From base B an empty site parts each tie
+from the logic cells beside it, so all 15 cells can take a net. `INFO[7:4]`
+reads the metal revision, 0 in base B, from four tie-low cells with a
+tie-high beside each (`rtl/jtx_metal_rev.v`). `make eco-trial` rebuilds a
+grade's base, checks it against the digest committed in `flow/base/`, and
+applies a change list from `eco/` by the ECO stage, which routes only the
+touched nets and fails where any other net's wiring changed
+(`eco/README.rst`). The trials of base B (`eco/jtx_trial.eco`,
+`eco/jtx_1g2_trial.eco`) use `inv0` in two islands of each grade. The
+specification, section Spare cells and the metal revision, gives the rules.
 
 ## Metal revision 1
 
-Release 1.4 is the first functional change made in metal alone, on release
-1.3's base of both grades: `VEC_DROPS` no longer counts the layer vectors
-that arrive before the first symbol or slot start after a core reset, and
-`INFO[7:4]` reads 1 (`INFO` reads 0x14). The vectors are still dropped and
-their flags act as before. The specification, section Metal revision 1,
-gives the rule and its reason.
+Release 1.4 (commit 798968a) is the first functional change made in metal
+alone, on release 1.3's base of both grades: `VEC_DROPS` no longer counts
+the layer vectors that arrive before the first symbol or slot start after a
+core reset, and `INFO[7:4]` reads 1 (`INFO` reads 0x014). Its RTL, model,
+cases and bench were patches in `eco/rev1/` of that commit, applied to a copy
+of release 1.3's sources, with one change list a grade. They left the main
+flow with base B, which holds the rule in its RTL. Release 1.4 is built from
+its own commit: on a clone checked out at 798968a, `make signoff` rebuilds
+both bases of release 1.3 to their digests, applies the patches and change
+lists, and signs off the revision-1 layouts (`runs/24-run-of-record-1.4.rst`).
 
-The released sources (`rtl/`, `model/`, `tb/`, the cases and the flow) stay
-those of release 1.3, so that make rebuilds the base to its committed
-digest. Revision 1's RTL, model, cases and bench are patches in `eco/rev1/`,
-which `make rev1-source` applies to a copy in `build/rev1/src`, and each
-grade's change list (`eco/jtx_rev1.eco`, `eco/jtx_1g2_rev1.eco`) adds the
-register `seen_start` from one spare island's flop and gates, clocked from
-a leaf of the ungated `clk_core` tree, and sets the revision bit. `make rev1
-GRADE=...` builds a grade's revision-1 layout from a clean build folder, and
-`signoff/jtx_rev1.toml` and `signoff/jtx_1g2_rev1.toml` sign it off with
-`[frozen]` starting from the checked base. `make rev1-bench-compare` runs
-each revision's bench on the other's routed netlist and holds the
-mismatches to exactly the `INFO` and pre-start `VEC_DROPS` checks
-(`runs/21-rev1-change-lists.rst`).
+## Base B
+
+Base B (release 1.5) is the next tape-out of all layers in both grades. Its
+RTL, model, cases and bench take revision 1's rule, `INFO[11:8]` reads 1,
+and the bench compares `INFO` as one check a read. Three layout changes mend
+what no metal change could (`runs/26-base-b.rst`):
+
+- Grid: the M9 pairs stand at 5.76 um, centred on the SRAM channels, and the
+  SRAM grid reaches 1 um beyond each SRAM, so every rail has a stack under
+  each strap of its net and a wide channel has two straps of each net over
+  its rows. Release 1.3's SRAM grid reached 2 um, into the rows' ends, and
+  the grid builder dropped 102 stacks there. The floorplan check counts each
+  rail's stacks and fails on release 1.3's grid, made again by the same
+  script (`make check-floorplan-selftest`).
+- Clock tree: fan-out buffers leave the channels of the SRAM row for a row
+  north of it, and leaf and SRAM clock buffers there stand in a strap pair's
+  gap, within 1 um of a stack of each net (`make check-channel-clock`).
+- Islands: an empty site beside each tie (`make check-spares`).
+
+The supply pins moved with the grid (42 straps of each net, 168 feed points
+a net); signal pins, their order and the outline are release 1.4's. Scan
+patterns must be made anew from base B's netlist.
 
 ## Releases
 
@@ -307,8 +264,8 @@ fresh clone of that commit with an empty build folder, and its release run is
 `signoff run signoff/jtx.toml --release` on the same clone (from release
 1.2, also `signoff run signoff/jtx_1g2.toml --release`). The hand-off
 package is built by `make handoff` (and `make handoff GRADE=jtx_1g2`) from
-that layout, and from release 1.4 by `make rev1-handoff` from the revision-1
-layout: GDS, LEF, Liberty at SS,
+that layout (release 1.4: `make rev1-handoff` on its commit): GDS, LEF,
+Liberty at SS,
 TT and FF, the flat netlist, SPEF, and an SDC for `func` and `shift`, with a
 MANIFEST of checksums. `doc/integration.rst` describes each view and what it
 leaves to the SoC top.
@@ -322,13 +279,13 @@ leaves to the SoC top.
 | 1.4 | 798968a | jtx_rev1 (`jtx`) and jtx_1g2_rev1 (`jtx_1g2`), both SIGNOFF PASS with the release bars (`runs/24-run-of-record-1.4.rst`) | the same runs, made with `--release` | metal revision 1, in metal layers only on release 1.3's base of both grades: `VEC_DROPS` leaves out the drops before the first start after a core reset, `INFO[7:4]` reads 1; patches in `eco/rev1/` and one change list a grade, five and six spare cells |
 
 From release 1.3 the run of record is `make signoff SIGNOFF_FLAGS=--release`,
-so each grade's whole run is its release run, and from release 1.4 it signs
-off the revision-1 layouts. Releases 1.0 to 1.3 stay buildable from their
-commits. Of the older releases only release 1.1 has been
-built again: its layout, from a clone of 78ef64f on the machine of release
-1.2, came out with the routed DEF and netlist of its hand-off
-(`runs/14-signoff-1g2.rst`), and release 1.0 has not been rebuilt since it was
-released.
+so each grade's whole run is its release run; in release 1.4 it signed off
+the revision-1 layouts, and from release 1.5 it signs off base B. Releases
+1.0 to 1.4 stay buildable from their commits. Of the older releases only
+release 1.1 has been built again: its layout, from a clone of 78ef64f on the
+machine of release 1.2, came out with the routed DEF and netlist of its
+hand-off (`runs/14-signoff-1g2.rst`), and release 1.0 has not been rebuilt
+since it was released.
 
 ## Documents
 
@@ -339,13 +296,19 @@ released.
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `doc/verification.rst` | reference model, bench cases and runs |
 | `doc/integration.rst` | the speed grades side by side; hand-off views, pins, budgets, clocks, resets, supply, scan and power for the SoC top |
-| `runs/` | the runs table and a record of each run that decided something (`13-trial-1g2.rst`: the 1.2 GHz grade's placed trials; `14-signoff-1g2.rst`: its layout and sign-off; `15-run-of-record-1.2.rst`: release 1.2; `16-drc-coverage-1g2.rst`: its DRC draws; `17-spares-base.rst`: the bases with spares; `18-eco-trial.rst`: the ECO trials; `19-run-of-record-1.3.rst`: release 1.3; `20-layouts-1.3.rst`: its DRC draws, views and drop map; `21-rev1-change-lists.rst`: metal revision 1's change lists, stage and bench comparison; `22-ir-channel.rst`: the drop of `jtx_1g2`; `23-handoff-rev1.rst`: revision 1's hand-off and views; `24-run-of-record-1.4.rst`: release 1.4 and its DRC draws) |
+| `runs/` | the runs table and a record of each run that decided something (`13-trial-1g2.rst`: the 1.2 GHz grade's placed trials; `14-signoff-1g2.rst`: its layout and sign-off; `15-run-of-record-1.2.rst`: release 1.2; `16-drc-coverage-1g2.rst`: its DRC draws; `17-spares-base.rst`: the bases with spares; `18-eco-trial.rst`: the ECO trials; `19-run-of-record-1.3.rst`: release 1.3; `20-layouts-1.3.rst`: its DRC draws, views and drop map; `21-rev1-change-lists.rst`: metal revision 1's change lists, stage and bench comparison; `22-ir-channel.rst`: the drop of `jtx_1g2`; `23-handoff-rev1.rst`: revision 1's hand-off and views; `24-run-of-record-1.4.rst`: release 1.4 and its DRC draws; `25-eco-trial-base-b.rst`: the ECO trials on base B; `26-base-b.rst`: base B's grid, clock keep-out, islands and bench comparison; `27-run-of-record-1.5.rst`: release 1.5 and its DRC draws) |
 
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`:
 
     make ci
+
+A clean checkout of e153ccc (base B before its clock keep-out's last
+change) passed `.ci/run` in 29.9 minutes (1,792 s) with an empty `HOME` on
+the project's machine (15 cores, 47 GB), at a lower priority beside two DRC
+draws, a trial ECO's whole sign-off run and partial runs. Earlier times are
+in `runs/README.rst`, section Continuous integration.
 
 It runs the model's tests, regenerates the bench cases and compares them with
 the committed ones, checks the generated phasor table and checks that no file
@@ -355,43 +318,31 @@ simulator, runs sign-off's lock, design, bench, mutant and coverage checks,
 synthesizes and places the block, checks the placed design's constraints,
 macros and supplies, checks that the register copy stage fails on a register
 that it leaves over the limit, proves the placed netlist equal to the RTL,
-runs sign-off's early checks on the placed DEF, checks the floorplan (and
-that this check fails on a broken DEF), checks the spare islands and revision
-pairs of the placed design, and sees the placed-design check fail on a
-register whose clock is tied low like a spare flop's and on a missing spare
-flop; for `jtx_1g2` it also compares the
-placed outline and pins with those of `jtx` (and sees that comparison fail on a moved pin). Last, it
-applies revision 1's patches to a copy (failing where one does not apply),
-runs the patched model's tests, regenerates the patched cases and compares
-them, and for each grade runs the patched bench in the simulator and
-sign-off's lock, design and bench checks on the patched sources. On a clean
-checkout of commit 1675653, with an empty `HOME`, `.ci/run` passed in 13.9
-minutes on eight threads for both grades, with nothing else running on the
-machine but a DRC coverage count in its first two minutes (commit 95e9861,
-one grade: 4.8 minutes). On the machine that replaced it (15 cores, 47 GB), a clean
-checkout of commit 7edf57e passed `.ci/run` in 24.0 minutes with an empty
-`HOME` and nothing else running. A clean checkout of f0d3904 (release 1.3,
-with the spare checks) passed in 29.0 minutes with an empty `HOME`, at a
-lower priority beside the run of record and a partial sign-off run. CI's own run on the landed commit 64b8bea
-passed in 25.7 minutes (1,541 s). A clean checkout of 798968a (release 1.4,
-with the revision-1 steps) passed `.ci/run` in 18.5 minutes (1,112 s) with
-an empty `HOME`, at a lower priority beside the run of record.
+runs sign-off's early checks on the placed DEF, checks the floorplan with
+every rail's stacks (and sees this check fail on a broken DEF and on release
+1.3's grid), checks the spare islands, their gaps and the revision pairs of
+the placed design (and sees the gap check fail on a moved `inv0`), and sees
+the placed-design check fail on a register whose clock is tied low like a
+spare flop's and on a missing spare flop; for `jtx_1g2` it also compares the
+placed outline and pins with those of `jtx` (and sees that comparison fail
+on a moved pin).
 
 Other targets: `make sim` (bench runs), `make place`, `make final` (routed
-layout and GDS), `make equiv-final` (the routed netlist against the RTL), `make views` (LEF and Liberty), `make signoff` (both grades'
-revision-1 layouts from their bases, the whole sign-off run of each and the
-own checks), `make rev1` (one grade's revision-1 layout), `make
-rev1-own-checks`, `make rev1-equiv`, `make rev1-bench-compare`, `make
-rev1-handoff`, `make rev1-views-compare`, `make rev1-lef-check`, `make
-rev1-drc-coverage` (revision 1's checks, section Metal revision 1), `make
-signoff-base-run` (one grade's release 1.3 base alone), `make own-checks`
-(one grade's own checks on its routed layout), `make check-spares`, `make
-eco-trial` (the ECO stage's trial of a grade), `make base-check` (the routed
-base against its committed digest), `make handoff` (the hand-off
+layout and GDS), `make equiv-final` (the routed netlist against the RTL),
+`make views` (LEF and Liberty), `make signoff` (both grades' layouts, the
+whole sign-off run of each and the own checks), `make own-checks` (one
+grade's own checks on its routed layout), `make check-spares`, `make
+check-channel-clock` (clock buffers in the SRAM row's channels), `make
+bench-compare` (base B's bench against revision 1's, at RTL, both ways),
+`make eco-trial` (the ECO stage's trial of a grade), `make base-check` (the
+routed base against its committed digest), `make handoff` (the hand-off
 package and its read-back), `make views-compare` (the Liberty views against
-flat timing of the routed block), `make picture` and `make pin-table` (the README's
-picture and the integration notes' pin table, from the routed layout). The build folder `build/` should
-be a link to a folder outside the checkout, such as one under `/var/cache`.
+flat timing of the routed block), `make drc-coverage` (the windows that
+sign-off's DRC draws have checked, and with `DRC_START` the changed windows
+left), `make picture` and `make pin-table` (the README's picture and the
+integration notes' pin table, from the routed layout). The build folder
+`build/` should be a link to a folder outside the checkout, such as one
+under `/var/cache`.
 
 ## Tools
 

@@ -218,3 +218,24 @@ Not checked here
   with more.
 - No DRC draw was made of these layouts; the draws are in the run of
   record's record.
+
+Port skew and the fourth layout
+-------------------------------
+
+The trials' whole runs on the layouts of 3d4d56b (trial-jtx, trial-jtx_1g2,
+``runs/25-eco-trial-base-b.rst``) failed sign-off's clocks check: port skew
+82.7 ps in ``jtx`` (limit 50) and 99.1 ps in ``jtx_1g2`` (limit 41.65) at SS,
+on bank registers behind each site's flag and write clock gates. Each gate
+stood in its channel, and its tree's root had been moved north of the SRAM
+row, so the clock left the channel and came back. A tree built with the
+channels blocked (placement blockages while the tree was built, the placed
+cells held) gave 1,604 clock buffers, 14 levels and -18.0 ps at the router's
+final report of ``jtx_1g2``, and was dropped. a1f57e9 takes the eight such
+roots into their gates (ICGx4): b4-jtx-slack passes slack, clocks and
+electrical with setup +39.2 ps and hold +7.1 ps, b4-g-slack with +12.7 ps and
++7.6 ps, and the channel clock check passes in both grades.
+
+b4-g-rtl (``--only rtl`` on ``jtx_1g2``'s layout of a1f57e9) fails: 3,513
+registers unmatched and ``u_phasor.stage1_octant`` found different, 7 RTL
+registers without a partner. It was not traced, and no whole run of base B
+was made.

@@ -98,7 +98,18 @@ placement (`runs/11-copies-from-placement.rst`); the ECO stage, the base
 digests; the findings of the reviews, listed in
 `doc/design_review.rst`.
 
-Open or partial, although sign-off passes:
+Not yet signed off: base B has no run of record. Partial sign-off runs on
+the layouts of a1f57e9 pass slack, clocks and electrical in both grades
+(b4-jtx-slack, b4-g-slack), but sign-off's rtl check fails on `jtx_1g2`
+(b4-g-rtl): 3,513 registers unmatched and `u_phasor.stage1_octant` found
+different, with 7 RTL registers unpaired (`u_rotator.load_index[2:0]`,
+`u_phasor.stage1_octant[1:0]` and 2 more), while every output and every
+register's clock, reset and macro input is proved. The cause is not traced;
+the routed netlist's equivalence with the RTL by the project's own check
+(`make equiv-final`) was not run on these layouts. Release 1.4 stays the
+current release.
+
+Open or partial:
 
 - DRC draws of base B: the grid moved in every window, so all 425 windows
   of each grade hold a changed stack or strap against release 1.3's layout

@@ -44,6 +44,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 export REGISTER_COPY_LIMIT = 24
+# The angle snapshots stay single while within the limit: sign-off's rtl check
+# did not pair the one copy that jtx_1g2's base-B layout had (of site 0's
+# snapshot bit 21, 21 loads), and then failed 3,514 registers downstream of it
+# (run b4-g-rtl); the same layout with that copy taken out passed (run
+# exp-g-uncopy). The routed netlist with the copy was proved equal to the RTL
+# from reset by the equivalence check (make equiv-final).
+export REGISTER_COPY_SINGLE = u_phasor.g_site*.snapshot*
 export DONT_BUFFER_PORTS = 0
 
 # clock tree

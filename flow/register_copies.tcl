@@ -5,13 +5,16 @@
 # scan stitch adds one load and timed placement and repair may copy a load's
 # gate (up to 25 loads at placement with copies only over the limit).
 # REGISTER_COPY_SKIP names registers to leave alone, for the stage's
-# self-test: those must fail the count at the end.
+# self-test: those must fail the count at the end. REGISTER_COPY_SINGLE names
+# registers that stay single while their loads are within the limit (over it,
+# they are copied as any other).
 source $::env(FLOW_DIR)/scan_lib.tcl
 
 set block [ord::get_db_block]
 set copy_limit $::env(REGISTER_COPY_LIMIT)
 set share_size [expr {[info exists ::env(REGISTER_COPY_SHARE)] ? $::env(REGISTER_COPY_SHARE) : $copy_limit - 4}]
 set skip_patterns [expr {[info exists ::env(REGISTER_COPY_SKIP)] ? $::env(REGISTER_COPY_SKIP) : ""}]
+set single_patterns [expr {[info exists ::env(REGISTER_COPY_SINGLE)] ? $::env(REGISTER_COPY_SINGLE) : ""}]
 set inverter_master [[ord::get_db] findMaster INVx2_ASAP7_75t_L]
 set core [$block getCoreArea]
 
@@ -88,6 +91,14 @@ foreach candidate $candidates {
   }
   if {$skipped} {
     puts $report "$total skipped [string map {\\ {}} $name]"
+    continue
+  }
+  set single 0
+  foreach pattern $single_patterns {
+    if {$total <= $copy_limit && [string match $pattern [string map {\\ {}} $name]]} { set single 1 }
+  }
+  if {$single} {
+    puts $report "$total single [string map {\\ {}} $name]"
     continue
   }
   set net [pin_net $register QN]

@@ -1,4 +1,4 @@
-global block db dbu rows taken row_height site_width
+global block db dbu rows taken row_height site_width hard_boxes
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -179,7 +179,26 @@ foreach inst [$block getInsts] {
   }
 }
 # A centroid can fall on an SRAM, so each unit's point is the place of its
-# cell nearest to the centroid.
+# cell nearest to the centroid. Global placement may leave a cell over an SRAM
+# or its halo, so only cells outside the SRAMs' hard blockages count.
+set hard_boxes {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  lappend hard_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set box [$inst getBBox]
+  lappend hard_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc in_hard_box {x y} {
+  foreach box $::hard_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { return 1 }
+  }
+  return 0
+}
 set unit_points {}
 dict for {unit pattern} $units {
   if {![dict exists $unit_sums $unit]} { utl::error FLW 941 "no cells match $pattern" }
@@ -192,6 +211,7 @@ foreach inst [$block getInsts] {
     if {![regexp $pattern $name]} continue
     lassign [dict get $unit_points $unit] centre_x centre_y nearest
     lassign [$inst getLocation] x y
+    if {[in_hard_box $x $y]} break
     set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
     if {$nearest eq {} || $distance < [lindex $nearest 0]} {
       dict set unit_points $unit [list $centre_x $centre_y [list $distance $x $y]]
@@ -222,7 +242,7 @@ foreach bit {0 1 2 3} {
 dict for {island point} $points {
   lassign $point point_x point_y
   set place [find_place $point_x $point_y [list $lower_width $upper_width]]
-  if {$place eq {}} { utl::error FLW 944 "no room for spare island $island within 6 um of its point" }
+  if {$place eq {}} { utl::error FLW 944 [format "no room for spare island %s within 6 um of its point (%.3f, %.3f)" $island [um $point_x] [um $point_y]] }
   lassign $place x y
   place_row $lower_row spare_${island}_ $x $y
   place_row $upper_row spare_${island}_ $x [expr {$y + $row_height}]

@@ -235,7 +235,67 @@ roots into their gates (ICGx4): b4-jtx-slack passes slack, clocks and
 electrical with setup +39.2 ps and hold +7.1 ps, b4-g-slack with +12.7 ps and
 +7.6 ps, and the channel clock check passes in both grades.
 
-b4-g-rtl (``--only rtl`` on ``jtx_1g2``'s layout of a1f57e9) fails: 3,513
-registers unmatched and ``u_phasor.stage1_octant`` found different, 7 RTL
-registers without a partner. It was not traced, and no whole run of base B
-was made.
+The rtl check and the snapshot copy
+-----------------------------------
+
+b4-g-rtl (``--only rtl`` on ``jtx_1g2``'s layout of a1f57e9) failed: 3,514 of
+10,186 registers' next states differ from the RTL, led by
+``u_phasor.stage1_octant``, with ``u_rotator.load_index[3:0]`` and
+``u_phasor.stage1_octant[2:0]`` left without a partner. Every register it
+names lies behind the phasor unit's first stage (its octant, residual, table
+and product registers, and the rotator's input and product registers that
+take the phasor), and every value of the first stage passes through
+``theta[21]``, the octant's low bit, which selects the fold. The register copy
+stage had given ``u_phasor.g_site[0].snapshot[21]`` one copy (21 loads, over
+the share size of 20); release 1.4's ``jtx_1g2`` had no
+copy, and ``jtx``'s layouts have none. A snapshot has no reset and is clocked
+through the phasor's clock gate.
+
+- ``make equiv-final GRADE=jtx_1g2`` on the same layout proved the routed
+  netlist equal to the RTL from reset, with each copy paired to its source.
+- exp-g-uncopy: the same layout with that one copy taken out (its loads moved
+  back to the source's output, by a script outside the flow) passed the rtl
+  check, 7 of 7 items, 598 s.
+- b5-jtx-rtl: ``jtx``'s layout of a1f57e9 passed it, 7 of 7 items.
+
+The sign-off check thus did not pair that copy with its source, though the
+netlist is equal to the RTL. The flow now leaves the angle snapshots single
+while their loads are within the limit of 24 (``REGISTER_COPY_SINGLE`` in
+``flow/config.mk``, read by ``flow/register_copies.tcl``, which lists such a
+register as ``single`` in its report). With one copy fewer, the first global
+placement of ``jtx_1g2`` left a ``site[0].u_bank`` cell over an SRAM, and the
+spare stage, which takes the unit's cell nearest its centroid as the island's
+point, found no room within 6 um of (43.22, 51.34). The spare stage now takes
+only cells outside the SRAMs' hard blockages; that moved ``jtx``'s islands
+too (its layout changed, where the copy rule alone left it byte for byte).
+
+Both grades were built again from the floorplan with both rules (21eafce) and
+judged with ``--only rtl,slack,clocks,electrical`` at ``-j 4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - rtl
+     - setup (SS)
+     - hold (FF)
+     - port skew, SS (limit)
+     - run
+   * - ``jtx``
+     - PASS, 20 of 31,385 points on random runs
+     - +37.2 ps, ``u_phasor.stage1_sine_gain[4]`` to ``stage2_cosine_term[5]``
+     - +7.6 ps, ``ul_in_data[254]``
+     - 36.3 ps (50)
+     - b6-jtx
+   * - ``jtx_1g2``
+     - PASS
+     - +17.5 ps, ``wgt_group[5]`` to ``u_wload.group_in[5]``
+     - +3.6 ps, ``wgt_data[97]`` to ``u_wload.data_in[97]``
+     - 25.8 ps (41.65)
+     - b6-jtx_1g2
+
+``jtx_1g2``'s hold of +3.6 ps at an input port is the thinnest of base B
+(release 1.4: +9.7 ps); it was not mended, since it passes and the flow's hold
+margin is applied at the router's estimate of the port's arrival. The own
+checks of both grades (``make own-checks``) passed on these layouts, the base
+digest apart, which was renewed (2f8a82d) once the layouts were final.

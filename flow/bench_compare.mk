@@ -2,9 +2,9 @@
 RELEASE14_COMMIT := 798968a
 RELEASE14 := build/compare/release14
 REV1_SOURCE := $(RELEASE14)/build/rev1/src
-COMPARE_DIR = build/compare/$(GRADE)
-REV1_ON_BASE_B = $(COMPARE_DIR)/rev1_bench_on_base_b
-BASE_B_ON_REV1 = $(COMPARE_DIR)/base_b_bench_on_rev1
+BENCH_COMPARE_DIR = build/compare/$(GRADE)
+REV1_ON_BASE_B = $(BENCH_COMPARE_DIR)/rev1_bench_on_base_b
+BASE_B_ON_REV1 = $(BENCH_COMPARE_DIR)/base_b_bench_on_rev1
 
 .PHONY: release14-source bench-compare bench-compare-selftest
 
@@ -45,10 +45,10 @@ define compare-lists
 endef
 
 bench-compare: release14-source
-	$(call carry-on-bench,$(REV1_SOURCE)/tb/jtx_tb.sv,$(RELEASE14)/eco/compare/carry_on.patch,$(COMPARE_DIR)/rev1_bench)
-	$(call carry-on-bench,tb/jtx_tb.sv,tests/compare/carry_on.patch,$(COMPARE_DIR)/base_b_bench)
-	$(call compare-files,$(REV1_ON_BASE_B).f,.,$(COMPARE_DIR)/rev1_bench/tb/jtx_tb.sv)
-	$(call compare-files,$(BASE_B_ON_REV1).f,$(REV1_SOURCE),$(COMPARE_DIR)/base_b_bench/tb/jtx_tb.sv)
+	$(call carry-on-bench,$(REV1_SOURCE)/tb/jtx_tb.sv,$(RELEASE14)/eco/compare/carry_on.patch,$(BENCH_COMPARE_DIR)/rev1_bench)
+	$(call carry-on-bench,tb/jtx_tb.sv,tests/compare/carry_on.patch,$(BENCH_COMPARE_DIR)/base_b_bench)
+	$(call compare-files,$(REV1_ON_BASE_B).f,.,$(BENCH_COMPARE_DIR)/rev1_bench/tb/jtx_tb.sv)
+	$(call compare-files,$(BASE_B_ON_REV1).f,$(REV1_SOURCE),$(BENCH_COMPARE_DIR)/base_b_bench/tb/jtx_tb.sv)
 	$(call run-bench-carry-on,$(REV1_ON_BASE_B),$(RUNS),$(REV1_ON_BASE_B).f,+cases=$(abspath $(REV1_SOURCE)/tests/cases),)
 	$(call run-bench-carry-on,$(BASE_B_ON_REV1),$(RUNS),$(BASE_B_ON_REV1).f,+cases=$(abspath tests/cases),)
 	@status=0; \
@@ -62,37 +62,37 @@ bench-compare: release14-source
 # LOAD_DROPS counting nothing, the other cases with one INFO read taken out
 # of the expected list, and a log without its closing line. The last two
 # reuse the logs of revision 1's bench on base B.
-SELFTEST_DIR = $(COMPARE_DIR)/selftest
+BENCH_SELFTEST_DIR = $(BENCH_COMPARE_DIR)/selftest
 bench-compare-selftest: bench-compare
-	rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)/mutant
-	cp -r rtl tb cells $(SELFTEST_DIR)/mutant/
+	rm -rf $(BENCH_SELFTEST_DIR) && mkdir -p $(BENCH_SELFTEST_DIR)/mutant
+	cp -r rtl tb cells $(BENCH_SELFTEST_DIR)/mutant/
 	sed -i 's/{refuse, write_drop, pilot_drop, load_drop, vec_drop}/{refuse, write_drop, pilot_drop, 1'"'"'b0, vec_drop}/' \
-	  $(SELFTEST_DIR)/mutant/rtl/jtx_regs.v
-	! cmp -s rtl/jtx_regs.v $(SELFTEST_DIR)/mutant/rtl/jtx_regs.v
-	$(call compare-files,$(SELFTEST_DIR)/mutant.f,$(SELFTEST_DIR)/mutant,$(COMPARE_DIR)/rev1_bench/tb/jtx_tb.sv)
-	$(call run-bench-carry-on,$(SELFTEST_DIR)/mutant_runs,$(RUNS),$(SELFTEST_DIR)/mutant.f,+cases=$(abspath $(REV1_SOURCE)/tests/cases),)
-	cp -r tests/cases $(SELFTEST_DIR)/cases_short
+	  $(BENCH_SELFTEST_DIR)/mutant/rtl/jtx_regs.v
+	! cmp -s rtl/jtx_regs.v $(BENCH_SELFTEST_DIR)/mutant/rtl/jtx_regs.v
+	$(call compare-files,$(BENCH_SELFTEST_DIR)/mutant.f,$(BENCH_SELFTEST_DIR)/mutant,$(BENCH_COMPARE_DIR)/rev1_bench/tb/jtx_tb.sv)
+	$(call run-bench-carry-on,$(BENCH_SELFTEST_DIR)/mutant_runs,$(RUNS),$(BENCH_SELFTEST_DIR)/mutant.f,+cases=$(abspath $(REV1_SOURCE)/tests/cases),)
+	cp -r tests/cases $(BENCH_SELFTEST_DIR)/cases_short
 	line=$$(cmp $(REV1_SOURCE)/tests/cases/apb_reset.txt tests/cases/apb_reset.txt | awk '{ print $$NF }'); \
 	awk -v line=$$line 'NR == FNR { if (FNR == line) text = $$0; next } FNR == line { $$0 = text } 1' \
-	  $(REV1_SOURCE)/tests/cases/apb_reset.txt tests/cases/apb_reset.txt > $(SELFTEST_DIR)/cases_short/apb_reset.txt
-	! cmp -s tests/cases/apb_reset.txt $(SELFTEST_DIR)/cases_short/apb_reset.txt
-	cp -r $(REV1_ON_BASE_B) $(SELFTEST_DIR)/cut_runs
-	sed -i '$$d' $(SELFTEST_DIR)/cut_runs/workload.log
+	  $(REV1_SOURCE)/tests/cases/apb_reset.txt tests/cases/apb_reset.txt > $(BENCH_SELFTEST_DIR)/cases_short/apb_reset.txt
+	! cmp -s tests/cases/apb_reset.txt $(BENCH_SELFTEST_DIR)/cases_short/apb_reset.txt
+	cp -r $(REV1_ON_BASE_B) $(BENCH_SELFTEST_DIR)/cut_runs
+	sed -i '$$d' $(BENCH_SELFTEST_DIR)/cut_runs/workload.log
 	@failed=0; \
 	for bad in mutant short cut; do \
 	  case $$bad in \
 	    mutant) what="base B RTL with LOAD_DROPS counting nothing"; \
-	      set -- $(SELFTEST_DIR)/mutant_runs tests/cases;; \
+	      set -- $(BENCH_SELFTEST_DIR)/mutant_runs tests/cases;; \
 	    short) what="an expected INFO read taken out"; \
-	      set -- $(REV1_ON_BASE_B) $(SELFTEST_DIR)/cases_short;; \
+	      set -- $(REV1_ON_BASE_B) $(BENCH_SELFTEST_DIR)/cases_short;; \
 	    cut) what="a run without its closing line"; \
-	      set -- $(SELFTEST_DIR)/cut_runs tests/cases;; \
+	      set -- $(BENCH_SELFTEST_DIR)/cut_runs tests/cases;; \
 	  esac; \
-	  if $(call compare-lists,$$what,$$1,$(REV1_SOURCE)/tests/cases,$$2,$(SELFTEST_DIR)/$$bad.txt) \
-	      > $(SELFTEST_DIR)/$$bad.log; then \
+	  if $(call compare-lists,$$what,$$1,$(REV1_SOURCE)/tests/cases,$$2,$(BENCH_SELFTEST_DIR)/$$bad.txt) \
+	      > $(BENCH_SELFTEST_DIR)/$$bad.log; then \
 	    failed=1; echo "FAIL bench-compare-selftest: the comparison passed $$what"; \
 	  else \
-	    grep -m 2 -E 'unexpected|did not|the run' $(SELFTEST_DIR)/$$bad.log; \
+	    grep -m 2 -E 'unexpected|did not|the run' $(BENCH_SELFTEST_DIR)/$$bad.log; \
 	    echo "PASS bench-compare-selftest: the comparison fails on $$what"; \
 	  fi; \
 	done; \

@@ -728,7 +728,8 @@ revision-1 patches and the bench comparison script.
        pair's 1.0 um gap (``flow/cts_post.tcl``).
      - ``make check-channel-clock`` on both grades and its self-test, which
        fails on release 1.3's ``jtx_1g2`` and on two bad copies; sign-off's
-       ``ir`` check (b3-g-ir: 6.41 mV, ``runs/26-base-b.rst``).
+       ``ir`` check in the run of record (r15-jtx_1g2: 4.79 mV, was 10.13,
+       ``runs/27-run-of-record-1.5.rst``).
    * - L3
      - A stack rule written for M8/M9 crossings asks for nothing in the
        channels, whose rows no M8 covers, and would pass release 1.3's grid.

@@ -8,7 +8,9 @@ the Merapi-JTX interface document, and the function in the Merapi-JTX
 joint-transmission expander specification. Figures in this document come
 from full12 (``jtx``) and g-full3 (``jtx_1g2``), the
 whole sign-off runs on the layouts of release 1.3, or from the run or
-file that is named with them. Figures of full9 (release 1.1) and of full10
+file that is named with them. Supply and power figures come from r15-jtx and
+r15-jtx_1g2, the run of record of base B (release 1.5). Figures of full9
+(release 1.1) and of full10
 and g-full1 (release 1.2) were measured on layouts without the spare cells.
 The notes for release 1.0 are in the history of this file. What sign-off
 leaves unchecked is listed in the Merapi-JTX README, Status.
@@ -529,12 +531,14 @@ Supply
        1.5% the SoC's up to the feed points
      - ``signoff/jtx.limits.toml``
    * - static drop of the block
-     - 0.92% (6.45 mV) on VDD and 0.84% (5.87 mV) on VSS, at TT with the
-       power of the workload, fed at ideal sources on the feed points
-     - full9
+     - 0.62% (4.32 mV) on VDD and 0.61% (4.24 mV) on VSS in ``jtx``, 0.68%
+       (4.79 mV) on both nets in ``jtx_1g2``, at TT with the power of the
+       workload, fed at ideal sources on the feed points
+     - r15-jtx, r15-jtx_1g2
    * - current
-     - about 70 mA per instance at TT (49.2 mW at 0.7 V)
-     - full9
+     - about 70 mA per instance at TT (49.2 mW at 0.7 V), 82 mA in
+       ``jtx_1g2`` (57.4 mW)
+     - r15-jtx, r15-jtx_1g2
 
 Base B (release 1.5) moved the straps: releases 1.0 to 1.4 had 33 VDD and
 34 VSS straps at a pitch of 7.2 um (VSS at 2.339 + 7.2k um, VDD at
@@ -572,15 +576,15 @@ Power
    * - power at the workload, TT
      - 49.2 mW
      - 197 mW
-     - full9
+     - r15-jtx
    * - of which the eight SRAMs
      - 34.6 mW
      - 138 mW
-     - full9
+     - r15-jtx
    * - leakage
-     - 1.09 mW
-     - 4.36 mW
-     - full9
+     - 1.08 mW
+     - 4.31 mW
+     - r15-jtx
 
 The workload is the sustained run of the testbench, with 2,000 subcarriers at
 one every 10 cycles on all four sites, weight loads and pilot errors, and the

@@ -392,6 +392,46 @@ do not have. Area is the standard-cell area without fill.
      - -
      - 12,017
      - ``26-base-b.rst``
+   * - base B, ``jtx``, roots into gates (b4-jtx-slack)
+     - a1f57e9
+     - slack, clocks and electrical
+     - +39.2
+     - 0
+     - +7.1
+     - -
+     - -
+     - -
+     - ``26-base-b.rst``
+   * - base B, ``jtx_1g2``, roots into gates (b4-g-slack, b4-g-rtl)
+     - a1f57e9
+     - slack, clocks and electrical; rtl FAIL
+     - +12.7
+     - 0
+     - +7.6
+     - -
+     - -
+     - -
+     - ``26-base-b.rst``
+   * - base B, ``jtx``, single snapshots (b6-jtx, rec-jtx)
+     - 21eafce
+     - sign-off, PASS (record written)
+     - +37.2
+     - 0
+     - +7.6
+     - -
+     - 0
+     - 11,268
+     - ``27-run-of-record-1.5.rst``
+   * - base B, ``jtx_1g2``, single snapshots (b6-jtx_1g2, rec-jtx_1g2)
+     - 21eafce
+     - sign-off, PASS (record written)
+     - +17.5
+     - 0
+     - +3.6
+     - -
+     - 0
+     - 11,866
+     - ``27-run-of-record-1.5.rst``
    * - router's register copies, copies out of the RTL
      - da0d246
      - routed, own checks

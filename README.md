@@ -12,15 +12,16 @@ top as GDS, LEF, Liberty, netlist, SPEF and SDC.
 ![floorplan](doc/images/floorplan.png)
 
 The picture shows the placed cells of the routed block of base B (release
-1.5, the layout of 3d4d56b), coloured by unit: the row of eight SRAMs along
+1.5, the layout of 21eafce), coloured by unit: the row of eight SRAMs along
 the south edge, two for each site, the four site lanes above them from west
-to east, each site's bank logic beside its SRAM pair, the rotation loop and
-the phasor generator between the lanes of sites 0 to 2, and the rotator
-along the north edge above site 2. The pass-through registers of the uplink
-bus run between the east SRAM pairs. The framed white squares are the 51
-islands of spare cells, on a 25 um grid over the logic and in the channels
-and beside nine units, and the red squares near the registers are the four
-metal revision pairs (both enlarged). It is drawn from the routed DEF by
+to east, each site's bank logic beside and between its SRAM pair, the rotation
+loop and the APB registers in the north-west corner, the phasor generator
+north of site 0's lane, and the rotator along the north edge between the
+lanes of sites 1 to 3. The pass-through registers of the uplink bus run
+between the east SRAM pairs. The framed white squares are the 51 islands of
+spare cells, on a 25 um grid over the logic and in the channels and beside
+nine units, and the red squares near the registers are the four metal
+revision pairs (both enlarged). It is drawn from the routed DEF by
 `scripts/floorplan_picture.py` (`make picture`). The routed metals are drawn
 in `doc/images/layout.png` by `scripts/layout_picture.py`.
 
@@ -31,94 +32,95 @@ outline, functions, modes and bench: `jtx`, the 1.0 GHz block of the
 requirements, and `jtx_1g2`, the same block at 1.2 GHz (section Speed grade
 1.2 GHz below). From release 1.3 both carry spare cells and a metal revision
 field in their base (section Spare cells and the metal revision below).
-The table below still gives release 1.4's figures (jtx_rev1 and
-jtx_1g2_rev1, `runs/24-run-of-record-1.4.rst`); base B's run of record
-replaces them. Before it, base B's layouts of a1f57e9 gave, in sign-off's
-partial runs: setup +39.2 ps and hold +7.1 ps in `jtx` (b4-jtx-slack),
-+12.7 ps and +7.6 ps in `jtx_1g2` (b4-g-slack), both with the clocks check
-passing; a static drop of 4.26 mV and 49.27 mW in `jtx` (b3-ir) and 6.41 mV
-and 57.49 mW in `jtx_1g2` (b3-g-ir), on the same grid and clock placement
-(`runs/26-base-b.rst`).
+The figures below are release 1.5's (base B), from the run of record on a
+fresh clone of a6af2e0: r15-jtx and r15-jtx_1g2 are its two whole sign-off
+runs, and checks its own checks (`runs/27-run-of-record-1.5.rst`). Release
+1.4's figure stands in parentheses where base B moved it.
 
 | target | limit | `jtx` (1.0 GHz) | run | `jtx_1g2` (1.2 GHz) | run |
 |---|---|---|---|---|---|
-| verdict of the whole sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars | jtx_rev1 | SIGNOFF PASS, release bars | jtx_1g2_rev1 |
-| functional clock, setup slack at SS | 1.0 GHz (`jtx`), 1.2 GHz (`jtx_1g2`), slack >= 0 | +35.2 ps | jtx_rev1 | +9.0 ps (release 1.3: +7.2) | jtx_1g2_rev1 |
-| hold slack at FF | >= 0 | +12.0 ps | jtx_rev1 | +9.7 ps | jtx_1g2_rev1 |
-| scan shift clock, setup slack at SS | 100 MHz, slack >= 0 | +5.68 ns | jtx_rev1 | +5.59 ns | jtx_1g2_rev1 |
+| verdict of the whole sign-off | SIGNOFF PASS | SIGNOFF PASS, release bars | r15-jtx | SIGNOFF PASS, release bars | r15-jtx_1g2 |
+| functional clock, setup slack at SS | 1.0 GHz (`jtx`), 1.2 GHz (`jtx_1g2`), slack >= 0 | +37.2 ps (release 1.4: +35.2) | r15-jtx | +17.5 ps (+9.0) | r15-jtx_1g2 |
+| hold slack at FF | >= 0 | +7.6 ps (release 1.4: +12.0) | r15-jtx | +3.6 ps (+9.7) | r15-jtx_1g2 |
+| scan shift clock, setup slack at SS | 100 MHz, slack >= 0 | +5.70 ns | r15-jtx | +5.65 ns | r15-jtx_1g2 |
 | latency, `lyr_valid` to last `smp_valid` | at most 24 cycles | 20 cycles | bench | 20 cycles | bench |
 | subcarrier rate | one every 10 cycles | 10 cycles | bench | 10 cycles | bench |
-| die area (goal) | at most 42,500 um2 | 39,616 um2 (243.8 x 162.5 um) | jtx_rev1 | 39,616 um2, the same outline | jtx_1g2_rev1 |
-| outline and pins of release 1.2 | kept | equal, 1,018 of 1,018 pins (placed, against release 1.2's placed design); revision 1's LEF equal to release 1.3's | `runs/17-spares-base.rst`, `runs/23-handoff-rev1.rst` | equal to `jtx`'s LEF, 1,018 of 1,018 pins; the same | checks, `runs/23-handoff-rev1.rst` |
-| static IR drop, block's share | at most 1.5% (10.5 mV) | 0.82% (5.72 mV) | jtx_rev1 | 1.45% (10.13 mV) | jtx_1g2_rev1 |
-| clock pin slew at TT | at most 60 ps | 29.6 ps | jtx_rev1 | 27.3 ps | jtx_1g2_rev1 |
-| port register skew | at most 30 ps | 13.8 ps | jtx_rev1 | 13.2 ps | jtx_1g2_rev1 |
-| clock skew, latency | none given | 22.8 ps, 316 ps | jtx_rev1 | 26.2 ps, 308 ps | jtx_1g2_rev1 |
-| cells after synthesis | at most 104,000 (about 52,000 planned) | 60,929 of the patched RTL (release 1.3: 60,864) | jtx_rev1 | 61,234 (61,213) | jtx_1g2_rev1 |
-| spare cells, revision pairs | about 50 islands, 750 cells, under 0.5% of the core | 51 islands, 765 cells, 79.6 um2 (0.21%); 5 used, 760 left; 4 pairs, revision 1 | checks | 6 used, 759 left; revision 1 | checks |
-| SLVT share | at most 32% | 4.9% | checks | 17.0% | checks |
-| datapath register fanout after placement | at most 24 loads, copies from placement | 21, from the copy stage | checks | 21 placed, 21 routed | checks |
-| lane and rotator worst stages | within 200 ps | 878.5 to 890.1 ps, 11.7 apart | checks | 666.4 to 711.3 ps, 44.8 apart | checks |
-| scan chains | at most 400 flops, one clock | 34 chains, 47 to 289 flops, 9,555 scan flops; the used spare flop the one functional register off them | checks | 34 chains, 47 to 338 flops, 11,188; the same | checks |
+| die area (goal) | at most 42,500 um2 | 39,616 um2 (243.8 x 162.5 um) | r15-jtx | 39,616 um2, the same outline | r15-jtx_1g2 |
+| outline and signal pins of release 1.2 | kept | 1,016 signal pins equal to release 1.4's LEF; supply pins moved with the grid (42 straps a net, was 33 and 34) | `make lef-compare`, `runs/27-run-of-record-1.5.rst` | equal to `jtx`'s, 1,018 of 1,018 pins (drop-in); the same against release 1.4's LEF | checks, `runs/27-run-of-record-1.5.rst` |
+| static IR drop, block's share | at most 1.5% (10.5 mV) | 0.62% (4.32 mV; release 1.4: 5.72) | r15-jtx | 0.68% (4.79 mV; release 1.4: 10.13) | r15-jtx_1g2 |
+| clock pin slew at TT | at most 60 ps | 36.2 ps | r15-jtx | 26.6 ps | r15-jtx_1g2 |
+| port register skew | at most 30 ps (plan); sign-off's window 5% of the period | 36.3 ps, over the plan's 30 ps, within sign-off's 50 ps (release 1.4: 13.8) | r15-jtx | 25.8 ps (13.2), sign-off's window 41.65 ps | r15-jtx_1g2 |
+| clock skew, latency | none given | 52.6 ps, 296 ps | r15-jtx | 49.6 ps, 294 ps | r15-jtx_1g2 |
+| cells after synthesis | at most 104,000 (about 52,000 planned) | 60,886 | r15-jtx | 61,734 | r15-jtx_1g2 |
+| spare cells, revision pairs | about 50 islands, 750 cells, under 0.5% of the core | 51 islands, 765 cells, 79.6 um2 (0.21%), all unused, each tie a site from its neighbours; 4 pairs, revision 0 | checks | the same | checks |
+| SLVT share | at most 32% | 4.7% | checks | 5.7% | checks |
+| datapath register fanout after placement | at most 24 loads, copies from placement | 21, from the copy stage | checks | 22 (the snapshot left single) | checks |
+| lane and rotator worst stages | within 200 ps | 870.3 to 888.1 ps, 17.8 apart | checks | 705.4 to 717.3 ps, 12.0 apart | checks |
+| scan chains | at most 400 flops, one clock | 34 chains, 47 to 288 flops, 9,549 scan flops, `seen_start` among them; no functional register off them | checks | 34 chains, 47 to 338 flops, 11,198; the same | checks |
 | scan shift through every chain | passes | passes | checks | passes | checks |
-| routed netlist equal to the RTL | proved | proved against the patched RTL, copies starting as their sources | checks, jtx_rev1 | proved, the same way | checks, jtx_1g2_rev1 |
-| routing layers | signals M2-M7, clocks M4-M7, supplies M8-M9 | as limited | checks, jtx_rev1 | as limited | checks, jtx_1g2_rev1 |
-| outline, utilization | 1.5:1, 52% at floorplan (release 1.1's outline) | 1.500, 58.9% routed | checks, jtx_rev1 | 1.500, 60.3% routed | checks, jtx_1g2_rev1 |
-| DRC beyond a stock block, router violations | 0 | 0, 0 (85 of 425 windows a run) | jtx_rev1 | 0, 0 (85 of 425 windows a run) | jtx_1g2_rev1 |
-| line and branch coverage | at least 90% | 100%, 99.0% of the patched RTL | jtx_rev1 | 100%, 99.0% | jtx_1g2_rev1 |
-| mutants caught | all | 100% | jtx_rev1 | 100% | jtx_1g2_rev1 |
-| power (workload, TT), leakage | none given | 49.5 mW, 1.08 mW | jtx_rev1 | 57.8 mW, 1.15 mW | jtx_1g2_rev1 |
+| routed netlist equal to the RTL | proved | proved, copies starting as their sources; sign-off's rtl check passes | checks, r15-jtx | the same | checks, r15-jtx_1g2 |
+| routing layers | signals M2-M7, clocks M4-M7, supplies M8-M9 | as limited | checks, r15-jtx | as limited | checks, r15-jtx_1g2 |
+| outline, utilization | 1.5:1, 52% at floorplan (release 1.1's outline) | 1.500, 59.0% routed | checks, r15-jtx | 1.500, 60.6% routed | checks, r15-jtx_1g2 |
+| DRC beyond a stock block, router violations | 0 | 0, 0 (85 of 425 windows a run) | r15-jtx | 0, 0 (85 of 425 windows a run) | r15-jtx_1g2 |
+| line and branch coverage | at least 90% | 100%, 99.0% | r15-jtx | 100%, 99.0% | r15-jtx_1g2 |
+| mutants caught | all | 100% | r15-jtx | 100% | r15-jtx_1g2 |
+| power (workload, TT), leakage | none given | 49.2 mW, 1.08 mW (release 1.4: 49.5) | r15-jtx | 57.4 mW, 1.08 mW (57.8) | r15-jtx_1g2 |
 
 ## Status
 
-Base B (release 1.5) is a new base of both grades, made from all layers
-(section Base B below). Its RTL holds revision 1's rule, so that
-`seen_start` is a scan flop, and `INFO[11:8]` reads the base revision: `INFO`
-reads 0x104 at four sites. Its islands part their ties from the logic cells
-by a site, so `inv0` can take a net (review case H1); its M9 pairs stand at
-5.76 um with a stack on every rail under each strap of its net (H2, L3); and
-no clock buffer above the leaf level stands in a channel of the SRAM row
-(L2). The RTL was frozen at commit f82d5ec and changed four times since: at
-eb3e856 (register copies to the flow, review case D1), at a62cee6 (the
-grade's stage cuts behind `JTX_1G2`), at 81f792b (`INFO[7:4]` from the tie
-pairs, G1), and at e5b1e87, where `seen_start` and `INFO[11:8]` came in for
-review case K2 and the base revision. An RTL change needs a reason from a
-report, a review finding or a failing test. Release 1.4 (commit 798968a,
-metal revision 1 on release 1.3's base) stays buildable from its commit
-(section Metal revision 1).
+Release 1.5 is base B, a new base of both grades made from all layers
+(section Base B below), signed off at commit a6af2e0. Its RTL holds revision
+1's rule, so that `seen_start` is a scan flop, and `INFO[11:8]` reads the
+base revision: `INFO` reads 0x104 at four sites. Its islands part their ties
+from the logic cells by a site, so `inv0` can take a net (review case H1);
+its M9 pairs stand at 5.76 um with a stack on every rail under each strap
+of its net (H2, L3); and no clock buffer above the leaf level stands in a
+channel of the SRAM row (L2). The RTL was frozen at commit f82d5ec and
+changed four times since: at eb3e856 (register copies to the flow, review
+case D1), at a62cee6 (the grade's stage cuts behind `JTX_1G2`), at 81f792b
+(`INFO[7:4]` from the tie pairs, G1), and at e5b1e87, where `seen_start` and
+`INFO[11:8]` came in for review case K2 and the base revision. An RTL change
+needs a reason from a report, a review finding or a failing test. Release
+1.4 (commit 798968a, metal revision 1 on release 1.3's base) stays
+buildable from its commit (section Metal revision 1).
 
 Closed: the RTL at full size with its testbench, mutants and coverage, at
 both grades; the bench comparison of base B with revision 1, exactly the 21
 `INFO` reads each way at both grades (`make bench-compare`,
 `runs/26-base-b.rst`); the grid's stack rule, the channel clock keep-out and
 the islands' gap, each with its own check and the check's bad input
-(`runs/26-base-b.rst`); the routed layouts and hand-off packages; every
-sign-off check and own check of both grades; the register copies from the
-placement (`runs/11-copies-from-placement.rst`); the ECO stage, the base
-digests; the findings of the reviews, listed in
-`doc/design_review.rst`.
-
-Not yet signed off: base B has no run of record. Partial sign-off runs on
-the layouts of a1f57e9 pass slack, clocks and electrical in both grades
-(b4-jtx-slack, b4-g-slack), but sign-off's rtl check fails on `jtx_1g2`
-(b4-g-rtl): 3,513 registers unmatched and `u_phasor.stage1_octant` found
-different, with 7 RTL registers unpaired (`u_rotator.load_index[2:0]`,
-`u_phasor.stage1_octant[1:0]` and 2 more), while every output and every
-register's clock, reset and macro input is proved. The cause is not traced;
-the routed netlist's equivalence with the RTL by the project's own check
-(`make equiv-final`) was not run on these layouts. Release 1.4 stays the
-current release.
+(`runs/26-base-b.rst`); the run of record of both grades with the release
+bars and every own check (`runs/27-run-of-record-1.5.rst`); the register
+copies from the placement (`runs/11-copies-from-placement.rst`); the ECO
+stage and the base digests; the hand-off packages and their read-back; the
+findings of the reviews, listed in `doc/design_review.rst`.
 
 Open or partial:
 
+- The trial change lists of base B (`eco/jtx_trial.eco`,
+  `eco/jtx_1g2_trial.eco`, `inv0` in two islands a grade) pass the ECO stage
+  on the final base, with only their 11 and 10 nets rerouted; their whole
+  sign-off runs with `[frozen]` are recorded in
+  `runs/25-eco-trial-base-b.rst`.
 - DRC draws of base B: the grid moved in every window, so all 425 windows
   of each grade hold a changed stack or strap against release 1.3's layout
   (`make drc-coverage DRC_START=...`, review cases L1 and K1). The draws
-  made so far and the windows left are listed in
+  made and the windows left undrawn are listed in
   `runs/27-run-of-record-1.5.rst` and `runs/excerpts/drc-base-b.txt`.
-- `jtx_1g2`'s hold at FF is +6.8 ps in base B against +9.7 ps in release
-  1.4, on the pass-through inputs whose registers are now clocked from
-  fan-out buffers north of the SRAM row (b3-g-slack, `runs/26-base-b.rst`).
+- Setup and hold against release 1.4: `jtx`'s hold is +7.6 ps against
+  +12.0 ps, outside the noise that the plan allowed, and `jtx_1g2`'s hold is
+  +3.6 ps against +9.7 ps, at a weight-load input (`wgt_data[97]`). Both
+  worst hold paths start at input ports (`jtx`'s at `ul_in_data[254]`), and
+  their cause was not traced. Neither was mended, since both pass.
+- The port register skew of `jtx` is 36.3 ps, over the plan's 30 ps
+  (release 1.4: 13.8 ps) though inside sign-off's window of 50 ps. The
+  latest register is a pass-through register between the east SRAM pairs
+  (`u_passthru.data_south[236]`). The rise came with the clock keep-out
+  (29.0 ps in b4-jtx-slack) and was not traced further.
+- Sign-off's rtl check did not pair one register copy of a snapshot in
+  `jtx_1g2` with its source, though the netlist was proved equal to the RTL
+  from reset; the flow leaves the snapshots single while within the fanout
+  limit (`REGISTER_COPY_SINGLE`, `runs/26-base-b.rst`).
 - The chains' lengths are not those of release 1.2: the copy stage works on
   the first placement and makes a few more copies in each base. The chain
   count and scan ports are unchanged.
@@ -146,12 +148,6 @@ Open or partial:
   a corner at a time. The read-back of `make handoff` judges reading, linking
   and constraint coverage at the slow corner only, and its slack uses the
   flow's SPEF, not sign-off's extraction.
-- The trial ECOs of base B (`eco/jtx_trial.eco`, `eco/jtx_1g2_trial.eco`,
-  `inv0` in two islands each) passed the stage with only their 11 nets
-  rerouted on the layouts of 3d4d56b, but their whole sign-off runs there
-  failed on port skew, a fault of that base which a1f57e9 mends, and
-  `jtx_1g2`'s also on rtl and record (`runs/25-eco-trial-base-b.rst`). They
-  are to be run again on the final base.
 - `make bench-compare` builds release 1.4's patched sources from its commit,
   so it needs a clone with history; CI does not run it.
 
@@ -179,10 +175,10 @@ gives the 1.0 GHz block. Every make target takes `GRADE=jtx` (the default) or
 
 ![floorplan of jtx_1g2](doc/images/floorplan_jtx_1g2.png)
 
-The picture shows the placed cells of the grade's routed block (the layout
-of g-full3 and of release 1.3, whose cells revision 1 keeps), drawn as the 1.0 GHz block's picture is
+The picture shows the placed cells of the grade's routed block of base B
+(the layout of 21eafce), drawn as the 1.0 GHz block's picture is
 (`make picture GRADE=jtx_1g2`). The floorplan is that of `jtx`: the lanes
-are larger (43.2% of each lane region against 39.5%), since the vector copy
+are larger (43.2% of each lane region against 39.6%), since the vector copy
 holds the Booth digits and stage 1 holds a third row.
 
 Status of the grade:
@@ -208,8 +204,8 @@ Status of the grade:
   and the routed block signs off. Barring the full adder met the aim
   (-3.7 ps) but gave 80,675 cells and a placed core of 64.4%, over the
   floorplan check's 62%, and was not adopted.
-- Open: 74 windows of the grade's layout not reached by the 45 further DRC
-  draws (Open or partial, above).
+- Open: the windows of base B's layout that no DRC draw reached (Open or
+  partial, above).
 
 ## Spare cells and the metal revision
 
@@ -264,6 +260,11 @@ what no metal change could (`runs/26-base-b.rst`):
   gap, within 1 um of a stack of each net (`make check-channel-clock`).
 - Islands: an empty site beside each tie (`make check-spares`).
 
+Two flow rules came with the final layouts (21eafce): the angle snapshots
+stay single while within the fanout limit, since sign-off's rtl check did not
+pair a copy of one, and an island's unit point is taken among cells outside
+the SRAMs' blockages.
+
 The supply pins moved with the grid (42 straps of each net, 168 feed points
 a net); signal pins, their order and the outline are release 1.4's. Scan
 patterns must be made anew from base B's netlist.
@@ -288,6 +289,7 @@ leaves to the SoC top.
 | 1.2 | e1dbdaa | full11 (`jtx`) and g-full2 (`jtx_1g2`), both SIGNOFF PASS (`runs/15-run-of-record-1.2.rst`) | release3 (`jtx`) and g-release1 (`jtx_1g2`), SIGNOFF PASS, nothing pending | the speed grade `jtx_1g2` at 833 ps beside `jtx`, a drop-in with the same outline, pins, latency and chains (stage cuts behind `JTX_1G2`, `runs/13-trial-1g2.rst`); `jtx` unchanged, its layout byte for byte release 1.1's; the routed check bounds the grade's rounding stage |
 | 1.3 | f0d3904 | full13 (`jtx`) and g-full4 (`jtx_1g2`), both SIGNOFF PASS with the release bars (`runs/19-run-of-record-1.3.rst`) | the same runs, made with `--release` | 51 islands of spare cells and four metal revision pairs in both bases, `INFO[7:4]` reads the revision (0); the outline fixed by DIE_AREA for both grades; the ECO stage and the committed base digests; the own checks know the spares |
 | 1.4 | 798968a | jtx_rev1 (`jtx`) and jtx_1g2_rev1 (`jtx_1g2`), both SIGNOFF PASS with the release bars (`runs/24-run-of-record-1.4.rst`) | the same runs, made with `--release` | metal revision 1, in metal layers only on release 1.3's base of both grades: `VEC_DROPS` leaves out the drops before the first start after a core reset, `INFO[7:4]` reads 1; patches in `eco/rev1/` and one change list a grade, five and six spare cells |
+| 1.5 | a6af2e0 | r15-jtx (`jtx`) and r15-jtx_1g2 (`jtx_1g2`), both SIGNOFF PASS with the release bars (`runs/27-run-of-record-1.5.rst`) | the same runs, made with `--release` | base B of both grades: revision 1's rule in the RTL with `seen_start` on a chain, `INFO` 0x104; a stack on every rail under each strap of its net (M9 pairs at 5.76 um, 42 straps a net), no clock buffer above the leaf level in the SRAM row's channels, an empty site beside each island tie; static drop 4.32 and 4.79 mV (was 5.72 and 10.13) |
 
 From release 1.3 the run of record is `make signoff SIGNOFF_FLAGS=--release`,
 so each grade's whole run is its release run; in release 1.4 it signed off

@@ -128,13 +128,14 @@ lower in ``jtx_1g2`` (57.35 against 57.81 mW).
 Hand-off and views
 ------------------
 
-``make handoff handoff-selftest`` on the working checkout's layouts of both
-grades (the DEFs of the run of record) wrote both packages and read them
-back at the slow corner: every view read and linked, 652 inputs and 364
+``make handoff handoff-selftest`` on the run of record's clone of a6af2e0,
+for both grades (``excerpts/handoff-a6af2e0.txt``, with each package's
+MANIFEST), wrote both packages and read them back at the slow corner: every view read and linked, 652 inputs and 364
 outputs constrained in ``func`` and ``shift``, and the self-test failed the
 read-back on a port the block lacks. Slack in the read-back (the flow's
 SPEF): ``jtx`` setup +28.19 ps and hold +28.08 ps in ``func``, ``jtx_1g2``
-+17.12 ps and +21.12 ps.
++17.12 ps and +21.12 ps. The same target on the working checkout gave the
+same figures. Both grades' LEFs are one file (sha256 5a6790ce...).
 
 ``make views-compare`` held the Liberty views against flat timing of each
 routed block. In ``func`` every group agrees within 2.3 ps in ``jtx`` and

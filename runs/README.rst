@@ -518,3 +518,14 @@ The README gives the current one.
    * - eb1d73b
      - CI's own run on the landed commit
      - 12.3 min (736 s)
+   * - e153ccc (base B, before the keep-out's last change)
+     - the same machine, at a lower priority beside two DRC draws, a trial's
+       whole sign-off run and partial runs
+     - 29.9 min (1,792 s)
+   * - 4582fd5
+     - CI's own run on the landed commit
+     - 16.6 min (998 s)
+   * - ba0c4e1 (base B's final flow)
+     - the same machine, at a lower priority beside release 1.5's run of
+       record, two DRC draws and the views comparison
+     - 33.4 min (2,005 s)

@@ -317,11 +317,11 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-A clean checkout of e153ccc (base B before its clock keep-out's last
-change) passed `.ci/run` in 29.9 minutes (1,792 s) with an empty `HOME` on
-the project's machine (15 cores, 47 GB), at a lower priority beside two DRC
-draws, a trial ECO's whole sign-off run and partial runs. Earlier times are
-in `runs/README.rst`, section Continuous integration.
+A clean checkout of ba0c4e1 (base B's final flow, before the records of
+its runs) passed `.ci/run` in 33.4 minutes (2,005 s) with an empty `HOME` on
+the project's machine (15 cores, 47 GB), at a lower priority beside the run
+of record, two DRC draws and the views comparison. Earlier times are in
+`runs/README.rst`, section Continuous integration.
 
 It runs the model's tests, regenerates the bench cases and compares them with
 the committed ones, checks the generated phasor table and checks that no file

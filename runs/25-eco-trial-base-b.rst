@@ -239,3 +239,85 @@ Not run or open
   their sign-off run again.
 - The spare check was not run on the trial layouts. It is written for the
   base, in which every spare output is open.
+
+On the final base
+-----------------
+
+The ``rtl`` failure above was not in the synthesized netlist: the layout's
+copy stage had given one angle snapshot a copy that sign-off's rtl check did
+not pair with its source (``26-base-b.rst``, section The rtl check and the
+snapshot copy). Both bases were built again with the snapshots left single
+and the islands' unit points off the SRAMs (21eafce), their digests renewed
+(2f8a82d), and both grades signed off (``27-run-of-record-1.5.rst``).
+
+On the new ``jtx_1g2`` base the output buffer ``output751`` of
+``smp_data[23]`` stood 54.7 um from the buffer of island ``g07_5``, and the
+stage failed its timing (-7.5 ps of setup through ``net717``). The list now
+takes ``smp_data[23]`` through the buffer of ``g09_5`` (6.2 um) and
+``smp_data[14]`` through the pair of ``g09_3`` (11.5 um from ``output741``),
+so that ``inv0`` serves in ``g09_5`` and ``g09_3`` (0f8253b). ``jtx``'s list
+is unchanged but for the distances in its comments.
+
+``make eco-trial GRADE=jtx`` and ``make eco-stage eco-selftest
+GRADE=jtx_1g2`` (4 threads) matched the digests and passed the stage and its
+self-tests: 11 and 10 nets rerouted, all in the lists, 89,132 and 89,808
+untouched nets unchanged, no cell added, removed, resized or moved, 5 new
+VIA12 each, and no negative slack. Slack through the touched nets, in ps,
+base and trial, from the stage's own sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slow setup
+     - fast hold
+   * - ``jtx`` block
+     - 26.0, 26.0
+     - 5.0, 5.0
+   * - ``jtx`` through ``net728``, ``net727``, ``net725``
+     - 267.2, 293.1, 290.4 to 234.6, 262.4, 254.1
+     - 62.4, 53.5, 53.7 to 75.8, 66.0, 71.6
+   * - ``jtx_1g2`` block
+     - 17.2, 17.2
+     - 1.5, 1.5
+   * - ``jtx_1g2`` through ``net719``, ``net707``, ``net717``
+     - 129.3, 89.4, 138.2 to 104.5, 34.9, 97.8
+     - 51.3, 80.4, 54.3 to 61.6, 103.9, 74.0
+
+Whole runs, one at a time under the shared lock, on the working checkout
+at 90f8273 (``signoff run signoff/GRADE_trial.toml -j 8``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - t15-jtx
+     - t15-jtx_1g2
+   * - verdict
+     - SIGNOFF PASS, 31 checks passed
+     - SIGNOFF PASS, 31 checks passed
+   * - ``frozen``
+     - 10 of 10: ``base_layers``, ``ports``, ``pins``, ``pin_order``,
+       ``outline``, ``logic``, M1, M8 and M9 with 0 changes, "frozen.except
+       allows 5 changes" on M1
+     - the same
+   * - cells added, removed, resized, moved; nets rerouted
+     - 0, 0, 0, 0; 11
+     - 0, 0, 0, 0; 10
+   * - ``record`` against base B's row
+     - 17 of 17
+     - 17 of 17
+   * - setup (SS), hold (FF), shift setup (SS)
+     - +37.2 ps, +7.6 ps, +5.70 ns (base the same)
+     - +18.9 ps, +2.9 ps, +5.65 ns (base +17.5, +3.6, +5.65)
+   * - IR drop, power
+     - 4.32 mV, 49.23 mW
+     - 4.79 mV, 57.35 mW
+   * - ``rtl``, ``equiv``, ``bench``, ``gatesim``, ``lvs``, ``drc``
+     - pass
+     - pass
+
+``jtx_1g2``'s worst setup (``wgt_group[5]``) and hold (``wgt_data[97]``)
+paths are the base's, at the weight-load inputs and away from the touched
+nets; the 1.4 ps of setup and 0.7 ps of hold between the trial and the base
+were not traced. The spare check was not run on the trial layouts.

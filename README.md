@@ -92,16 +92,14 @@ the islands' gap, each with its own check and the check's bad input
 (`runs/26-base-b.rst`); the run of record of both grades with the release
 bars and every own check (`runs/27-run-of-record-1.5.rst`); the register
 copies from the placement (`runs/11-copies-from-placement.rst`); the ECO
-stage and the base digests; the hand-off packages and their read-back; the
-findings of the reviews, listed in `doc/design_review.rst`.
+stage and the base digests, with a trial list a grade that uses `inv0` in
+two islands, through the stage with only its 11 and 10 nets rerouted and
+signed off with `[frozen]` (t15-jtx, t15-jtx_1g2,
+`runs/25-eco-trial-base-b.rst`); the hand-off packages and their
+read-back; the findings of the reviews, listed in `doc/design_review.rst`.
 
 Open or partial:
 
-- The trial change lists of base B (`eco/jtx_trial.eco`,
-  `eco/jtx_1g2_trial.eco`, `inv0` in two islands a grade) pass the ECO stage
-  on the final base, with only their 11 and 10 nets rerouted; their whole
-  sign-off runs with `[frozen]` are recorded in
-  `runs/25-eco-trial-base-b.rst`.
 - DRC draws of base B: the grid moved in every window, so all 425 windows
   of each grade hold a changed stack or strap against release 1.3's layout
   (`make drc-coverage DRC_START=...`, review cases L1 and K1). The draws

@@ -285,7 +285,7 @@ base and trial, from the stage's own sessions:
      - 51.3, 80.4, 54.3 to 61.6, 103.9, 74.0
 
 Whole runs, one at a time under the shared lock, on the working checkout
-at 90f8273 (``signoff run signoff/GRADE_trial.toml -j 8``):
+with the flow and lists of ba0c4e1 (``signoff run signoff/GRADE_trial.toml -j 8``):
 
 .. list-table::
    :header-rows: 1

@@ -72,7 +72,9 @@ The run took 52.9 minutes (3,171 s) and the make target exited 0:
   self-test, the channel clock check (106 and 134 clock buffers in the
   channels, none above the leaf level, none over 1.0 um from a stack) and
   its self-test, the base digest, and the drop-in for ``jtx_1g2`` (1,018 of
-  1,018 pins).
+  1,018 pins). ``u_input.seen_start`` is a scan flop (SDFHx1) in both
+  routed netlists, with its scan input from the previous flop of its chain,
+  and the chain check counts no functional register off the chains.
 
 The routed DEFs equal those of the working checkout (md5 387e292e... and
 d80c3867...), on which the record runs, the DRC draws, the trials and the

@@ -164,5 +164,33 @@ DRC draws
 out folder, one lane a grade side by side on the working checkout's layouts
 (equal to the run of record's), beside the record runs and the run of
 record. Seeds 4 to 20 of ``jtx`` and 3 to 20 of ``jtx_1g2`` were started
-again at 17:20, after the disk filled and ended the draws then running. The
-count of windows drawn and left is written at the end of the draws.
+again at 17:20, after the disk filled and ended the draws then running, and
+two to three more lanes ran from 19:04 until the draws were stopped at 19:53
+for time. Every draw ended PASS, with no marker beyond the stock rules.
+``make drc-coverage DRC_START=...`` names every window that holds a supply
+wire, via or clock buffer that release 1.3's routed layout lacks (all 425 in
+each grade, since the grid moved everywhere) and counts those drawn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - draws
+     - changed windows drawn
+     - left undrawn
+   * - ``jtx``
+     - rec-jtx (default) and seeds 1 to 12 and 18 to 20
+     - 288 of 425
+     - 137
+   * - ``jtx_1g2``
+     - rec-jtx_1g2 (default) and seeds 1 to 11, 15, 16 and 18 to 20
+     - 319 of 425
+     - 106
+
+The undrawn windows are listed in ``excerpts/drc-base-b.txt``; most lie in
+the SRAM row (rows r0 to r8), which the draw, weighted by signal wiring,
+reaches least. The last five draws of each grade added 1 to 7 windows each.
+The rule of 20 further draws a grade was not reached (15 and 16 ran), so the
+windows left stay open, and review cases K1 and L1 with them. One window
+file of g-d-15 (centre 119.23, 42.32 um) lies off the counting script's
+grid; the script fails on it and that window is not counted.

@@ -61,7 +61,7 @@ runs, and checks its own checks (`runs/27-run-of-record-1.5.rst`). Release
 | routed netlist equal to the RTL | proved | proved, copies starting as their sources; sign-off's rtl check passes | checks, r15-jtx | the same | checks, r15-jtx_1g2 |
 | routing layers | signals M2-M7, clocks M4-M7, supplies M8-M9 | as limited | checks, r15-jtx | as limited | checks, r15-jtx_1g2 |
 | outline, utilization | 1.5:1, 52% at floorplan (release 1.1's outline) | 1.500, 59.0% routed | checks, r15-jtx | 1.500, 60.6% routed | checks, r15-jtx_1g2 |
-| DRC beyond a stock block, router violations | 0 | 0, 0 (85 of 425 windows a run) | r15-jtx | 0, 0 (85 of 425 windows a run) | r15-jtx_1g2 |
+| DRC beyond a stock block, router violations | 0 | 0, 0 (85 of 425 windows a run; 288 windows in 16 draws) | r15-jtx, draws | 0, 0 (319 windows in 17 draws) | r15-jtx_1g2, draws |
 | line and branch coverage | at least 90% | 100%, 99.0% | r15-jtx | 100%, 99.0% | r15-jtx_1g2 |
 | mutants caught | all | 100% | r15-jtx | 100% | r15-jtx_1g2 |
 | power (workload, TT), leakage | none given | 49.2 mW, 1.08 mW (release 1.4: 49.5) | r15-jtx | 57.4 mW, 1.08 mW (57.8) | r15-jtx_1g2 |
@@ -102,9 +102,12 @@ Open or partial:
 
 - DRC draws of base B: the grid moved in every window, so all 425 windows
   of each grade hold a changed stack or strap against release 1.3's layout
-  (`make drc-coverage DRC_START=...`, review cases L1 and K1). The draws
-  made and the windows left undrawn are listed in
-  `runs/27-run-of-record-1.5.rst` and `runs/excerpts/drc-base-b.txt`.
+  (`make drc-coverage DRC_START=...`, review cases L1 and K1). Sixteen
+  draws of `jtx` reached 288 windows and seventeen of `jtx_1g2` 319, each
+  with no marker beyond the stock rules; 137 and 106 windows, most of them
+  in the SRAM row, were never drawn, and fewer than the planned 20 further
+  draws a grade ran (`runs/27-run-of-record-1.5.rst`,
+  `runs/excerpts/drc-base-b.txt`).
 - Setup and hold against release 1.4: `jtx`'s hold is +7.6 ps against
   +12.0 ps, outside the noise that the plan allowed, and `jtx_1g2`'s hold is
   +3.6 ps against +9.7 ps, at a weight-load input (`wgt_data[97]`). Both

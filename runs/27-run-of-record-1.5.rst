@@ -139,8 +139,9 @@ SPEF): ``jtx`` setup +28.19 ps and hold +28.08 ps in ``func``, ``jtx_1g2``
 +17.12 ps and +21.12 ps. The same target on the working checkout gave the
 same figures. Both grades' LEFs are one file (sha256 5a6790ce...).
 
-``make views-compare`` held the Liberty views against flat timing of each
-routed block. In ``func`` every group agrees within 2.3 ps in ``jtx`` and
+``make views-compare`` (with the fix of ba0c4e1, after the release commit:
+at a6af2e0 the target reads the bench comparison's folder and fails on every
+line) held the Liberty views against flat timing of each routed block. In ``func`` every group agrees within 2.3 ps in ``jtx`` and
 5.4 ps in ``jtx_1g2`` (at ``lyr_data``), except the known lines: ``scan_in``
 (-15.4 ps and -15.7 ps of setup slack at SS on ``scan_in[31]``) and the
 resets, which the views time looser (+48.1 ps at ``rst_core_n`` in

@@ -149,6 +149,9 @@ Open or partial:
   a corner at a time. The read-back of `make handoff` judges reading, linking
   and constraint coverage at the slow corner only, and its slack uses the
   flow's SPEF, not sign-off's extraction.
+- At the release commit a6af2e0, `make views-compare` reads the bench
+  comparison's folder and fails on every line; ba0c4e1 mends the make
+  include, and the views of release 1.5 were compared with it.
 - `make bench-compare` builds release 1.4's patched sources from its commit,
   so it needs a clone with history; CI does not run it.
 

@@ -887,7 +887,7 @@ def run_apb_core_reset(case_file):
     rng = case_file.rng
     power_up(case_file)
     for name in ('core_pulse_gain', 'core_pulse_clear', 'core_pulse_between_edges', 'core_held_access',
-                 'test_mode_access'):
+                 'test_mode_access', 'test_mode_core_pulse', 'test_mode_first_transfer'):
         case_file.write(gain(0), 0x0302)
         case_file.scenario(name)
         case_file.read(gain(0))

@@ -152,7 +152,7 @@ class Jtx:
         assert 3 <= sites <= 5
         self.sites = sites
         self.metal_revision = 0
-        self.base_revision = 1
+        self.base_revision = 2
         self.line = 0
         self.hits = Counter()
 

@@ -207,7 +207,7 @@ class FirstStart(unittest.TestCase):
 
     def test_revisions(self):
         model = powered(sites=5)
-        self.assertEqual(model.apb_read(0x008), (0x105, 0))
+        self.assertEqual(model.apb_read(0x008), (0x205, 0))
 
 
 class Banks(unittest.TestCase):
@@ -273,7 +273,7 @@ class Loop(unittest.TestCase):
 class Registers(unittest.TestCase):
     def test_map(self):
         model = powered(sites=4)
-        self.assertEqual(model.apb_read(0x008), (0x104, 0))
+        self.assertEqual(model.apb_read(0x008), (0x204, 0))
         self.assertEqual(model.apb_read(0x020), (0, 1))
         self.assertEqual(model.apb_read(0x13C), (0, 0))
         self.assertEqual(model.apb_read(0x140), (0, 1))

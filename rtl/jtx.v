@@ -81,11 +81,13 @@ module jtx #(
   // The core reset, synchronized to clk_apb, is the bridge's core-in-reset
   // status. It stays set for four clk_apb edges after rst_core_n rises, longer
   // than the core takes to leave reset, and the asynchronous clear catches a
-  // pulse shorter than a clk_apb period.
+  // pulse shorter than a clk_apb period. Its bypass stays off in test mode,
+  // because the bridge samples the status only at clk_apb edges and would miss
+  // a core reset that the raw input carried.
   jtx_reset_sync u_core_status (
     .clk       (clk_apb),
     .rst_n     (rst_core_n),
-    .test_mode (test_mode),
+    .test_mode (1'b0),
     .rst       (core_in_reset)
   );
 

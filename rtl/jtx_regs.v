@@ -52,8 +52,8 @@ module jtx_regs #(
   localparam integer BANK_STATUS = 'h030;
   localparam integer LOOP_STATE = 'h040;
 
-  // INFO[11:8]: the base revision, 1 from base B (release 1.5) on
-  localparam [3:0] BASE_REVISION = 4'd1;
+  // INFO[11:8]: the base revision
+  localparam [3:0] BASE_REVISION = 4'd2;
 
   localparam COUNTERS = 3 + 2 * SITES;
 

@@ -26,7 +26,7 @@ reason = "both resets are asynchronous at the ports and enter only reset synchro
 scheme = "other"
 from = ["rst_core_n", "rst_apb_n"]
 modes = ["shift"]
-reason = "in scan shift test_mode bypasses the reset synchronizers, and the resets are held inactive by the tester"
+reason = "in scan shift test_mode bypasses the reset synchronizers of both domains, and the resets are held inactive by the tester"
 
 # apb handshake
 [[crossing]]

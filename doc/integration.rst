@@ -472,7 +472,7 @@ synchronous reset, so a reset acts only while the clock of its domain runs.
 After power-up the outputs of a domain are unknown until its clock has given
 three edges with its reset low, and ``ul_out_data`` until two cycles of input
 have passed. ``scan_en`` and ``test_mode`` must be held at 0 in function,
-because ``test_mode`` bypasses the synchronizers. The two resets may be
+because ``test_mode`` bypasses the reset synchronizers of both domains. The two resets may be
 applied in either order or alone, with the effects below, as in the
 Merapi-JTX interface document, Resets.
 
@@ -493,18 +493,27 @@ Merapi-JTX interface document, Resets.
        each site has been loaded and swapped again.
    * - ``rst_core_n`` high again
      - The core inputs accept transfers from the fifth ``clk_core`` edge that
-       samples it high. The APB port performs accesses again once the
-       core-in-reset status has cleared, four ``clk_apb`` edges after
-       ``rst_core_n`` rises, plus the two-edge crossing.
+       samples it high. An APB transfer whose setup cycle is at the fifth
+       ``clk_apb`` edge that samples ``rst_core_n`` high, or later, is
+       handled normally, and one set up earlier ends with ``apb_pslverr``.
    * - ``rst_apb_n`` low
      - From the third ``clk_apb`` edge, ``apb_pready``, ``apb_pslverr`` and
        ``apb_prdata`` are 0 and ``apb_psel`` is ignored. An access that the
-       core had already taken completes there once, without a response. The
-       ``clk_core`` ports are not affected.
+       reset cuts off is performed once or not at all, without a response,
+       and never after the fourth ``clk_apb`` edge after ``rst_apb_n`` falls.
+       The ``clk_core`` ports are not affected.
    * - ``rst_apb_n`` high again
      - A transfer is accepted when its setup cycle is at the fifth ``clk_apb``
        edge that samples the reset high or later, once any access still in
        the core has been acknowledged.
+
+With ``test_mode`` at 1 and ``scan_en`` at 0, the reset synchronizers of the
+core and of the bridge are bypassed, and each domain is in reset exactly while
+its reset input is low. The bridge's core-in-reset status keeps its
+synchronizer, so the APB port meets a core reset as the table gives, with the
+same edge counts. Releases 1.3 to 1.5 bypass the status too, and there an APB
+transfer that meets a core reset in test mode can wait for ``apb_pready``
+until ``rst_apb_n`` is asserted (section Telling the dies apart).
 
 Supply
 ======
@@ -628,9 +637,13 @@ flop stitched, and the scan shift simulation passes through every chain.
 ``scan_in[k]`` feeds the first flop of chain ``k`` and ``scan_out[k]`` comes
 from its last. In shift, ``scan_en`` and ``test_mode`` are 1 and both clocks
 run at 100 MHz. The clock gates are then open through their test enable, and
-the reset synchronizers are bypassed, so the tester must hold both resets
-high. With ``test_mode`` at 1 and ``scan_en`` at 0 the block captures as in
-function, with each reset acting directly. Shift met setup by 5.64 ns at SS
+the reset synchronizers of both domains are bypassed, so the tester must hold
+both resets high. With ``test_mode`` at 1 and ``scan_en`` at 0 the block
+captures as in function, with each reset acting directly on its domain. The
+bridge's core-in-reset status is not bypassed. Its four flops on ``clk_apb``
+are off the chains, so after shift the status is clear, and a pattern that
+pulses ``rst_core_n`` sees it set from the second ``clk_apb`` edge and clear
+at the fourth edge after the release, as in function. Shift met setup by 5.64 ns at SS
 (full9). The chains are described by the netlist alone, and the hand-off holds
 no test patterns.
 
@@ -841,26 +854,41 @@ Telling the dies apart
      - release 1.3
      - release 1.4
      - release 1.5
+     - release 1.6
    * - base, metal revision
      - base of release 1.3, 0
      - base of release 1.3, 1
      - base B, 0
+     - base C, 0
    * - ``INFO`` at four sites, both grades
      - 0x004
      - 0x014
      - 0x104
+     - 0x204
    * - ``VEC_DROPS`` after a core reset, until the first start
      - one count for each vector
+     - 0
      - 0
      - 0
    * - ``seen_start``
      - none
      - spare flop, not on a scan chain
      - scan flop on a ``clk_core`` chain
+     - scan flop on a ``clk_core`` chain
+   * - bridge's core-in-reset status in test mode
+     - bypassed
+     - bypassed
+     - bypassed
+     - synchronized, as in function
+   * - APB transfer that meets a core reset in test mode
+     - can wait for ``apb_pready`` until ``rst_apb_n`` is asserted
+     - the same
+     - the same
+     - ends with ``apb_pslverr``, as in function
 
 Software must take the number of sites from ``INFO[3:0]`` alone and tell the
 dies apart by ``INFO[11:4]``. A driver that handles ``VEC_DROPS`` after a reset
-sees the same counts on releases 1.4 and 1.5.
+sees the same counts on releases 1.4 to 1.6.
 
 Scan and test of base B
 -----------------------
@@ -884,3 +912,14 @@ The M9 straps, which are the block's supply pins, stand at a pitch of 5.76 um
 in base B (section Supply). Signal pins, their order and the outline are those
 of release 1.4, so base B drops into the same slot, with the top's feed
 points moved to the new straps.
+
+Base C
+======
+
+Release 1.6 is base C of both grades, a new base made from all layers. Its
+RTL keeps the bridge's core-in-reset status synchronized to ``clk_apb`` in test
+mode (section Resets), and ``INFO[11:8]`` reads its base revision, 2. Every
+other register, output and cycle is that of base B, and the layout keeps base
+B's outline, signal pins, chains, islands, revision pairs, grid and clock
+keep-out (Merapi-JTX specification, section Base C). The netlist is new, so
+scan patterns are made from base C's own netlist of each grade.

@@ -9,12 +9,13 @@ Cycle numbers count ``clk_core`` cycles. A port's cycle 0 is the cycle in which
 its transfer is on the port, and a register written at the end of cycle ``c``
 shows its value in cycle ``c+1``.
 
-Three dies of the block exist. Release 1.3 is the first base with the metal
+Four dies of the block exist. Release 1.3 is the first base with the metal
 revision field (revision 0). Release 1.4 is metal revision 1 on that base.
 Release 1.5 is a new base, base B, which has revision 1's function in its RTL
-and metal revision 0 again. The dies differ only in ``INFO`` and in which
-dropped layer vectors ``VEC_DROPS`` counts, and this document gives each
-wherever they differ.
+and metal revision 0 again. Release 1.6 is base C, a new base with base B's
+function at metal revision 0. The dies differ only in ``INFO``, in which
+dropped layer vectors ``VEC_DROPS`` counts and in how the APB port meets a
+core reset in test mode, and this document gives each wherever they differ.
 
 Ports
 =====
@@ -260,8 +261,8 @@ cycle ``13+2s+p``, when ``CTRL.enable`` was 1 at its acceptance. ``smp_site``
 and ``smp_port`` tag each sample. ``smp_sym_start`` and ``smp_slot_start`` are
 high with the first sample (site 0, port 0) of a subcarrier whose vector
 carried ``lyr_sym_start`` or ``lyr_slot_start`` (a slot start sets both).
-``smp_data`` is 0 for a site whose ``SITE_EN`` bit was 0 at acceptance or which
-has had no swap since reset. In cycles with ``smp_valid`` low, all other
+``smp_data`` is 0 for a site whose ``SITE_EN`` bit was 0, or which had had no
+swap since reset, at the subcarrier's acceptance. In cycles with ``smp_valid`` low, all other
 ``smp_*`` outputs are 0. With vectors 10 or more cycles apart, the samples of
 two subcarriers never overlap.
 
@@ -300,8 +301,9 @@ APB
 APB3 slave on ``clk_apb``. A transfer starts with ``apb_psel`` high and
 ``apb_penable`` low, and ends in the first cycle with ``apb_psel``,
 ``apb_penable`` and ``apb_pready`` all high. ``apb_pready`` is low in the
-setup cycle and during the crossing; a transfer normally takes four to six
-``clk_apb`` cycles. ``apb_prdata`` and ``apb_pslverr`` are valid with
+setup cycle and during the crossing. A transfer that meets no reset takes five
+or six ``clk_apb`` cycles, from its setup cycle to the cycle with
+``apb_pready``. ``apb_prdata`` and ``apb_pslverr`` are valid with
 ``apb_pready`` and are 0 otherwise. ``apb_pslverr`` is high for an unmapped
 address, a write to a read-only register, and a transfer that meets a core
 reset before its acknowledge has come back from the core. Such a transfer has
@@ -309,6 +311,9 @@ no effect, and its read data is 0. This holds even where the core had already
 performed it, because the reset then returns the registers to their reset
 values. A transfer whose acknowledge was back before the reset completes
 normally with its read data.
+
+``clk_apb`` may stop at any time, inside a transfer too. The core does not
+need it, and an open transfer ends once the clock runs again.
 
 Registers
 =========
@@ -407,8 +412,8 @@ there, once, when the core takes the request.
 
 ``INFO`` holds no flop, so a reset does not change it. The metal revision in
 [7:4] is wired from tie cells, and the base revision in [11:8] is a constant
-of the RTL (Merapi-JTX specification, sections Metal revision, Metal revision 1
-and Base B). Software takes the number of sites from [3:0] alone.
+of the RTL (Merapi-JTX specification, sections Metal revision, Metal revision 1,
+Base B and Base C). Software takes the number of sites from [3:0] alone.
 
 .. list-table::
    :header-rows: 1
@@ -429,6 +434,10 @@ and Base B). Software takes the number of sites from [3:0] alone.
      - 1
      - 0
      - 0x104
+   * - release 1.6 (base C)
+     - 2
+     - 0
+     - 0x204
 
 Releases before 1.3 read ``SITES`` alone, as release 1.3 does.
 
@@ -482,7 +491,7 @@ Resets
    * - ``rst_core_n`` low
      - From the third ``clk_core`` edge that samples it low, all core logic is
        in reset: counts, flags, roles, loop state, registers and counters
-       return to their reset values (in releases 1.4 and 1.5 this includes the
+       return to their reset values (from release 1.4 on this includes the
        record that a start has arrived), samples in flight are lost, and
        ``smp_valid`` and ``ul_out_valid`` are 0. The SRAM contents are kept but
        unusable, since no bank has swapped. The layer, weight and pilot ports
@@ -490,13 +499,15 @@ Resets
        any transfer with ``apb_pslverr``.
    * - ``rst_core_n`` high again
      - The core ports accept transfers from the fifth ``clk_core`` edge that
-       samples it high (edges one to four accept nothing). The APB bridge
-       raises new requests after the status has cleared, four ``clk_apb``
-       edges after ``rst_core_n`` rises plus the two-edge crossing.
+       samples it high (edges one to four accept nothing). A transfer whose setup
+       cycle is at the fifth ``clk_apb`` edge that samples ``rst_core_n`` high,
+       or later, is handled normally. One set up earlier ends with
+       ``apb_pslverr``. This holds in test mode as well.
    * - ``rst_apb_n`` low
      - From the third ``clk_apb`` edge, the bridge is idle: ``apb_pready``,
        ``apb_pslverr`` and ``apb_prdata`` are 0, and ``apb_psel`` is ignored.
-       An access that the core has already taken completes there once. The
+       An access that the reset cuts off is performed once or not at all, and
+       never after the fourth ``clk_apb`` edge after ``rst_apb_n`` falls. The
        core domain is not affected.
    * - ``rst_apb_n`` high again
      - The bridge accepts a transfer whose setup cycle is at the fifth
@@ -506,6 +517,10 @@ Resets
 The first transfer after a reset of either domain may come in the first cycle
 that the table gives, and is then handled like any other.
 
-With ``test_mode`` high and ``scan_en`` low, the reset synchronizers are
-bypassed, so the core and the bridge are in reset exactly while their reset
-input is low. Everything else works as in function mode.
+With ``test_mode`` high and ``scan_en`` low, the reset synchronizers of the
+core and of the bridge are bypassed, so the core and the bridge are in reset
+exactly while their reset input is low. The bridge's core-in-reset status
+keeps its own synchronizer, so a core reset acts on APB transfers as in
+function mode. Everything else works as in function mode. Releases 1.3 to 1.5
+bypass the status as well, and there a transfer that meets a core reset in
+test mode can be left without ``apb_pready`` until ``rst_apb_n`` is asserted.

@@ -43,8 +43,9 @@ first at which a port of that domain accepts a transfer.
 
 The mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. In ``shift`` both
 are 1, both clocks run at 100 MHz, clock gates are open through their test
-enable, and the reset synchronizers are bypassed, so that the raw reset inputs
-drive the logic.
+enable, and the reset synchronizers of both domains are bypassed, so that the
+raw reset inputs drive the logic. The bridge's core-in-reset status (section
+APB and the register file) is never bypassed.
 
 Data formats
 ============
@@ -148,8 +149,9 @@ while the global enable was 1 at its acceptance. With it come ``smp_site`` and
 ``smp_port``, and ``smp_sym_start`` and ``smp_slot_start`` on the first sample
 of a subcarrier that carried those flags (the slot flag implies the symbol
 flag). In every cycle with ``smp_valid`` low, all other ``smp_*`` outputs are 0.
-A site whose enable was 0 at acceptance, or which has had no swap since reset,
-sends ``smp_data = 0`` in its two places, still valid and tagged.
+A site whose enable was 0, or which had had no swap since reset, at the
+subcarrier's acceptance sends ``smp_data = 0`` in its two places, still valid
+and tagged.
 
 Arithmetic
 ==========
@@ -378,7 +380,9 @@ by ``rst_core_n``, gives the bridge a core-in-reset status. It is set from the
 second ``clk_apb`` edge after ``rst_core_n`` falls and stays set until the
 fourth ``clk_apb`` edge after it rises,
 which is longer than the core's own synchronizer takes, so that even a short
-pulse between two ``clk_apb`` edges is seen. While the status is set, the
+pulse between two ``clk_apb`` edges is seen. Its bypass is held off, so the
+status is the same in test mode, where the bridge, which samples it only at
+``clk_apb`` edges, would otherwise miss a core reset that no edge samples. While the status is set, the
 bridge ends any transfer with ``apb_pslverr`` and drops its request, and it
 raises no new request until the synchronized acknowledge is low and the status
 is clear. The core takes a request only after, since its own reset ended, it
@@ -831,7 +835,7 @@ A metal change sets bit 4+N of ``INFO`` by moving the loads of
 driven by its tie-low, so revision 0 reads 0 and ``INFO`` reads as in release
 1.2. Revision 1 (release 1.4) moves bit 0 to its tie-high and reads 1. Base B
 (release 1.5) keeps the four pairs with every bit on its tie-low, so its metal
-revision is 0 again.
+revision is 0 again, and so does base C (release 1.6).
 
 The RTL instantiates the eight tie cells, because a constant would be folded
 away by synthesis and leave nothing to rewire. Their simulation models are
@@ -993,7 +997,7 @@ it is. The rule is that of section Metal revision 1, which gives its reason.
 --------
 
 ``INFO[11:8]`` is the base revision, a constant of the RTL: 0 in releases
-1.0 to 1.4 and 1 in base B. ``INFO[7:4]`` is the metal revision of the tie
+1.0 to 1.4, 1 in base B and 2 in base C. ``INFO[7:4]`` is the metal revision of the tie
 pairs and ``INFO[3:0]`` the number of sites.
 
 .. list-table::
@@ -1010,6 +1014,9 @@ pairs and ``INFO[3:0]`` the number of sites.
      - not counted
    * - release 1.5 (base B, metal revision 0)
      - 0x104
+     - not counted
+   * - release 1.6 (base C, metal revision 0)
+     - 0x204
      - not counted
 
 Scan
@@ -1032,3 +1039,13 @@ clock buffer above the leaf level stands in a channel of the SRAM row (section
 Clock trees). The block's supply pins are its M9 straps, so they move with the
 grid: 42 straps of each net, against 34 in releases 1.0 to 1.4. The project
 aims at a worst static drop of 8.0 mV of the 10.5 mV in each grade.
+
+Base C
+======
+
+Release 1.6 is a new base of both grades, base C, made from all layers. Its
+RTL differs from base B's in two places. The bridge's core-in-reset status
+keeps its synchronizer in test mode (section APB and the register file), and
+the base revision in ``INFO[11:8]`` is 2. Every other register, output and
+cycle is that of base B, and the layout keeps the rules of section Base B,
+Layout. The netlist is new, so scan patterns are made from base C's own.

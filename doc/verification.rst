@@ -194,6 +194,25 @@ released, then 10 ``clk_apb`` cycles of waiting.
        zero samples), an ``INFO`` read and a ``GAIN`` write and read on the
        first APB edge that samples ``rst_apb_n`` high, and a core reset that
        stops samples from the first edge that samples it low
+   * - ``test_mode_core_pulse``
+     - ``test_mode`` high with ``scan_en`` low: a read and a write of ``CTRL``,
+       each met by a core reset of three ``clk_core`` cycles that starts one
+       ``clk_core`` cycle after the edge that samples the setup and ends
+       about 6 ns before the next ``clk_apb`` edge, so that no ``clk_apb``
+       edge samples it low. Each must end with ``apb_pslverr`` within the
+       APB wait limit (20 ``clk_apb`` cycles), and a read set up at the fifth
+       ``clk_apb`` edge after the release must end normally
+   * - ``test_mode_first_transfer``
+     - ``test_mode`` high with ``scan_en`` low: core resets of 3, 7, 12 and
+       40 ``clk_core`` cycles, each released 157, 185, 241, 269, 311, 408 or
+       702 ps before the ``clk_apb`` edge that samples a setup driven while
+       the reset is low (reads and writes of ``CTRL``, ``SITE_EN``, a
+       ``GAIN`` register and ``PILOT_DROPS`` in turn). Each of the 28
+       transfers must end with ``apb_pslverr``, and a read set up at the
+       fifth edge after the release must return the reset value. After
+       resets of 3 and 40 cycles, a ``GAIN`` write set up at the fourth edge
+       must end with ``apb_pslverr`` and leave the register at 0, and one at
+       the fifth must be performed
    * - ``counter_flood``
      - 74,000 cycles with a slot start, a pilot error for a bad site and a
        load (bad site or active bank, in turn) in every cycle; every counter
@@ -285,10 +304,11 @@ The figures are for ``SITES = 4``.
        ``apb_reset_read`` and ``apb_reset_idle_access``, each followed by
        register accesses and traffic.
    * - ``apb_core_reset``
-     - 417
+     - 538
      - The scenarios ``core_pulse_gain``, ``core_pulse_clear``,
-       ``core_pulse_between_edges``, ``core_held_access`` and
-       ``test_mode_access``, each followed
+       ``core_pulse_between_edges``, ``core_held_access``,
+       ``test_mode_access``, ``test_mode_core_pulse`` and
+       ``test_mode_first_transfer``, each followed
        by register reads at their reset values, register accesses and
        traffic.
    * - ``prestart``
@@ -393,25 +413,30 @@ check-channel-clock-selftest``, ``make lef-compare-selftest``).
      - ``reset-check``
      - a patch that removes the active bank's reset
 
-Base B and revision 1
-=====================
+Base C, base B and revision 1
+=============================
 
 Release 1.4 (metal revision 1) was verified from patches on the sources of
 release 1.3, which stayed as they were so that the base rebuilt to its digest.
 The patches and their make targets are kept in the commit of release 1.4
 (798968a), where ``make rev1-source`` applies them to a copy in
-``build/rev1/src``. Base B (specification, section Base B) holds the same
-function in its own sources, so the model, the cases and the testbench above
-are those of base B at both grades.
+``build/rev1/src``. Base B and base C (specification, sections Base B and
+Base C) hold the same function in their own sources, so the model, the cases
+and the testbench above are those of base C at both grades.
 
-The testbench of base B keeps every check of the patched bench of revision 1,
-the run ``prestart`` among them, and differs from it only in the expected
-``INFO``. Each ``INFO`` read is one check of the whole word against 0x100 +
-``SITES`` (base revision 1, metal revision 0). The first read of a run gives
-the site count, and its one check needs bits [11:4] to read 0x10 and bits
-[3:0] a site count of 3 to 5. The bench of revision 1 instead tests the
-revision field and then the whole word as a site count, so one read of a
-wrong value can fail twice there.
+The testbench keeps every check of the patched bench of revision 1, the run
+``prestart`` among them. Each ``INFO`` read is one check of the whole word
+against 0x200 + ``SITES`` (base revision 2, metal revision 0). The first read
+of a run gives the site count, and its one check needs bits [11:4] to read
+0x20 and bits [3:0] a site count of 3 to 5. The bench of revision 1 instead
+tests the revision field and then the whole word as a site count, so one read
+of a wrong value can fail twice there.
+
+The bench's copy of the bridge's core-in-reset status follows the status
+synchronizer in both modes, and reads clear from the fifth ``clk_apb`` edge
+that samples ``rst_core_n`` high. Base C's bench differs from base B's in this
+copy, in ``INFO`` and in the scenarios ``test_mode_core_pulse`` and
+``test_mode_first_transfer``.
 
 Sign-off's bench, coverage and mutants on base B (``make function``, commit
 3f1c975) passed at both grades. Every drawn mutant was caught (30 of 30 of
@@ -423,7 +448,10 @@ generator at ``rtl/jtx_phasor.v`` lines 223 to 225.
 Comparison with revision 1
 --------------------------
 
-Each bench is run on the other's RTL, at RTL only, at each grade's period:
+The comparison belongs to base B and runs on the commit of release 1.5
+(a6af2e0). From base C the bench expects ``INFO`` 0x204 and holds the two
+test-mode scenarios, which revision 1's RTL does not pass, so the comparison
+is not run on later commits. Each bench is run on the other's RTL, at RTL only, at each grade's period:
 the bench and cases of revision 1 on base B's RTL, and the bench and cases of
 base B on the patched RTL of revision 1. Both benches run with a patch that
 logs each failing check and goes on (``BENCH MISMATCH``), logs the value of

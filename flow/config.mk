@@ -57,6 +57,13 @@ export DONT_BUFFER_PORTS = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+# Stronger channel clock buffers (cts_post.tcl) in jtx only. Its pass-through
+# port registers in the channels came 57 ps after the mean without them (run
+# rec16-jtx), over the window of 50 ps, and 44.9 ps with them (s2-jtx).
+# jtx_1g2's were 29.3 ps off without them (rec16-jtx_1g2), inside its window
+# of 41.65 ps, and with them its weight-port inputs missed setup by 3.0 ps
+# (s2-jtx_1g2).
+export CHANNEL_CLOCK_STRENGTHEN = $(if $(filter jtx,$(JTX_GRADE)),1,0)
 export HOLD_SLACK_MARGIN = 15
 # Repair keeps 10 ps of setup in hand, because the router's timing read up to
 # 1.6 ps better than sign-off's on jtx_1g2's pass-through inputs, whose hold

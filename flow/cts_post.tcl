@@ -155,9 +155,30 @@ proc spot_free {y x0 x1} {
   return $orient
 }
 
+# A buffer that leaves a channel drives the wire back down to its leaves, and
+# a leaf buffer in a strap gap may reach sinks of the neighbouring channels
+# across an SRAM. With CHANNEL_CLOCK_STRENGTHEN each takes about twice the
+# drive, since the port registers in the channels came out over sign-off's
+# port skew window without it (57 ps in jtx).
+set ::stronger_buffers {
+  BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx10 BUFx6f BUFx12f
+  BUFx8 BUFx16f BUFx10 BUFx16f BUFx12 BUFx24 BUFx12f BUFx24 BUFx16f BUFx24
+}
+proc strengthen {inst} {
+  if {!$::env(CHANNEL_CLOCK_STRENGTHEN)} { return 0 }
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(BUFx\d+f?)(_.*)$} $name all size suffix]} { return 0 }
+  if {![dict exists $::stronger_buffers $size]} { return 0 }
+  set master [[ord::get_db] findMaster "[dict get $::stronger_buffers $size]$suffix"]
+  if {$master eq "NULL"} { return 0 }
+  $inst swapMaster $master
+  return 1
+}
+
 set moved_out 0
 set moved_in 0
 set collapsed 0
+set strengthened 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![regexp {^(BUF|INV|CKINV)} [$master getName]]} continue
@@ -212,6 +233,8 @@ foreach inst [$block getInsts] {
   }
 
   if {$above_leaf} {
+    incr strengthened [strengthen $inst]
+    set width [[$inst getMaster] getWidth]
     set placed 0
     set first_row [expr {$row_top + $row_height}]
     foreach y [lsort -integer [dict keys $rows]] {
@@ -238,6 +261,17 @@ foreach inst [$block getInsts] {
 
   if {![dict exists $gaps $channel]} {
     utl::error FLW 946 "[$inst getName]: no strap gap over its channel"
+  }
+  lassign $channel x0 x1
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load_box [[$iterm getInst] getBBox]
+    set load_x [expr {([$load_box xMin] + [$load_box xMax]) / 2}]
+    if {$load_x < $x0 || $load_x >= $x1} {
+      incr strengthened [strengthen $inst]
+      set width [[$inst getMaster] getWidth]
+      break
+    }
   }
   set centre [expr {([$box xMin] + [$box xMax]) / 2}]
   set middles [lsort -command [list apply {{centre a b} {
@@ -266,7 +300,7 @@ foreach inst [$block getInsts] {
   incr moved_in
 }
 detailed_placement
-utl::info FLW 948 "channel clock buffers: $moved_out moved north of the SRAM row, $moved_in beside the stacks, $collapsed gated roots taken into their gates"
+utl::info FLW 948 "channel clock buffers: $moved_out moved north of the SRAM row, $moved_in beside the stacks, $collapsed gated roots taken into their gates, $strengthened made stronger"
 
 # Port budgets follow the built tree, so the constraints are read again with
 # the clock latencies known, and timing is repaired against them.

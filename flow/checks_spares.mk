@@ -15,7 +15,7 @@ SPARE_REVISION ?=
 .PHONY: check-spares check-spares-selftest place-check-spares-selftest
 
 define run-spare-check
-	DEF_FILE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) ECO_CHANGES=$(ECO_CHANGES) EXPECTED_REVISION=$(SPARE_REVISION) \
+	DEF_FILE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) ECO_CHANGES=$(ECO_CHANGES) EXPECTED_REVISION=$(SPARE_REVISION) SPARE_LAYOUT=$(SPARE_LAYOUT) \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/check_spares.tcl > $(2) 2>&1
 endef
 

@@ -1,5 +1,6 @@
 # openroad -exit scripts/check_spares.tcl, with DEF_FILE and PLATFORM_DIR set;
-# ECO_CHANGES (a change list) and EXPECTED_REVISION (0 to 15) are optional
+# ECO_CHANGES (a change list), EXPECTED_REVISION (0 to 15) and SPARE_LAYOUT
+# (placed or routed, routed by default) are optional
 set failures 0
 source [file dirname [info script]]/check_lib.tcl
 
@@ -205,8 +206,11 @@ check spare_rows {
 }
 
 # tie gaps: one site between each tie and the logic cell beside it, empty
-# or holding filler alone
+# or holding filler alone. A placed layout is not legalized yet, so a logic
+# cell that global placement left over a gap is only counted there; the
+# routed layout judges it.
 check spare_gaps {
+  set legalized [expr {![info exists ::env(SPARE_LAYOUT)] || $::env(SPARE_LAYOUT) ne "placed"}]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set gaps {}
   set faults {}
@@ -229,6 +233,7 @@ check spare_gaps {
   }
   set filled {}
   set occupied {}
+  set unlegalized {}
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {![dict exists $gaps [$box yMin]]} continue
@@ -237,6 +242,8 @@ check spare_gaps {
       if {[$box xMax] <= $x0 || [$box xMin] >= $x1} continue
       if {[regexp {^FILLER} [[$inst getMaster] getName]]} {
         dict set filled $name 1
+      } elseif {!$legalized && ![$inst isFixed]} {
+        dict lappend unlegalized $name [$inst getName]
       } else {
         dict lappend occupied $name [$inst getName]
       }
@@ -247,9 +254,10 @@ check spare_gaps {
   set held [dict values [dict map {name cells} $occupied { set cells "$name holds [join $cells {, }]" }]]
   result spare_gaps [expr {[llength $faults] == 0 && [dict size $occupied] == 0 && $count > 0}] \
     [format "%d gaps of one site (%.3f um) between ties and logic cells, %d empty, %d with filler alone,\
- %d with another cell%s; %d ties abutting a logic cell or apart by another width%s" \
-      $count [microns $site_width] [expr {$count - $filler_alone - [dict size $occupied]}] $filler_alone \
-      [dict size $occupied] [examples $held] [llength $faults] [examples $faults]]
+ %d with another cell%s; %d ties abutting a logic cell or apart by another width%s%s" \
+      $count [microns $site_width] [expr {$count - $filler_alone - [dict size $occupied] - [dict size $unlegalized]}] \
+      $filler_alone [dict size $occupied] [examples $held] [llength $faults] [examples $faults] \
+      [expr {$legalized ? "" : "; [dict size $unlegalized] overlapped by a logic cell before legalization, not judged"}]]
 }
 
 # island places

@@ -8,8 +8,8 @@ the Merapi-JTX interface document, and the function in the Merapi-JTX
 joint-transmission expander specification. Figures in this document come
 from full12 (``jtx``) and g-full3 (``jtx_1g2``), the
 whole sign-off runs on the layouts of release 1.3, or from the run or
-file that is named with them. Supply and power figures come from r15-jtx and
-r15-jtx_1g2, the run of record of base B (release 1.5). Figures of full9
+file that is named with them. Supply and power figures come from r16-jtx and
+r16-jtx_1g2, the run of record of base C (release 1.6). Figures of full9
 (release 1.1) and of full10
 and g-full1 (release 1.2) were measured on layouts without the spare cells.
 The notes for release 1.0 are in the history of this file. What sign-off
@@ -540,19 +540,20 @@ Supply
        1.5% the SoC's up to the feed points
      - ``signoff/jtx.limits.toml``
    * - static drop of the block
-     - 0.62% (4.32 mV) on VDD and 0.61% (4.24 mV) on VSS in ``jtx``, 0.68%
-       (4.79 mV) on both nets in ``jtx_1g2``, at TT with the power of the
-       workload, fed at ideal sources on the feed points
-     - r15-jtx, r15-jtx_1g2
+     - 0.71% (4.99 mV) on VDD and 0.53% (3.73 mV) on VSS in ``jtx``, 0.67%
+       (4.69 mV) on VDD and 0.63% (4.43 mV) on VSS in ``jtx_1g2``, at TT with
+       the power of the workload, fed at ideal sources on the feed points
+     - r16-jtx, r16-jtx_1g2
    * - current
-     - about 70 mA per instance at TT (49.2 mW at 0.7 V), 82 mA in
-       ``jtx_1g2`` (57.4 mW)
-     - r15-jtx, r15-jtx_1g2
+     - about 71 mA per instance at TT (49.5 mW at 0.7 V), 83 mA in
+       ``jtx_1g2`` (57.9 mW)
+     - r16-jtx, r16-jtx_1g2
 
 Base B (release 1.5) moved the straps: releases 1.0 to 1.4 had 33 VDD and
 34 VSS straps at a pitch of 7.2 um (VSS at 2.339 + 7.2k um, VDD at
 4.539 + 7.2k um), fed at 132 and 136 points. A top that holds an earlier
-release must take the new positions from base B's LEF and feed points.
+release must take the new positions from base B's LEF and feed points. Base C
+(release 1.6) keeps them.
 
 The SoC must feed each strap at all four points, because sign-off of the
 block takes these points as its only sources. The grid of the SoC must keep
@@ -583,17 +584,17 @@ Power
      - four instances
      - run
    * - power at the workload, TT
-     - 49.2 mW
-     - 197 mW
-     - r15-jtx
+     - 49.5 mW
+     - 198 mW
+     - r16-jtx
    * - of which the eight SRAMs
      - 34.6 mW
      - 138 mW
-     - r15-jtx
+     - r16-jtx
    * - leakage
      - 1.08 mW
      - 4.31 mW
-     - r15-jtx
+     - r16-jtx
 
 The workload is the sustained run of the testbench, with 2,000 subcarriers at
 one every 10 cycles on all four sites, weight loads and pilot errors, and the

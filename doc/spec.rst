@@ -470,7 +470,10 @@ No buffer above the leaf level of either tree stands in a channel of the
 SRAM row (between two SRAMs, up to 2 um above their top), since a channel's
 rails are fed only at their stacks. A leaf buffer or SRAM clock buffer there
 stands in the gap between the closest VSS and VDD straps over its channel,
-within 1 um of a stack of each net on its own rails.
+within 1 um of a stack of each net on its own rails. In ``jtx`` a buffer that
+leaves a channel, and a leaf buffer there with a sink in another channel,
+take about twice the drive, since their longer wires put the pass-through
+registers in the channels up to 57 ps after the mean arrival.
 
 Scan
 ====

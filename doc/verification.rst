@@ -438,12 +438,13 @@ that samples ``rst_core_n`` high. Base C's bench differs from base B's in this
 copy, in ``INFO`` and in the scenarios ``test_mode_core_pulse`` and
 ``test_mode_first_transfer``.
 
-Sign-off's bench, coverage and mutants on base B (``make function``, commit
-3f1c975) passed at both grades. Every drawn mutant was caught (30 of 30 of
-all mutants and 20 of 20 of the control logic, with 3 proved equivalent), and
-coverage was 100% of lines and 99.0% of branches (307 of 310 in ``jtx``, 309 of
-312 in ``jtx_1g2``), the three branches missed being those of the phasor
-generator at ``rtl/jtx_phasor.v`` lines 223 to 225.
+Sign-off's bench, coverage and mutants on base C (rec16b-jtx and
+rec16-jtx_1g2, whole runs on the RTL and bench of 486697d) passed at both
+grades. Every drawn mutant was caught (30 of 30 of all mutants and 20 of 20 of
+the control logic, with 3 proved equivalent), and coverage was 100% of lines
+(643 and 661) and 99.0% of branches (307 of 310 in ``jtx``, 309 of 312 in
+``jtx_1g2``), the three branches missed being those of the phasor generator
+at ``rtl/jtx_phasor.v`` lines 223 to 225.
 
 Comparison with revision 1
 --------------------------

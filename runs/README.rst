@@ -432,6 +432,46 @@ do not have. Area is the standard-cell area without fill.
      - 0
      - 11,866
      - ``27-run-of-record-1.5.rst``
+   * - base C, ``jtx``, first layout (c1-jtx, rec16-jtx)
+     - 486697d
+     - sign-off, FAIL (clocks: port skew 57.3 ps)
+     - +37.6
+     - 0
+     - +6.5
+     - -
+     - 0
+     - 11,322
+     - ``28-base-c.rst``
+   * - base C, ``jtx``, stronger channel clock buffers (s2-jtx, rec16b-jtx)
+     - cabd7f2
+     - sign-off, PASS (record written)
+     - +38.2
+     - 0
+     - +8.8
+     - -
+     - 0
+     - 11,298
+     - ``28-base-c.rst``
+   * - base C, ``jtx_1g2``, stronger channel clock buffers (s2-jtx_1g2)
+     - cabd7f2, the rule on for both grades
+     - clocks, slack, electrical; slack FAIL
+     - -3.0
+     - -3.0
+     - -
+     - -
+     - -
+     - -
+     - ``28-base-c.rst``
+   * - base C, ``jtx_1g2`` (c1-jtx_1g2, rec16-jtx_1g2)
+     - 486697d (unchanged at cabd7f2)
+     - sign-off, PASS (record written)
+     - +2.2
+     - 0
+     - +9.1
+     - -
+     - 0
+     - 11,902
+     - ``28-base-c.rst``
    * - router's register copies, copies out of the RTL
      - da0d246
      - routed, own checks
@@ -466,10 +506,8 @@ window coverage, are in ``08-drc-coverage.rst``.
 
 ``signoff.csv`` is written by sign-off itself (``signoff run
 signoff/jtx.toml --record``) and holds, under the name ``jtx``, the figures
-of full12 and under ``jtx_1g2`` those of g-full3, the first whole runs on
-the layouts with spare cells, except the count of excepted endpoints, which
-r1-record and g-r1-record (``--only exceptions --record`` on the revision-1
-layouts) renewed for revision 1. Those of earlier releases are in its
+of rec16b-jtx and under ``jtx_1g2`` those of rec16-jtx_1g2, the whole runs
+on base C's layouts (00dadd5). Those of earlier releases are in its
 history. The short summaries of whole runs
 are in ``excerpts/``.
 
@@ -478,9 +516,12 @@ RTL freeze
 
 The RTL was frozen at commit f82d5ec. From there, an RTL change needs a
 reason from a report, a review finding or a failing test, named in its
-commit. The one change since, eb3e856, takes the register copies out of the
-RTL for review case D1, in the same commit that brings in the copy stage of
-the flow.
+commit. The changes since are eb3e856 (the register copies out of the RTL
+for review case D1, with the copy stage of the flow), a62cee6 (the 1.2 GHz
+grade's stage cuts behind ``JTX_1G2``), 81f792b (``INFO[7:4]`` from the tie
+pairs, review case G1), e5b1e87 (``seen_start`` on a chain and the base
+revision, K2) and 486697d (the status synchronizer kept in test mode, for
+the failing bench cases of ``28-base-c.rst``, and base revision 2).
 
 
 Continuous integration
@@ -529,3 +570,13 @@ The README gives the current one.
      - the same machine, at a lower priority beside release 1.5's run of
        record, two DRC draws and the views comparison
      - 33.4 min (2,005 s)
+   * - 46b1de9
+     - CI's own run on the landed commit
+     - 15.9 min (951 s)
+   * - 00dadd5 (release 1.6)
+     - the same machine, at a lower priority beside the run of record; failed
+       at the placed layout's spare check (``29-run-of-record-1.6.rst``)
+     - 6.5 min (392 s), FAIL
+   * - e80ea30
+     - the same machine, at a lower priority beside the run of record
+     - 14.3 min (856 s)

@@ -133,15 +133,18 @@ All draws passed with no marker beyond the stock rules
      - windows drawn
      - changed windows not drawn
    * - ``jtx``
-     - rec16b-jtx, d-1
-     - 143 of 425
-     - 99 of 218
+     - rec16b-jtx, d-1 to d-14
+     - 285 of 425
+     - 14 of 218
    * - ``jtx_1g2``
-     - rec16-jtx_1g2, g-d-1, g-d-2
-     - 179 of 425
-     - 84 of 235
+     - rec16-jtx_1g2, g-d-1 to g-d-14
+     - 290 of 425
+     - 12 of 235
 
-A draw took 15 to 17 minutes at three threads.
+A draw took 15 to 18 minutes at three threads; d-1, g-d-1 and g-d-2 ran
+before the run of record, the other 26 after it, in four lanes. The last
+draws added one to four windows each, and the windows left are listed in
+the excerpt.
 
 Hand-off
 --------
@@ -162,7 +165,17 @@ Both grades' LEFs are one file, byte for byte release 1.5's (sha256
 5a6790ce...), and ``make lef-compare`` against release 1.5's LEF (``make
 views`` on a clone of a6af2e0) found the macro, all 1,016 signal pins, the
 42 supply straps of each net and the obstructions the same.
-``make views-compare`` was not run on base C.
+``make views-compare`` on the same clone held the Liberty views against flat
+timing of each routed block. In ``func`` every group agrees within 2.9 ps in
+``jtx`` and 5.8 ps in ``jtx_1g2`` (at ``lyr_data[108]``), except the known
+lines: ``scan_in`` (-12.0 and -10.3 ps of setup slack at SS) and the resets,
+which the views time looser (+50.2 ps at ``rst_core_n``, +46.9 ps at
+``rst_apb_n``). In ``shift`` the groups behind clock gates held open are
+untimed in flat timing and not compared. ``jtx`` ends ``views compare:
+FAIL`` on 17 lines of these kinds, as in release 1.5. ``jtx_1g2`` ends on
+18: the eighteenth is new, its ``clk_core`` insertion in ``shift`` at SS,
+whose early figure is 17.5 ps lower in the view (late +10.0 ps). It was not
+traced.
 
 Continuous integration
 ----------------------

@@ -61,7 +61,7 @@ runs, and checks its own checks (`runs/29-run-of-record-1.6.rst`). Release
 | routed netlist equal to the RTL | proved | proved, copies starting as their sources; sign-off's rtl check passes | checks, r16-jtx | the same | checks, r16-jtx_1g2 |
 | routing layers | signals M2-M7, clocks M4-M7, supplies M8-M9 | as limited | checks, r16-jtx | as limited | checks, r16-jtx_1g2 |
 | outline, utilization | 1.5:1, 52% at floorplan (release 1.1's outline) | 1.500, 59.1% routed | checks, r16-jtx | 1.500, 60.7% routed | checks, r16-jtx_1g2 |
-| DRC beyond a stock block, router violations | 0 | 0, 0 (85 of 425 windows a run; 143 windows in 2 draws) | r16-jtx, draws | 0, 0 (179 windows in 3 draws) | r16-jtx_1g2, draws |
+| DRC beyond a stock block, router violations | 0 | 0, 0 (85 of 425 windows a run; 285 windows in 15 draws) | r16-jtx, draws | 0, 0 (290 windows in 15 draws) | r16-jtx_1g2, draws |
 | line and branch coverage | at least 90% | 100%, 99.0% | r16-jtx | 100%, 99.0% | r16-jtx_1g2 |
 | mutants caught | all | 100% | r16-jtx | 100% | r16-jtx_1g2 |
 | power (workload, TT), leakage | none given | 49.5 mW, 1.08 mW (release 1.5: 49.2) | r16-jtx | 57.9 mW, 1.14 mW (57.4) | r16-jtx_1g2 |
@@ -104,12 +104,11 @@ Open or partial:
 
 - DRC draws of base C: every signal wire moved, and 218 windows of `jtx`
   and 235 of `jtx_1g2` hold a clock buffer new or moved against base B
-  (`make drc-coverage DRC_START=...`, review cases L1 and K1). Two draws of
-  `jtx` reached 143 of 425 windows and three of `jtx_1g2` 179, with no
-  marker beyond the stock rules; 99 and 84 of the changed windows, and 282
-  and 246 windows in all, were never drawn (`runs/29-run-of-record-1.6.rst`,
-  `runs/excerpts/drc-base-c.txt`). A draw took about 16 minutes, and the
-  draws stopped for the run of record.
+  (`make drc-coverage DRC_START=...`, review cases L1 and K1). Fifteen
+  draws of each grade reached 285 of 425 windows in `jtx` and 290 in
+  `jtx_1g2`, with no marker beyond the stock rules; 14 and 12 of the changed
+  windows, and 140 and 135 windows in all, were never drawn
+  (`runs/29-run-of-record-1.6.rst`, `runs/excerpts/drc-base-c.txt`).
 - `jtx_1g2` meets setup by 2.2 ps (release 1.5: 17.5 ps), at a weight-port
   input (`wgt_data[120]`) whose path carries three hold buffers. On the
   layout with the stronger channel buffers the same kind of path missed by
@@ -132,6 +131,12 @@ Open or partial:
   to base C they pass the stage (11 and 10 nets rerouted, no worst slack
   negative), but their port buffers there drive other `smp_data` bits than
   their comments give, and no sign-off run was made on the result.
+- In test mode a core reset pulse that no `clk_core` edge samples leaves
+  the core as it was (its logic resets synchronously through the bypass),
+  while the bridge's status, cleared asynchronously, ends an open transfer
+  with `apb_pslverr`; a write so ended may have been performed. This was
+  found by reading the RTL and is not in the bench; the bench's test-mode
+  pulses last three `clk_core` cycles.
 - CI fails on the release commit 00dadd5, at the placed layout's spare
   check, where a logic cell lies over a tie gap before legalization; e80ea30
   mends the check, and the layouts and sign-off are the same at both.
@@ -159,9 +164,11 @@ Open or partial:
 - The Liberty views agree with flat timing of the routed block in `func`
   but for `scan_in`, the longest port nets and the resets, and in `shift`
   they were not compared where flat timing stops at clock gates held open,
-  so `make views-compare` ends FAIL on these lines (`runs/10-view-comparison.rst`,
-  `runs/20-layouts-1.3.rst`, `runs/27-run-of-record-1.5.rst`); base C's
-  views were not compared.
+  so `make views-compare` ends FAIL on these lines, 17 in `jtx` and 18 in
+  `jtx_1g2` on base C (`runs/10-view-comparison.rst`,
+  `runs/29-run-of-record-1.6.rst`). The eighteenth, new in base C, is
+  `jtx_1g2`'s `clk_core` insertion in `shift` at SS, 17.5 ps earlier in the
+  view than in flat timing (early insertion), and was not traced.
 - The hand-off SDCs name register clock pins as the budgets' reference, so
   they serve a top that times the block from its netlist and SPEF; a top that
   uses the Liberty views sets its own port constraints. The pins are chosen

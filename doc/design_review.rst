@@ -203,8 +203,10 @@ brought up these cases.
      - low
      - None in the RTL, which was frozen. The reset returns every register to
        its reset value, so the transfer has no effect either way, and the
-       error tells software so. The specification and the interface document
-       now describe the precedence.
+       error tells software so. In test mode a core reset that no
+       ``clk_core`` edge samples resets no register, and a write so ended
+       may have been performed (interface, section Resets). The
+       specification and the interface document now describe the precedence.
      - ``core_pulse_gain`` in ``apb_core_reset``: after every transfer that
        ends with an error, ``GAIN0`` must read its reset value.
 

@@ -511,9 +511,12 @@ With ``test_mode`` at 1 and ``scan_en`` at 0, the reset synchronizers of the
 core and of the bridge are bypassed, and each domain is in reset exactly while
 its reset input is low. The bridge's core-in-reset status keeps its
 synchronizer, so the APB port meets a core reset as the table gives, with the
-same edge counts. Releases 1.3 to 1.5 bypass the status too, and there an APB
-transfer that meets a core reset in test mode can wait for ``apb_pready``
-until ``rst_apb_n`` is asserted (section Telling the dies apart).
+same edge counts. A core reset that no ``clk_core`` edge samples leaves the
+core as it was, but the status still ends a transfer that it meets with
+``apb_pslverr``, and a write so ended may have been performed. Releases 1.3
+to 1.5 bypass the status too, and there an APB transfer that meets a core
+reset in test mode can wait for ``apb_pready`` until ``rst_apb_n`` is asserted
+(section Telling the dies apart).
 
 Supply
 ======
@@ -885,7 +888,9 @@ Telling the dies apart
      - can wait for ``apb_pready`` until ``rst_apb_n`` is asserted
      - the same
      - the same
-     - ends with ``apb_pslverr``, as in function
+     - ends with ``apb_pslverr``, as in function; a write so ended may have
+       been performed where no ``clk_core`` edge samples the reset (section
+       Resets)
 
 Software must take the number of sites from ``INFO[3:0]`` alone and tell the
 dies apart by ``INFO[11:4]``. A driver that handles ``VEC_DROPS`` after a reset

@@ -243,8 +243,8 @@ still advances the subcarrier count and the angles. ``lyr_data``,
 ``lyr_sym_start`` and ``lyr_slot_start`` are ignored in cycles with
 ``lyr_valid`` low.
 
-In release 1.3 every dropped vector is counted in ``VEC_DROPS``. In releases
-1.4 and 1.5 a dropped vector is counted when a vector with ``lyr_sym_start`` or
+In release 1.3 every dropped vector is counted in ``VEC_DROPS``. From release
+1.4 on a dropped vector is counted when a vector with ``lyr_sym_start`` or
 ``lyr_slot_start`` high has arrived since the last core reset, or when the
 dropped vector carries such a start itself. The vectors before the first start
 after a core reset are therefore dropped without being counted, while drops for
@@ -307,10 +307,11 @@ or six ``clk_apb`` cycles, from its setup cycle to the cycle with
 ``apb_pready`` and are 0 otherwise. ``apb_pslverr`` is high for an unmapped
 address, a write to a read-only register, and a transfer that meets a core
 reset before its acknowledge has come back from the core. Such a transfer has
-no effect, and its read data is 0. This holds even where the core had already
-performed it, because the reset then returns the registers to their reset
-values. A transfer whose acknowledge was back before the reset completes
-normally with its read data.
+no effect, except in test mode after a core reset that no ``clk_core`` edge
+samples (section Resets), and its read data is 0. This holds even where the
+core had already performed it, because the reset then returns the registers
+to their reset values. A transfer whose acknowledge was back before the reset
+completes normally with its read data.
 
 ``clk_apb`` may stop at any time, inside a transfer too. The core does not
 need it, and an open transfer ends once the clock runs again.
@@ -355,8 +356,8 @@ sites ``SITES`` and above are unmapped.
      - WC
      - 0x0
      - [15:0] dropped layer vectors. Release 1.3 counts every drop, for
-       spacing, overrun or before the first symbol start. Releases 1.4 and 1.5
-       count the same drops except those before the first symbol or slot
+       spacing, overrun or before the first symbol start. From release 1.4 on
+       the same drops are counted except those before the first symbol or slot
        start after a core reset (section Layer input)
    * - 0x044
      - ``LOAD_DROPS``
@@ -521,6 +522,9 @@ With ``test_mode`` high and ``scan_en`` low, the reset synchronizers of the
 core and of the bridge are bypassed, so the core and the bridge are in reset
 exactly while their reset input is low. The bridge's core-in-reset status
 keeps its own synchronizer, so a core reset acts on APB transfers as in
-function mode. Everything else works as in function mode. Releases 1.3 to 1.5
-bypass the status as well, and there a transfer that meets a core reset in
-test mode can be left without ``apb_pready`` until ``rst_apb_n`` is asserted.
+function mode. A core reset that no ``clk_core`` edge samples leaves the core
+as it was, but the status still ends a transfer that it meets with
+``apb_pslverr``, and a write so ended may have been performed. Everything else
+works as in function mode. Releases 1.3 to 1.5 bypass the status as well, and
+there a transfer that meets a core reset in test mode can be left without
+``apb_pready`` until ``rst_apb_n`` is asserted.

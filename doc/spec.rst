@@ -392,12 +392,16 @@ therefore raised after the bridge had seen the status clear. The status takes
 precedence over the acknowledge: a transfer whose acknowledge has not been
 seen by the cycle in which the status is set ends with an error, even where
 the core had already performed it. The same reset returns every register to
-its reset value, so such an access leaves no effect either. The held read data
-in the core has no reset, so that a core reset that comes after the
-acknowledge has left does not change the data that the bridge returns. An
-access that meets a core reset therefore ends with an error within a few
-``clk_apb`` cycles and has no effect, and no stale access is performed later. An APB reset alone returns the bridge to idle, and an access
-that the core has already taken completes there once.
+its reset value, so such an access leaves no effect either, except in test
+mode after a core reset that no ``clk_core`` edge samples: that reset leaves
+the core as it was, the status still ends the access with an error, and a write
+so ended may have been performed. The held read data in the core has no
+reset, so that a core reset that comes after the acknowledge has left does not
+change the data that the bridge returns. An access that meets a core reset
+therefore ends with an error within a few ``clk_apb`` cycles and has no effect,
+but for that test-mode exception, and no stale access is performed later. An
+APB reset alone returns the bridge to idle, and an access that the core has
+already taken completes there once.
 
 Counters are 16 bits, saturate at 65,535 and are cleared by a write of any
 value. An event in the cycle of a clear leaves the counter at 1. Enables take

@@ -98,7 +98,10 @@ input (`runs/26-base-b.rst`); the register copies from the placement
 (`runs/11-copies-from-placement.rst`); the base digests of base C; the
 hand-off packages of both grades and their read-back, with a LEF byte for
 byte release 1.5's (`runs/excerpts/handoff-00dadd5.txt`); the findings of
-the reviews, listed in `doc/design_review.rst`.
+the reviews, listed in `doc/design_review.rst`; in test mode, a core reset
+that no `clk_core` edge samples, documented in `doc/interface.rst`, section
+Resets (the bench's test-mode pulses last three `clk_core` cycles, so it
+does not drive this case).
 
 Open or partial:
 
@@ -131,12 +134,6 @@ Open or partial:
   to base C they pass the stage (11 and 10 nets rerouted, no worst slack
   negative), but their port buffers there drive other `smp_data` bits than
   their comments give, and no sign-off run was made on the result.
-- In test mode a core reset pulse that no `clk_core` edge samples leaves
-  the core as it was (its logic resets synchronously through the bypass),
-  while the bridge's status, cleared asynchronously, ends an open transfer
-  with `apb_pslverr`; a write so ended may have been performed. This was
-  found by reading the RTL and is not in the bench; the bench's test-mode
-  pulses last three `clk_core` cycles.
 - CI fails on the release commit 00dadd5, at the placed layout's spare
   check, where a logic cell lies over a tie gap before legalization; e80ea30
   mends the check, and the layouts and sign-off are the same at both.
